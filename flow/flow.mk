@@ -9,9 +9,10 @@ FLOW_HOME     ?= /opt/orfs/flow
 # Placement and repair repeat exactly only at one thread count.
 FLOW_THREADS  := 8
 
-BANK_BUILD    := $(FSC_ROOT)/build/bank
-SLICE_BUILD   := $(FSC_ROOT)/build/slice
-ORFS_WORK     := $(FSC_ROOT)/build/flow/orfs
+FSC_BUILD     ?= $(FSC_ROOT)/build
+BANK_BUILD    := $(FSC_BUILD)/bank
+SLICE_BUILD   := $(FSC_BUILD)/slice
+ORFS_WORK     := $(FSC_BUILD)/flow/orfs
 BANK_VIEWS    := $(BANK_BUILD)/trial_views
 REGION_AREAS  := $(SLICE_BUILD)/region_areas.txt
 
@@ -150,3 +151,9 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/2_3_grid.odb $(FSC_ROOT)/flow/slice/p
 
 $(SLICE_BUILD)/4_groute.odb: $(SLICE_BUILD)/3_place.odb $(FSC_ROOT)/flow/slice/groute.tcl
 	$(call run_stage,flow/slice/groute.tcl,$@,3_place)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and views
+# ----------------------------------------------------------------------------
+
+include $(wildcard $(FSC_ROOT)/flow/bank/back.mk $(FSC_ROOT)/flow/slice/back.mk)
