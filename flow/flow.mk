@@ -89,7 +89,7 @@ $(BANK_BUILD)/2_5_pins.odb: $(BANK_BUILD)/2_4_grid.odb $(FSC_ROOT)/flow/bank/pin
 $(BANK_BUILD)/2_6_scan.odb: $(BANK_BUILD)/2_5_pins.odb $(FSC_ROOT)/flow/common/scan_swap.tcl
 	$(call run_stage,flow/common/scan_swap.tcl,$@,2_5_pins)
 
-$(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/2_6_scan.odb $(FSC_ROOT)/flow/bank/place.tcl \
+$(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/2_6_scan.odb $(FSC_ROOT)/flow/bank/place.tcl $(FSC_ROOT)/flow/bank/wires.tcl \
 		$(FSC_ROOT)/constraints/fsc_bank.sdc $(COMMON_TCL)
 	$(call run_stage,flow/bank/place.tcl,$@,2_6_scan)
 	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(BANK_BUILD)/3_place.log \
@@ -103,7 +103,7 @@ check-bank: $(BANK_BUILD)/3_place.odb
 # bank is routed.
 views-bank: $(BANK_VIEWS)/fsc_bank.lef
 
-$(BANK_VIEWS)/fsc_bank.lef: $(BANK_BUILD)/3_place.odb $(FSC_ROOT)/flow/bank/abstract.tcl
+$(BANK_VIEWS)/fsc_bank.lef: $(BANK_BUILD)/3_place.odb $(FSC_ROOT)/flow/bank/abstract.tcl $(FSC_ROOT)/flow/bank/wires.tcl
 	@echo "flow: trial views"
 	@cd $(FSC_ROOT) && BUILD_DIR=$(BANK_BUILD) STAGE_IN=3_place NUM_CORES=$(FLOW_THREADS) \
 		$(OPENROAD) flow/bank/abstract.tcl > $(BANK_BUILD)/views.log 2>&1 \

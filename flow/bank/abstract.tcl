@@ -12,6 +12,7 @@ read_db $build_dir/$::env(STAGE_IN).odb
 source $flow_dir/common/libraries.tcl
 set ::env(SIGNOFF_MODE) func
 read_sdc [file dirname $flow_dir]/constraints/fsc_bank.sdc
+source $flow_dir/bank/wires.tcl
 estimate_parasitics -placement
 
 # The abstract covers M1 to M6 over the whole outline, so the top routes

@@ -114,7 +114,9 @@ set logic_groups [concat \
 
 # The SRAMs block M1 to M4, so the pure feedthroughs cross over the wall on
 # M6. The logic band takes the rest on M4, clear of the context SRAM, and
-# then on M6.
+# on M6, both in one list by height. A shifted bus (rl_e[j] to rl_w[j+100])
+# then turns over a few microns. Taken layer by layer, its slots ran from the
+# foot of the M4 list to the head of the M6 list, 77 um higher.
 set wall_bottom [$die yMax]
 set context_top [$die yMin]
 set context_bottom [$die yMax]
@@ -131,9 +133,9 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set wall_slots [lreverse [free_tracks M6 $wall_bottom [$core yMax]]]
-set band_slots [concat \
-    [lreverse [free_tracks M4 [$core yMin] [expr {$context_bottom - [um 1.0]}]]] \
-    [lreverse [free_tracks M6 [$core yMin] [expr {$wall_bottom - [um 0.5]}]]]]
+set band_slots [lsort -integer -decreasing -index 1 [concat \
+    [free_tracks M4 [$core yMin] [expr {$context_bottom - [um 1.0]}]] \
+    [free_tracks M6 [$core yMin] [expr {$wall_bottom - [um 0.5]}]]]]
 set all_slots [concat $wall_slots $band_slots]
 
 set wanted [expr {[llength $pass_groups] + [llength $logic_groups]}]

@@ -11,13 +11,13 @@ read_db $build_dir/2_6_scan.odb
 source $flow_dir/common/libraries.tcl
 set ::env(SIGNOFF_MODE) func
 read_sdc [file dirname $flow_dir]/constraints/fsc_bank.sdc
+source $flow_dir/bank/wires.tcl
 set_thread_count $threads
 
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
-set_wire_rc -clock -layer M5
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
@@ -36,7 +36,12 @@ report_tns -digits 1
 # Electrical and setup repair
 # ----------------------------------------------------------------------------
 
+# Case analysis holds scan_en and test_mode, and repair_design leaves a
+# constant net alone, so their 7,500 loads went unbuffered. They are freed
+# for the electrical repair only.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
 repair_timing -setup -verbose
