@@ -44,15 +44,23 @@ foreach inst [$block getInsts] {
 set cell_area [tcl::mathop::+ {*}[dict values $region_area]]
 
 # The rows stand one central channel apart, and the outline is twice as
-# long as it is tall. The height is rounded down to 2.16 um, where rows and
-# M4 tracks meet, so the central channel stays within 12 um. The east region
-# takes what its cells need (regions.tcl) and the west region the rest, which
-# the bank outline has sized for the west's cells.
+# long as it is tall. The north row's origin is rounded down to 0.192 um,
+# where the 48 nm M4 and 64 nm M6 tracks of the bank pins meet the slice's,
+# so the central channel stays within 12 um. The core is whole rows, so the
+# die is rounded up to the next row to hold the north row. The east region
+# takes what its cells need (regions.tcl) and one micron more for the
+# chains and the fill broadcast that change rows there, and the west region
+# the rest.
 set channel $channel_width
-set height [expr {floor((2 * $bank_height + $channel) / 2.16) * 2.16}]
-set central_channel [expr {$height - 2 * $bank_height}]
+set central_limit 12.0
+set pin_grid 0.192
+set east_margin 1.0
+set north_y [expr {floor(($bank_height + $central_limit) / $pin_grid + 1e-6) * $pin_grid}]
+set height [expr {ceil(($north_y + $bank_height) / 0.27 - 1e-6) * 0.27}]
+set central_channel [expr {$north_y - $bank_height}]
 set width  [expr {2 * $height}]
 lassign [end_region_widths $region_area $height] - east_region
+set east_region [expr {$east_region + $east_margin}]
 set west_region [expr {floor(($width - 4 * $bank_width - 3 * $channel - $east_region) / 0.054) * 0.054}]
 set east_region [expr {$width - 4 * $bank_width - 3 * $channel - $west_region}]
 
@@ -82,7 +90,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
     set column [expr {$bank % 4}]
     set row [expr {$bank / 4}]
     set x [expr {$west_region + $column * ($bank_width + $channel)}]
-    set y [expr {$row == 0 ? $height - $bank_height : 0.0}]
+    set y [expr {$row == 0 ? $north_y : 0.0}]
     place_macro -macro_name u_bank$bank -location [list $x $y] \
         -orientation [expr {$row == 0 ? "R0" : "MX"}] -exact
     [$block findInst u_bank$bank] setPlacementStatus FIRM
@@ -175,12 +183,28 @@ set_io_pin_constraint -region right:$south_half -pin_names [port_names {fill_* e
 # The AHB and time-base pins sit at the west end of the north edge, over the
 # west region that holds their units. Spread along the north row, the time
 # base's synchronizer was pulled against the fence and failed legalization.
-# Scan, test and reset cross the north row on M7.
 set_io_pin_constraint -region top:0-$west_region \
     -pin_names [port_names {hclk hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*]
         hprot[*] hwdata[*] hready hreadyout hresp hrdata[*] time_gray[*]}]
-set_io_pin_constraint -region top:$west_region-[expr {$width - $east_region}] \
-    -pin_names [port_names {rst_n scan_en test_mode scan_in[*] scan_out[*]}]
+
+# The bank pins of scan, reset and test face the central channel, and the
+# abstract leaves no M5 over a bank, so a port above a bank drew its net
+# down the bank on M5 in the global route. Each bank's chain ports stand
+# above a vertical channel next to its column (channels 1, 2, 3 and 3 for
+# columns 0 to 3), and the shared controls above the west region.
+for {set bank 0} {$bank < 8} {incr bank} {
+    set channel_name channel[expr {min($bank % 4 + 1, 3)}]
+    lassign [dict get $region_boxes $channel_name] left right
+    set_io_pin_constraint -region top:[um $left]-[um $right] \
+        -pin_names [list scan_in\[$bank\] scan_out\[$bank\]]
+}
+set_io_pin_constraint -region top:0-$west_region -pin_names {rst_n scan_en test_mode}
+
+# The top's two chains start over the west region, where most of their flops
+# are. The hclk chain stays there, and the clk chain ends over the east
+# region.
+set_io_pin_constraint -region top:0-$west_region -pin_names [port_names {scan_in[8] scan_in[9] scan_out[9]}]
+set_io_pin_constraint -region top:[expr {$width - $east_region}]-$width -pin_names [port_names {scan_out[8]}]
 
 # The clock enters at mid-length, in the middle vertical channel.
 set middle [expr {([[bank_box 1] xMax] + [[bank_box 2] xMin]) / 2}]

@@ -14,10 +14,11 @@ set_thread_count $::env(NUM_CORES)
 # Route
 # ----------------------------------------------------------------------------
 
-# Each extra iteration against overflow takes about 30 s on the slice, so
-# their number is bounded and what overflow is left is reported.
+# Extra iterations against overflow take a few seconds each on the slice.
+# What overflow is left after 30 is reported.
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -allow_congestion -congestion_iterations 5 -verbose \
+file delete $build_dir/4_groute_congestion.rpt
+global_route -allow_congestion -congestion_iterations 30 -verbose \
     -congestion_report_file $build_dir/4_groute_congestion.rpt
 write_guides $build_dir/4_groute.guide
 
