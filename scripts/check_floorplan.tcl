@@ -303,7 +303,7 @@ if {$level eq "slice"} {
         # Repair buffers take their net's path, so only synthesized cells are
         # held to their unit's region.
         set leaf [lindex [split [$inst getName] /] end]
-        if {[string first / [$inst getName]] > 0 && ![regexp {^(wire|max_cap|max_length|split|rebuffer)\d} $leaf]
+        if {[string first / [$inst getName]] > 0 && ![regexp {^(wire|max_cap|max_length|split|rebuffer|load_slew|hold|clone)\d} $leaf]
                 && $planned ne [unit_region [$inst getName]]} {
             incr wrong_group
         }

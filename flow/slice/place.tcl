@@ -8,12 +8,25 @@ set build_dir $::env(BUILD_DIR)
 set bank_views $::env(BANK_VIEWS)
 
 read_db $build_dir/$::env(STAGE_IN).odb
+source $flow_dir/slice/scan.tcl
+swap_scan_flops
+
 source $flow_dir/common/libraries.tcl
 read_liberty $bank_views/fsc_bank_$corner.lib
 set ::env(SIGNOFF_MODE) func
 read_sdc [file dirname $flow_dir]/constraints/fsc_slice.sdc
 set_thread_count $::env(NUM_CORES)
 set_routing_layers -signal M2-M7 -clock M4-M7
+source $flow_dir/slice/report.tcl
+source $flow_dir/slice/fences.tcl
+
+# The trial views carry the unbuilt bank tree (1.5 to 4.5 ns) into every
+# path that starts or ends in a bank. Those paths are cut from repair here
+# until a view with a tree stands in, and feedthroughs stay timed.
+if {[file tail $bank_views] eq "trial_views"} {
+    set_false_path -from [get_pins u_bank*/clk]
+    set_false_path -to [get_pins -of_objects [get_cells u_bank*] -filter "direction == input"]
+}
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -21,6 +34,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set_wire_rc -clock -layer M5
 global_placement -routability_driven -density 0.70 -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+stitch_top_chains
+check_setup -verbose
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -28,53 +48,17 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 repair_design
+estimate_parasitics -placement
+set unit_report $build_dir/$::env(STAGE_OUT)_units.txt
+file delete $unit_report
+report_top_units $unit_report "electrical repair"
 
-# Repair buffers join no group, so the legalizer would push them out of every
-# fence. Each joins the region that it stands in, or over a bank the nearest
-# one by x. Those in the central channel stay there as the lanes' repeaters.
-set block [ord::get_db_block]
-set central_channel [list [[[$block findInst u_bank4] getBBox] yMax] [[[$block findInst u_bank0] getBBox] yMin]]
-set joined {}
-foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
-    lassign [$inst getLocation] x y
-    if {$y >= [lindex $central_channel 0] && $y < [lindex $central_channel 1]} continue
-    set nearest ""
-    foreach region [$block getRegions] {
-        set box [lindex [$region getBoundaries] 0]
-        set distance [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $region
-            set best $distance
-        }
-    }
-    [lindex [$nearest getGroups] 0] addInst $inst
-    dict incr joined [$nearest getName]
-}
-puts "place.tcl: repair cells joined by region: $joined"
+repair_timing -setup -repair_tns 100
+estimate_parasitics -placement
 
-# The legalizer moves a cell only so far, less than a bank's width, so every
-# fenced cell that stands outside its fence is first moved to its edge.
-proc move_into_fences {block} {
-    set moved 0
-    foreach group [$block getGroups] {
-        set box [lindex [[$group getRegion] getBoundaries] 0]
-        foreach inst [$group getInsts] {
-            if {[$inst isFixed]} continue
-            lassign [$inst getLocation] x y
-            set width [[$inst getMaster] getWidth]
-            set inside [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
-            if {$inside != $x} {
-                $inst setLocation $inside $y
-                incr moved
-            }
-        }
-    }
-    puts "place.tcl: $moved fenced cells moved into their fence"
-}
-
+join_fences
 set_placement_padding -global -left 0 -right 0
-move_into_fences $block
+move_into_fences
 detailed_placement -max_displacement {1000 400}
 
 # Kept for diagnosis when the placement check below fails.
@@ -83,4 +67,6 @@ check_placement -verbose
 estimate_parasitics -placement
 
 write_db $build_dir/3_place.odb
+report_top_units $unit_report "setup repair, legalized"
 source $flow_dir/common/timing_report.tcl
+puts [exec cat $unit_report]
