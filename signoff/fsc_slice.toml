@@ -44,3 +44,11 @@ vars = { SIGNOFF_MODE = "func" }
 name = "shift"
 sdc  = ["constraints/fsc_slice.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "fsc_ahb_slave"
+text = ["default: begin"]
+reason = "The state register is reset to IDLE and only ever loaded with one of the six named states, so the default item that recovers from codes 6 and 7 cannot be reached."
