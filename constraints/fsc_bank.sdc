@@ -79,7 +79,14 @@ if {$mode eq "shift"} {
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell $port_driver [all_inputs]
+# A timing view is written with the clock port undriven. write_timing_model
+# adds the driving cell into every arc of the clock pin (25 ps), which the
+# slice would read on top of its own clock tree.
+if {[info exists ::env(BANK_TIMING_VIEW)] && $::env(BANK_TIMING_VIEW)} {
+    set_driving_cell -lib_cell $port_driver [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell $port_driver [all_inputs]
+}
 set_load $port_load_ff [all_outputs]
 
 # ----------------------------------------------------------------------------

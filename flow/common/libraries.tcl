@@ -9,6 +9,16 @@ if {![info exists corner]} {
     set corner SS
 }
 
+# A caller that sets corners (for example {SS FF}) gets one scene each, and
+# corner names the first of them.
+if {[info exists corners]} {
+    define_corners {*}$corners
+    set corner [lindex $corners 0]
+    set liberty_corners $corners
+} else {
+    set liberty_corners [list $corner]
+}
+
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
@@ -16,13 +26,16 @@ if {![info exists corner]} {
 source $platform_dir/liberty_suppressions.tcl
 
 set cell_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach vt {LVT RVT SLVT} {
-    dict for {group date} $cell_dates {
-        set name $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib
-        if {[file exists $name.gz]} {
-            set name $name.gz
+foreach lib_corner $liberty_corners {
+    set scene [expr {[info exists corners] ? [list -corner $lib_corner] : {}}]
+    foreach vt {LVT RVT SLVT} {
+        dict for {group date} $cell_dates {
+            set name $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_${date}.lib
+            if {[file exists $name.gz]} {
+                set name $name.gz
+            }
+            read_liberty {*}$scene $name
         }
-        read_liberty $name
     }
 }
 
@@ -31,8 +44,11 @@ foreach vt {LVT RVT SLVT} {
 # ----------------------------------------------------------------------------
 
 # The SRAM views are typical only and serve every corner.
-foreach sram $sram_masters {
-    read_liberty $platform_dir/lib/NLDM/$sram.lib
+foreach lib_corner $liberty_corners {
+    set scene [expr {[info exists corners] ? [list -corner $lib_corner] : {}}]
+    foreach sram $sram_masters {
+        read_liberty {*}$scene $platform_dir/lib/NLDM/$sram.lib
+    }
 }
 
 # ----------------------------------------------------------------------------
