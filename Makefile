@@ -12,6 +12,7 @@ all: bench
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off, by level

@@ -1,0 +1,57 @@
+# ============================================================================
+# checks.mk
+# Scan shift and four-state checks of the project
+# ============================================================================
+
+CHECKS_BUILD   := build/hd_checks
+CHECKS_THREADS ?= 2
+
+# The final database when there is one, else the placed one
+level_odb = $(firstword $(wildcard build/$(1)/6_final.odb) build/$(1)/3_place.odb)
+
+.PHONY: scan-sim-bank scan-sim-slice four-state checks-cases checks-ci
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+scan-sim-bank:
+	python3 scripts/scan_sim.py --level bank --odb $(call level_odb,bank) \
+	    --work $(CHECKS_BUILD)/scan_bank --threads $(CHECKS_THREADS)
+
+scan-sim-slice:
+	python3 scripts/scan_sim.py --level slice --odb $(call level_odb,slice) \
+	    --bank-odb $(call level_odb,bank) --work $(CHECKS_BUILD)/scan_slice --threads $(CHECKS_THREADS)
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+
+four-state:
+	scripts/four_state.sh rtl $(CHECKS_BUILD)/four_state
+
+# ----------------------------------------------------------------------------
+# Cases that each check must reject
+# ----------------------------------------------------------------------------
+
+CHECKS_CASES := four_state_fail scan_sim_fail
+
+checks-cases:
+	@mkdir -p $(CHECKS_BUILD); status=0; \
+	for case in $(CHECKS_CASES); do \
+	    if tests/cases/$$case.sh > $(CHECKS_BUILD)/$$case.log 2>&1; then echo "PASS $$case"; \
+	    else tail -5 $(CHECKS_BUILD)/$$case.log; echo "FAIL $$case"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Short enough for CI: the four-state run, the bank's chain and the cases.
+# Every step runs, and the target fails if any of them failed.
+CHECKS_CI := four-state scan-sim-bank checks-cases
+
+checks-ci:
+	@mkdir -p $(CHECKS_BUILD); status=0; \
+	for step in $(CHECKS_CI); do \
+	    if $(MAKE) --no-print-directory $$step > $(CHECKS_BUILD)/$$step.log 2>&1; then echo "pass $$step"; \
+	    else tail -8 $(CHECKS_BUILD)/$$step.log; echo "fail $$step"; status=1; fi; \
+	done; \
+	exit $$status
