@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Scan shift and four-state checks of the project
+# Scan shift, four-state and flat timing checks of the project
 # ============================================================================
 
 CHECKS_BUILD   := build/hd_checks
@@ -9,7 +9,7 @@ CHECKS_THREADS ?= 2
 # The final database when there is one, else the placed one
 level_odb = $(firstword $(wildcard build/$(1)/6_final.odb) build/$(1)/3_place.odb)
 
-.PHONY: scan-sim-bank scan-sim-slice four-state checks-cases checks-ci
+.PHONY: scan-sim-bank scan-sim-slice four-state flat-timing checks-cases checks-ci
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
@@ -31,10 +31,35 @@ four-state:
 	scripts/four_state.sh rtl $(CHECKS_BUILD)/four_state
 
 # ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# One sta session for each mode and corner, each from the final netlists and
+# parasitics of both levels.
+FLAT_MODES   := func shift
+FLAT_CORNERS := SS FF
+
+flat-timing:
+	@mkdir -p $(CHECKS_BUILD)/flat; status=0; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        log=$(CHECKS_BUILD)/flat/$${mode}_$${corner}.log; \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner timeout 3600 sta -exit -threads $(CHECKS_THREADS) \
+	            scripts/flat_timing.tcl > $$log 2>&1; \
+	        result=$$?; \
+	        grep -E '^(MISS|flat_timing.tcl:)' $$log; \
+	        sed -n '/^== Paths between/,/^$$/p' $$log; \
+	        if [ $$result -eq 0 ] && tail -1 $$log | grep -q '^FLAT TIMING PASS'; then echo "PASS flat timing $$mode $$corner"; \
+	        else echo "FAIL flat timing $$mode $$corner (exit $$result), log $$log"; status=1; fi; \
+	    done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Cases that each check must reject
 # ----------------------------------------------------------------------------
 
-CHECKS_CASES := four_state_fail scan_sim_fail
+CHECKS_CASES := four_state_fail scan_sim_fail flat_timing_fail
 
 checks-cases:
 	@mkdir -p $(CHECKS_BUILD); status=0; \

@@ -1,0 +1,298 @@
+# ============================================================================
+# flat_timing.tcl
+# Flat timing of the slice across its eight banks
+# ============================================================================
+
+# FLAT_MODE=func|shift FLAT_CORNER=SS|FF sta -exit -threads 2 scripts/flat_timing.tcl
+# Prints FLAT TIMING PASS or FAIL last. A missing file, an unread input or a
+# path group without paths is a failure.
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+cd $root
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc stop {message} {
+    puts "flat_timing.tcl: $message"
+    puts "FLAT TIMING FAIL"
+    exit 1
+}
+
+set mode   [setting FLAT_MODE func]
+set corner [setting FLAT_CORNER SS]
+if {$mode ni {func shift} || $corner ni {SS FF}} {
+    stop "FLAT_MODE must be func or shift and FLAT_CORNER SS or FF"
+}
+
+set slice_netlist [setting FLAT_SLICE_NETLIST build/slice/6_final.v]
+set slice_spef    [setting FLAT_SLICE_SPEF build/slice/6_final.spef]
+set bank_netlist  [setting FLAT_BANK_NETLIST build/bank/views/fsc_bank.v]
+set bank_spef     [setting FLAT_BANK_SPEF build/bank/views/fsc_bank.spef]
+set sdc_file      constraints/fsc_slice.sdc
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+set cell_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+foreach vt {LVT RVT SLVT} {
+    dict for {group date} $cell_dates {
+        set name $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib
+        if {[file exists $name.gz]} {
+            set name $name.gz
+        }
+        lappend libraries $name
+    }
+}
+foreach sram {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+    lappend libraries $library_dir/$sram.lib
+}
+
+set missing {}
+foreach file [concat $libraries [list $slice_netlist $slice_spef $bank_netlist $bank_spef $sdc_file]] {
+    if {![file readable $file]} {
+        lappend missing $file
+    }
+}
+if {[llength $missing]} {
+    foreach file $missing {
+        puts "MISS $file is missing"
+    }
+    stop "[llength $missing] input files are missing"
+}
+
+# ----------------------------------------------------------------------------
+# Libraries, netlists and parasitics
+# ----------------------------------------------------------------------------
+
+foreach library $libraries {
+    read_liberty $library
+}
+
+# The bank's module comes from its netlist, never from its Liberty view.
+read_verilog $bank_netlist
+read_verilog $slice_netlist
+if {![link_design fsc_slice]} {
+    stop "fsc_slice does not link"
+}
+
+set banks {}
+for {set index 0} {$index < 8} {incr index} {
+    set bank [get_cells -quiet u_bank$index]
+    if {[llength $bank] != 1 || [get_property $bank ref_name] ne "fsc_bank"
+            || ![get_property $bank is_hierarchical]} {
+        stop "u_bank$index is not a hierarchical fsc_bank"
+    }
+    lappend banks u_bank$index
+}
+
+# A SPEF net or pin that the netlist lacks only warns, so the warnings are
+# caught and each one fails the run.
+sta::redirect_string_begin
+read_spef $slice_spef
+foreach bank $banks {
+    read_spef -path $bank $bank_spef
+}
+set spef_log [sta::redirect_string_end]
+set spef_warnings [regexp -all -inline -line {^Warning.*$} $spef_log]
+if {[llength $spef_warnings]} {
+    puts [join [lrange $spef_warnings 0 19] "\n"]
+    stop "[llength $spef_warnings] warnings while reading the parasitics"
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    stop "unread parasitic annotation report:\n$annotation"
+}
+
+# Drivers of nets without loads (unused inputs) carry no parasitics and are
+# left out. An unannotated driver that cannot be found counts as loaded.
+set loaded {}
+if {$unannotated > 0} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set listing [sta::redirect_string_end]
+    foreach line [split $listing "\n"] {
+        if {![regexp {^ (\S.*)$} $line -> name]} continue
+        if {[get_ports -quiet $name] ne ""} {
+            set driver [get_ports $name]
+            set net [get_nets -quiet $name]
+        } else {
+            set driver [get_pins -quiet $name]
+            set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
+        }
+        if {$driver ne "" && $net eq ""} continue
+        if {$net ne ""} {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $loads] + [llength $ports] == 0} continue
+        }
+        lappend loaded $name
+    }
+}
+puts "parasitics: [expr {$unannotated - [llength $loaded]}] unannotated drivers without loads left out"
+if {[llength $loaded]} {
+    foreach name [lrange $loaded 0 19] {
+        puts "MISS $name drives loads and has no parasitics"
+    }
+    stop "[llength $loaded] loaded drivers have no parasitics"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# The SRAM views are typical only, so they carry twice the standard derate,
+# as in the bank's own constraints.
+set sram_cells [get_lib_cells {*/fakeram_* */fakeregfile_*}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late  -cell_delay 1.10 $sram_cells
+
+# ----------------------------------------------------------------------------
+# Register groups
+# ----------------------------------------------------------------------------
+
+set top_registers {}
+foreach bank $banks {
+    set bank_registers($bank) {}
+}
+foreach register [all_registers -cells] {
+    set name [get_full_name $register]
+    if {[regexp {^(u_bank[0-7])/} $name -> bank]} {
+        lappend bank_registers($bank) $register
+    } else {
+        lappend top_registers $register
+    }
+}
+puts [format "registers: top %d, banks %s" [llength $top_registers] \
+    [join [lmap bank $banks {llength $bank_registers($bank)}] " "]]
+
+# ----------------------------------------------------------------------------
+# Paths between the top and each bank
+# ----------------------------------------------------------------------------
+
+# One search for each direction and check, then each path goes to the bank
+# at its bank end. A group without paths is a miss, because every bank both
+# takes lookups from the top and sends responses to it.
+set all_bank_registers [concat {*}[lmap bank $banks {set bank_registers($bank)}]]
+set directions {to_bank to_top}
+set searches {
+    to_bank setup max
+    to_bank hold  min
+    to_top  setup max
+    to_top  hold  min
+}
+foreach {direction check delay} $searches {
+    if {$direction eq "to_bank"} {
+        set from $top_registers
+        set to $all_bank_registers
+    } else {
+        set from $all_bank_registers
+        set to $top_registers
+    }
+    foreach bank $banks {
+        set paths_of($bank,$direction,$check) {}
+    }
+    foreach path_end [find_timing_paths -path_delay $delay -from $from -to $to \
+            -group_path_count 1000000 -endpoint_path_count 1] {
+        set start [[$path_end path] start_path]
+        set bank_end [expr {$direction eq "to_bank" ? [$path_end pin] : [$start pin]}]
+        regexp {^(u_bank[0-7])/} [get_full_name $bank_end] -> bank
+        # clk_skew is the launch latency less the capture latency
+        set capture [$path_end target_clk_delay]
+        set launch [expr {$capture + [$path_end clk_skew]}]
+        lappend paths_of($bank,$direction,$check) [list [$path_end slack] $launch $capture \
+            [expr {$capture - $launch}] [get_full_name [$start pin]] [get_full_name [$path_end pin]]]
+    }
+}
+
+set misses 0
+set rows {}
+set worst_ends {}
+foreach bank $banks {
+    foreach direction $directions {
+        foreach check {setup hold} {
+            set paths $paths_of($bank,$direction,$check)
+            set count [llength $paths]
+            if {$count == 0} {
+                lappend rows [format "%-8s %-8s %-5s %6d  no paths  MISS" $bank $direction $check 0]
+                incr misses
+                continue
+            }
+            set worst [lindex [lsort -real -index 0 $paths] 0]
+            dict lappend worst_ends $check [list [lindex $worst 0] [lindex $worst 4] [lindex $worst 5]]
+            set launch 0.0
+            set capture 0.0
+            set skews {}
+            foreach path $paths {
+                lassign $path slack launch_latency capture_latency skew
+                set launch [expr {$launch + $launch_latency}]
+                set capture [expr {$capture + $capture_latency}]
+                lappend skews $skew
+            }
+            set skews [lsort -real $skews]
+            set row [format "%-8s %-8s %-5s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" $bank $direction $check $count \
+                [expr {[lindex $worst 0] / 1e-12}] [expr {$launch / $count / 1e-12}] \
+                [expr {$capture / $count / 1e-12}] [expr {[lindex $skews 0] / 1e-12}] \
+                [expr {[lindex $skews end] / 1e-12}]]
+            if {[lindex $worst 0] < 0} {
+                append row "  MISS"
+                incr misses
+            }
+            lappend rows $row
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+puts "\n== Paths between the top and the banks, $mode at $corner (ps)"
+puts "Launch and capture are the mean clock latencies of the registers at each end, and skew is capture less launch."
+puts [format "%-8s %-8s %-5s %6s %9s %9s %9s %9s %9s" \
+    bank direction check paths slack launch capture "skew min" "skew max"]
+foreach row $rows {
+    puts $row
+}
+
+puts "\n== Whole slice, for reference"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Path ends do not outlive the next search, so the worst paths are found
+# again by their pins.
+foreach check {setup hold} {
+    if {![dict exists $worst_ends $check]} continue
+    lassign [lindex [lsort -real -index 0 [dict get $worst_ends $check]] 0] slack start end
+    puts "\n== Worst $check path between the top and the banks"
+    set start_pin [get_pins -quiet $start]
+    set end_pin [get_pins -quiet $end]
+    if {$start_pin eq "" || $end_pin eq ""} {
+        puts "$start to $end, [format %.1f [expr {$slack / 1e-12}]] ps (pins not found again for the report)"
+        continue
+    }
+    report_checks -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
+        -from $start_pin -to $end_pin -digits 1
+}
+
+if {$misses} {
+    puts "FLAT TIMING FAIL $mode $corner: $misses misses"
+    exit 1
+}
+puts "FLAT TIMING PASS $mode $corner"
+exit 0
