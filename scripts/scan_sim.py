@@ -313,7 +313,9 @@ def cell_models(work):
             shutil.copyfileobj(source, target)
         names.append(name)
     commands = " ".join("read_liberty -ignore_miss_func %s;" % name for name in names)
-    run(["yosys", "-q", "-p", commands + " write_verilog -noattr %s.new" % models],
+    # The purge drops the unused IQNN flop of each cell and its logic.
+    run(["yosys", "-q", "-p", commands + " opt_clean -purge; opt_expr; opt_clean -purge;"
+         " write_verilog -noattr %s.new" % models],
         os.path.join(work, "kit_cells_liberty.log"))
     os.rename(models + ".new", models)
     return models
@@ -504,8 +506,11 @@ def main():
     report = []
     if "fsc_bank" in modules:
         bank = modules["fsc_bank"]
-        bank_chains = Chains(bank, directions, {})
-        chain = bank_chains.trace("scan_in", "scan_out", {"scan_out"}, {})
+        try:
+            bank_chains = Chains(bank, directions, {})
+            chain = bank_chains.trace("scan_in", "scan_out", {"scan_out"}, {})
+        except CheckFailed as error:
+            fail("fsc_bank: %s" % error)
         block_chains["fsc_bank"] = (chain["length"], chain["parity"])
         scan_flops = [name for name, (master, _) in bank.instances.items() if SCAN_FLOP.match(master)]
         off_chain = set(scan_flops) - set(chain["flops"])
