@@ -381,7 +381,7 @@ Port                  First live cycle
 ``hdr_*``             always live
 ``reqN_credit``       first credit in cycle ``r + 265``, then one per cycle
 ``reqN_valid``        live once the sender holds a credit
-``fill_ready``        rises in cycle ``r + 265``
+``fill_ready``        rises in cycle ``r + 266``
 ``miss_valid``        low until the first miss, after ``reqN_credit``
 ``evict_valid``       low until the first evict, after ``reqN_credit``
 AHB core registers    live once ``STATUS.core_ready`` reads 1, which it does

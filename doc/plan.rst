@@ -76,9 +76,14 @@ registers and are not on a chain.
 ------------------------
 
 ``rst_n`` is asserted asynchronously and released through the reset
-synchronizer. The top registers the synchronized reset once more and sends it
-to each row of banks through one register stage, so every bank sees a
-synchronous reset. After the reset each bank clears the valid bits of its 256
+synchronizer. The top registers the synchronized reset once more as the core
+reset, and every place registers it again before use, so no reset net has to
+reach its loads across the slice in one cycle. Each top-level unit has its
+own reset register among its flops, and each bank is reset from a register in
+the channel to its west, so every bank sees a synchronous reset. The merge
+stations take their reset from the bank reset register beside them, and the
+east units from that of column 3, so both are released one cycle after the
+west units. After the reset each bank clears the valid bits of its 256
 sets and only then returns its queue credits. ``hresetn`` is released
 synchronously to ``hclk`` by the system, as AHB-Lite defines, so the slave uses
 it directly and is live in the first cycle after release. The header stations
@@ -245,6 +250,11 @@ room and the core is ready. A fill goes to its bank only while the bank has a
 fill credit. Each bank returns two fill credits after initialisation and one
 for each fill it takes. The fill is broadcast on its row as bank, entry, found
 flag and state (71 bits plus valid), since the miss table holds the key.
+
+One cycle does not cross the slice, so the core ready flag reaches the east
+region through a register in channel 2, and ``fill_ready`` rises one cycle
+after the first request credit. The event pulses of the east units reach the
+counters through a register in channel 2 as well.
 
 4 Bank
 ======

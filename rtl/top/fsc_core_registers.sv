@@ -38,6 +38,14 @@ module fsc_core_registers (
     logic        write_timeout;
     logic        config_clk;
     logic [15:0] timeout_value;
+    logic        unit_rst;
+
+    // Unit reset
+    // The core reset is registered again inside the unit, so its fanout
+    // starts from a register that is placed among the unit's own flops.
+    always_ff @(posedge clk) begin
+        unit_rst <= rst;
+    end
 
     fsc_sync #(
         .WIDTH (1)
@@ -53,7 +61,7 @@ module fsc_core_registers (
     assign access = request_sync & ~acknowledge & core_ready;
 
     always_ff @(posedge clk) begin
-        if (rst || !core_ready) begin
+        if (unit_rst || !core_ready) begin
             acknowledge <= 1'b0;
         end else if (access) begin
             acknowledge <= 1'b1;
@@ -90,13 +98,13 @@ module fsc_core_registers (
 
     fsc_clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (rst | write_control | write_timeout),
+        .enable    (unit_rst | write_control | write_timeout),
         .test_mode (test_mode),
         .gated_clk (config_clk)
     );
 
     always_ff @(posedge config_clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             age_en  <= 1'b0;
             timeout <= TIMEOUT_RESET;
         end else begin
@@ -111,7 +119,7 @@ module fsc_core_registers (
 
     // Counter clear
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             clear <= 1'b0;
         end else begin
             clear <= access && request_write && request_index == 4'd11 && request_wdata[0];

@@ -32,10 +32,18 @@ module fsc_counters (
     logic       learn_seen;
     logic       evict_seen;
     logic       aged_seen;
+    logic       unit_rst;
+
+    // Unit reset
+    // The core reset is registered again inside the unit, so its fanout
+    // starts from a register that is placed among the unit's own flops.
+    always_ff @(posedge clk) begin
+        unit_rst <= rst;
+    end
 
     // Event registers
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             req0_seen  <= 1'b0;
             req1_seen  <= 1'b0;
             hit_seen   <= '0;
@@ -56,7 +64,7 @@ module fsc_counters (
 
     // Counters
     always_ff @(posedge clk) begin
-        if (rst || clear) begin
+        if (unit_rst || clear) begin
             req0_count  <= '0;
             req1_count  <= '0;
             hit_count   <= '0;

@@ -29,6 +29,14 @@ module fsc_distribution #(
     logic                    ready1;
     logic                    same_bank;
     logic                    contended;
+    logic                    unit_rst;
+
+    // Unit reset
+    // The core reset is registered again inside the unit, so its fanout
+    // starts from a register that is placed among the unit's own flops.
+    always_ff @(posedge clk) begin
+        unit_rst <= rst;
+    end
 
     // Grant
     // Two heads for one bank both go if it holds two credits. With one credit
@@ -50,7 +58,7 @@ module fsc_distribution #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             turn <= 1'b0;
         end else if (contended) begin
             turn <= ~turn;
@@ -82,7 +90,7 @@ module fsc_distribution #(
         assign choice = taken + {1'b0, ~credit_pulse[b]};
 
         always_ff @(posedge clk) begin
-            if (rst) begin
+            if (unit_rst) begin
                 credit[b]   <= '0;
                 nonzero[b]  <= 1'b0;
                 multiple[b] <= 1'b0;

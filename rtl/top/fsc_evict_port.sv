@@ -35,6 +35,14 @@ module fsc_evict_port (
     logic [187:0] record;
     logic [2:0]   record_bank;
     logic         record_aged;
+    logic         unit_rst;
+
+    // Unit reset
+    // The core reset is registered again inside the unit, so its fanout
+    // starts from a register that is placed among the unit's own flops.
+    always_ff @(posedge clk) begin
+        unit_rst <= rst;
+    end
 
     // Alternate between the rows while both wait
     assign empty      = ~evict_valid;
@@ -44,7 +52,7 @@ module fsc_evict_port (
     assign take       = empty & (row0_valid | row1_valid);
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             turn <= 1'b0;
         end else if (take && row0_valid && row1_valid) begin
             turn <= ~turn;
@@ -53,7 +61,7 @@ module fsc_evict_port (
 
     // Output register
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             evict_valid <= 1'b0;
         end else if (take) begin
             evict_valid <= 1'b1;
@@ -82,7 +90,7 @@ module fsc_evict_port (
     // Bit i of a row's bus belongs to column 3 - i, since the bus enters the
     // row at column 3 and each bank takes its own bit off the bottom.
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             row0_done   <= '0;
             row1_done   <= '0;
             evict_event <= 1'b0;

@@ -30,6 +30,14 @@ module fsc_evict_station #(
     logic       take;
     logic       data_clk;
     logic [1:0] turn;
+    logic       unit_rst;
+
+    // Unit reset
+    // The core reset is registered again inside the unit, so its fanout
+    // starts from a register that is placed among the unit's own flops.
+    always_ff @(posedge clk) begin
+        unit_rst <= rst;
+    end
 
     // Weighted round robin
     // The upstream chain carries WEIGHT banks, so it gets WEIGHT turns for
@@ -41,7 +49,7 @@ module fsc_evict_station #(
     assign take           = empty & (upstream_valid | own_valid);
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             turn <= '0;
         end else if (take && upstream_valid && own_valid) begin
             turn <= pick_upstream ? turn + 1'b1 : '0;
@@ -50,7 +58,7 @@ module fsc_evict_station #(
 
     // Entry
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             out_valid <= 1'b0;
         end else if (take) begin
             out_valid <= 1'b1;

@@ -50,12 +50,20 @@ module fsc_fill_distribution #(
 
     logic [7:0]               credit_pulse;
     logic [7:0]               nonzero;
+    logic                     unit_rst;
+
+    // Unit reset
+    // The core reset is registered again inside the unit, so its fanout
+    // starts from a register that is placed among the unit's own flops.
+    always_ff @(posedge clk) begin
+        unit_rst <= rst;
+    end
 
     // Input register
     assign transfer = fill_valid & fill_ready;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             input_valid <= 1'b0;
             learn_event <= 1'b0;
         end else begin
@@ -101,7 +109,7 @@ module fsc_fill_distribution #(
     assign next_count = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             write_pointer <= '0;
             read_pointer  <= '0;
             count         <= '0;
@@ -120,7 +128,7 @@ module fsc_fill_distribution #(
 
     // Row broadcast registers
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             row0_valid <= 1'b0;
             row1_valid <= 1'b0;
         end else begin
@@ -129,16 +137,28 @@ module fsc_fill_distribution #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        row0_data <= head_data;
-        row1_data <= head_data;
-    end
+    // One data register per row, each at its row's east end
+    fsc_place_register #(
+        .WIDTH (71)
+    ) u_row0_data (
+        .clk (clk),
+        .d   (head_data),
+        .q   (row0_data)
+    );
+
+    fsc_place_register #(
+        .WIDTH (71)
+    ) u_row1_data (
+        .clk (clk),
+        .d   (head_data),
+        .q   (row1_data)
+    );
 
     // Fill credits
     // Bit i of a row's credit bus comes from column 3 - i. The pulses are
     // registered here because they arrive across the whole row.
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             credit_pulse <= '0;
         end else begin
             for (int i = 0; i < 4; i++) begin
@@ -157,7 +177,7 @@ module fsc_fill_distribution #(
                            - CREDIT_WIDTH'(go && head_bank == 3'(b));
 
         always_ff @(posedge clk) begin
-            if (rst) begin
+            if (unit_rst) begin
                 credit     <= '0;
                 nonzero[b] <= 1'b0;
             end else begin

@@ -60,6 +60,14 @@ module fsc_ingress #(
     logic [COUNT_WIDTH-1:0] credits_owed;
     logic [COUNT_WIDTH-1:0] credits_pending;
     logic                   credit_send;
+    logic                   unit_rst;
+
+    // Unit reset
+    // The core reset is registered again inside the unit, so its fanout
+    // starts from a register that is placed among the unit's own flops.
+    always_ff @(posedge clk) begin
+        unit_rst <= rst;
+    end
 
     // Hash
     // The key is hashed ahead of the input register, so the credit check of
@@ -73,7 +81,7 @@ module fsc_ingress #(
     // Input register
     // A request is taken only after the first credit has been on the pins.
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             link_open   <= 1'b0;
             input_valid <= 1'b0;
         end else begin
@@ -150,7 +158,7 @@ module fsc_ingress #(
     assign pop  = held & head_go & level[0];
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             held       <= 1'b0;
             write_slot <= SLOTS'(1);
             read_slot  <= SLOTS'(1);
@@ -179,7 +187,7 @@ module fsc_ingress #(
     assign credit_send     = (credits_pending != '0);
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             credits_started <= 1'b0;
             credits_owed    <= '0;
             req_credit      <= 1'b0;

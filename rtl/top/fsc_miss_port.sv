@@ -28,6 +28,14 @@ module fsc_miss_port (
     logic         turn;
     logic         data_clk;
     logic [125:0] record;
+    logic         unit_rst;
+
+    // Unit reset
+    // The core reset is registered again inside the unit, so its fanout
+    // starts from a register that is placed among the unit's own flops.
+    always_ff @(posedge clk) begin
+        unit_rst <= rst;
+    end
 
     // Alternate between the rows while both wait
     assign empty      = ~miss_valid;
@@ -37,7 +45,7 @@ module fsc_miss_port (
     assign take       = empty & (row0_valid | row1_valid);
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             turn <= 1'b0;
         end else if (take && row0_valid && row1_valid) begin
             turn <= ~turn;
@@ -46,7 +54,7 @@ module fsc_miss_port (
 
     // Output register
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             miss_valid <= 1'b0;
             miss_event <= 1'b0;
         end else begin

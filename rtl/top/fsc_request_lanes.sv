@@ -29,9 +29,18 @@ module fsc_request_lanes (
     output logic [99:0]  payload
 );
 
+    logic unit_rst;
+
+    // Unit reset
+    // The core reset is registered again inside the unit, so its fanout
+    // starts from a register that is placed among the unit's own flops.
+    always_ff @(posedge clk) begin
+        unit_rst <= rst;
+    end
+
     // Lane valids
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             lane0_valid <= 1'b0;
             lane1_valid <= 1'b0;
         end else begin

@@ -1,6 +1,6 @@
 // ============================================================================
 // fsc_reset_control.sv
-// Core reset, bank resets and core ready
+// Core reset and core ready
 // ============================================================================
 
 module fsc_reset_control (
@@ -8,7 +8,6 @@ module fsc_reset_control (
     input  logic       rst_n,
     input  logic [7:0] bank_ready,
     output logic       core_rst,
-    output logic [1:0] bank_rst,
     output logic       core_ready
 );
 
@@ -20,11 +19,10 @@ module fsc_reset_control (
         .rst_n_sync (rst_n_sync)
     );
 
-    // Core reset, then one more stage per bank row
+    // Core reset
+    // The units and banks register it again at their own places.
     always_ff @(posedge clk) begin
-        core_rst    <= ~rst_n_sync;
-        bank_rst[0] <= core_rst;
-        bank_rst[1] <= core_rst;
+        core_rst <= ~rst_n_sync;
     end
 
     always_ff @(posedge clk) begin

@@ -36,11 +36,19 @@ module fsc_response_crossbar #(
     logic [95:0]      taken_data [2][BANKS];
     logic [95:0]      merged     [2];
     logic [1:0]       granted;
+    logic             unit_rst;
+
+    // Unit reset
+    // The core reset is registered again inside the unit, so its fanout
+    // starts from a register that is placed among the unit's own flops.
+    always_ff @(posedge clk) begin
+        unit_rst <= rst;
+    end
 
     // Input registers
     always_ff @(posedge clk) begin
         for (int b = 0; b < BANKS; b++) begin
-            if (rst) begin
+            if (unit_rst) begin
                 input_valid[0][b] <= 1'b0;
                 input_valid[1][b] <= 1'b0;
                 request_credit[b] <= 1'b0;
@@ -70,7 +78,7 @@ module fsc_response_crossbar #(
         assign credit_start = bank_ready[b] & ~bank_started;
 
         always_ff @(posedge clk) begin
-            if (rst) begin
+            if (unit_rst) begin
                 bank_started <= 1'b0;
             end else begin
                 bank_started <= bank_started | bank_ready[b];
@@ -89,7 +97,7 @@ module fsc_response_crossbar #(
                 .DEPTH (QUEUE_DEPTH)
             ) u_queue (
                 .clk        (clk),
-                .rst        (rst),
+                .rst        (unit_rst),
                 .test_mode  (test_mode),
                 .push_valid (input_valid[p][b]),
                 .push_data  (input_data[b]),
@@ -106,7 +114,7 @@ module fsc_response_crossbar #(
             assign send    = (pending != '0);
 
             always_ff @(posedge clk) begin
-                if (rst) begin
+                if (unit_rst) begin
                     owed                   <= '0;
                     response_credit[2*b+p] <= 1'b0;
                 end else begin
@@ -126,7 +134,7 @@ module fsc_response_crossbar #(
             .WIDTH (BANKS)
         ) u_arbiter (
             .clk     (clk),
-            .rst     (rst),
+            .rst     (unit_rst),
             .request (head_valid[p]),
             .urgent  (backlog[p]),
             .grant   (grant[p])
@@ -145,7 +153,7 @@ module fsc_response_crossbar #(
 
     // Output registers
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst) begin
             granted    <= '0;
             rsp0_valid <= 1'b0;
             rsp1_valid <= 1'b0;

@@ -72,7 +72,8 @@ module fsc_slice (
     // ========================================================================
 
     logic        core_rst;
-    logic [1:0]  bank_rst;
+    logic        bank_rst [8];
+    logic        east_rst;
     logic        core_ready;
     logic [7:0]  bank_ready;
     logic [15:0] now;
@@ -82,7 +83,6 @@ module fsc_slice (
         .rst_n      (rst_n),
         .bank_ready (bank_ready),
         .core_rst   (core_rst),
-        .bank_rst   (bank_rst),
         .core_ready (core_ready)
     );
 
@@ -315,9 +315,15 @@ module fsc_slice (
     logic [15:0] timeout;
     logic [32:0] config_row [2];
 
-    always_ff @(posedge clk) begin
-        config_row[0] <= {age_en, timeout, now};
-        config_row[1] <= {age_en, timeout, now};
+    // One register per row, at the west end of its row
+    for (genvar r = 0; r < 2; r++) begin : g_config
+        fsc_place_register #(
+            .WIDTH (33)
+        ) u_config_row (
+            .clk (clk),
+            .d   ({age_en, timeout, now}),
+            .q   (config_row[r])
+        );
     end
 
     // ========================================================================
@@ -326,6 +332,9 @@ module fsc_slice (
 
     logic        miss_row_ready  [2];
     logic        evict_row_ready [2];
+    logic        east_ready;
+    logic [3:0]  east_events;
+    logic [3:0]  west_events;
 
     for (genvar b = 0; b < 8; b++) begin : g_station
         localparam int COLUMN = b % 4;
@@ -360,11 +369,41 @@ module fsc_slice (
             assign ec_e_ready[b] = evict_row_ready[b/4];
         end
 
+        // Channel 2 registers
+        // Core ready on its way east and the event pulses of the east units
+        // on their way west pass a register in the middle of the slice,
+        // because one cycle does not cross it.
+        if (b == 2) begin : g_middle
+            logic       ready_east;
+            logic [3:0] events_west;
+
+            always_ff @(posedge clk) begin
+                ready_east  <= core_ready;
+                events_west <= east_events;
+            end
+
+            assign east_ready  = ready_east;
+            assign west_events = events_west;
+        end
+
+        // Bank reset
+        // The bank's reset register stands in the channel to its west, so
+        // the reset crosses the slice between registers. The stations beside
+        // it take their reset from it and are released a cycle after the
+        // west units.
+        fsc_place_register #(
+            .WIDTH (1)
+        ) u_bank_reset (
+            .clk (clk),
+            .d   (core_rst),
+            .q   (bank_rst[b])
+        );
+
         fsc_miss_station #(
             .WEIGHT (COLUMN)
         ) u_miss_station (
             .clk            (clk),
-            .rst            (core_rst),
+            .rst            (bank_rst[b]),
             .test_mode      (test_mode),
             .upstream_valid (miss_upstream_valid),
             .upstream_data  (miss_upstream_data),
@@ -381,7 +420,7 @@ module fsc_slice (
             .WEIGHT (COLUMN)
         ) u_evict_station (
             .clk            (clk),
-            .rst            (core_rst),
+            .rst            (bank_rst[b]),
             .test_mode      (test_mode),
             .upstream_valid (evict_upstream_valid),
             .upstream_data  (evict_upstream_data),
@@ -407,9 +446,16 @@ module fsc_slice (
     logic        fill_row_valid [2];
     logic [70:0] fill_row_data  [2];
 
+    assign east_events = {miss_event, learn_event, evict_event, aged_event};
+
+    // The east units take the reset from the bank reset register of
+    // column 3, because the core reset needs most of a cycle to cross the
+    // slice. They are released a cycle after the other units.
+    assign east_rst = bank_rst[3];
+
     fsc_miss_port u_miss_port (
         .clk        (clk),
-        .rst        (core_rst),
+        .rst        (east_rst),
         .test_mode  (test_mode),
         .row0_valid (mc_e_valid[3]),
         .row0_data  (mc_e_data[3]),
@@ -425,7 +471,7 @@ module fsc_slice (
 
     fsc_evict_port u_evict_port (
         .clk         (clk),
-        .rst         (core_rst),
+        .rst         (east_rst),
         .test_mode   (test_mode),
         .row0_valid  (ec_e_valid[3]),
         .row0_data   (ec_e_data[3]),
@@ -446,9 +492,9 @@ module fsc_slice (
         .DEPTH (2)
     ) u_fill_distribution (
         .clk         (clk),
-        .rst         (core_rst),
+        .rst         (east_rst),
         .test_mode   (test_mode),
-        .core_ready  (core_ready),
+        .core_ready  (east_ready),
         .fill_valid  (fill_valid),
         .fill_data   (fill_data[70:0]),
         .fill_ready  (fill_ready),
@@ -532,10 +578,10 @@ module fsc_slice (
         .req0_event  (req0_event),
         .req1_event  (req1_event),
         .hit_event   (hit_event),
-        .miss_event  (miss_event),
-        .learn_event (learn_event),
-        .evict_event (evict_event),
-        .aged_event  (aged_event),
+        .miss_event  (west_events[3]),
+        .learn_event (west_events[2]),
+        .evict_event (west_events[1]),
+        .aged_event  (west_events[0]),
         .req0_count  (req0_count),
         .req1_count  (req1_count),
         .hit_count   (hit_count),
@@ -654,7 +700,7 @@ module fsc_slice (
 
     fsc_bank u_bank1 (
         .clk        (clk),
-        .rst        (bank_rst[0]),
+        .rst        (bank_rst[1]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[1]),
@@ -708,7 +754,7 @@ module fsc_slice (
 
     fsc_bank u_bank2 (
         .clk        (clk),
-        .rst        (bank_rst[0]),
+        .rst        (bank_rst[2]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[2]),
@@ -762,7 +808,7 @@ module fsc_slice (
 
     fsc_bank u_bank3 (
         .clk        (clk),
-        .rst        (bank_rst[0]),
+        .rst        (bank_rst[3]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[3]),
@@ -816,7 +862,7 @@ module fsc_slice (
 
     fsc_bank u_bank4 (
         .clk        (clk),
-        .rst        (bank_rst[1]),
+        .rst        (bank_rst[4]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[4]),
@@ -870,7 +916,7 @@ module fsc_slice (
 
     fsc_bank u_bank5 (
         .clk        (clk),
-        .rst        (bank_rst[1]),
+        .rst        (bank_rst[5]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[5]),
@@ -924,7 +970,7 @@ module fsc_slice (
 
     fsc_bank u_bank6 (
         .clk        (clk),
-        .rst        (bank_rst[1]),
+        .rst        (bank_rst[6]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[6]),
@@ -978,7 +1024,7 @@ module fsc_slice (
 
     fsc_bank u_bank7 (
         .clk        (clk),
-        .rst        (bank_rst[1]),
+        .rst        (bank_rst[7]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[7]),
