@@ -197,7 +197,12 @@ The distribution checks the targets against registered per-bank flags for one
 credit and for two or more. Each counter and its flags are prepared for every
 step from +1 to -2 in parallel with the grant, which then only selects one.
 The next head is taken from the buffer or the input register by registered
-selects, and the grant only opens the head register's clock gate.
+selects, and the grant only opens the head register's clock gate. The head's
+valid bit and one-hot target are registered one cycle ahead, once for the
+case of a grant and once without, and the grant selects between the two. Each
+bank decides the takes of both ports from its own target bits and credit
+flags, and a port's grant is the OR of its takes, so no wide selects lie
+between the registers and the grant.
 
 Each port drives its own lane. The lookup fields (valid, bank, set, key, 132
 wires) run in the central channel and are tapped by every bank of both rows.

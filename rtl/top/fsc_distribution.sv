@@ -25,9 +25,11 @@ module fsc_distribution #(
     logic [BANKS-1:0]        nonzero;
     logic [BANKS-1:0]        multiple;
     logic                    turn;
-    logic                    ready0;
-    logic                    ready1;
-    logic                    same_bank;
+    logic [BANKS-1:0]        want0;
+    logic [BANKS-1:0]        want1;
+    logic [BANKS-1:0]        clash;
+    logic [BANKS-1:0]        take0;
+    logic [BANKS-1:0]        take1;
     logic                    contended;
     logic                    unit_rst;
 
@@ -39,23 +41,19 @@ module fsc_distribution #(
     end
 
     // Grant
-    // Two heads for one bank both go if it holds two credits. With one credit
-    // the port whose turn it is goes, and the turn passes to the other port.
-    assign ready0    = head0_valid & ((head0_target & nonzero) != '0);
-    assign ready1    = head1_valid & ((head1_target & nonzero) != '0);
-    assign same_bank = ((head0_target & head1_target) != '0);
-    assign contended = ready0 & head1_valid & same_bank
-                     & ((head0_target & multiple) == '0);
+    // Each bank decides its own takes from the registered targets and credit
+    // flags, and the port grants are their OR. Two heads for one bank both go
+    // if it holds two credits. With one credit the port whose turn it is
+    // goes, and the turn passes to the other port.
+    assign want0 = head0_target & nonzero & {BANKS{head0_valid}};
+    assign want1 = head1_target & nonzero & {BANKS{head1_valid}};
+    assign clash = want0 & want1 & ~multiple;
+    assign take0 = want0 & ~(clash & {BANKS{turn}});
+    assign take1 = want1 & ~(clash & {BANKS{~turn}});
 
-    always_comb begin
-        if (contended) begin
-            go0 = ~turn;
-            go1 = turn;
-        end else begin
-            go0 = ready0;
-            go1 = ready1;
-        end
-    end
+    assign go0       = (take0 != '0);
+    assign go1       = (take1 != '0);
+    assign contended = (clash != '0);
 
     always_ff @(posedge clk) begin
         if (unit_rst) begin
@@ -70,8 +68,6 @@ module fsc_distribution #(
     // credit pulses after its initialisation. Each count and its flags are
     // prepared for every step from +1 to -2, and the grants pick one.
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
-        logic                    take0;
-        logic                    take1;
         logic [1:0]              taken;
         logic [CREDIT_WIDTH-1:0] step    [4];
         logic [3:0]              step_nonzero;
@@ -84,9 +80,7 @@ module fsc_distribution #(
             assign step_multiple[s] = (step[s] > CREDIT_WIDTH'(1));
         end
 
-        assign take0  = go0 & head0_target[b];
-        assign take1  = go1 & head1_target[b];
-        assign taken  = 2'(take0) + 2'(take1);
+        assign taken  = 2'(take0[b]) + 2'(take1[b]);
         assign choice = taken + {1'b0, ~credit_pulse[b]};
 
         always_ff @(posedge clk) begin

@@ -34,8 +34,10 @@ module fsc_ingress #(
     localparam int ENTRY_WIDTH = 3 + 8 + 120 + 50;
 
     logic                   link_open;
+    logic                   arrival_valid;
     logic [2:0]             arrival_bank;
     logic [7:0]             arrival_set;
+    logic [7:0]             arrival_target;
 
     logic                   input_valid;
     logic [ENTRY_WIDTH-1:0] input_entry;
@@ -54,6 +56,11 @@ module fsc_ingress #(
     logic                   push;
     logic                   pop;
     logic [ENTRY_WIDTH-1:0] head_entry;
+    logic [2:0]             slot_bank;
+    logic                   stay_valid;
+    logic [7:0]             stay_target;
+    logic                   move_valid;
+    logic [7:0]             move_target;
 
     logic                   credits_started;
     logic                   credit_start;
@@ -80,19 +87,22 @@ module fsc_ingress #(
 
     // Input register
     // A request is taken only after the first credit has been on the pins.
+    assign arrival_valid  = req_valid & link_open;
+    assign arrival_target = 8'(1) << arrival_bank;
+
     always_ff @(posedge clk) begin
         if (unit_rst) begin
             link_open   <= 1'b0;
             input_valid <= 1'b0;
         end else begin
             link_open   <= link_open | req_credit;
-            input_valid <= req_valid & link_open;
+            input_valid <= arrival_valid;
         end
     end
 
     always_ff @(posedge clk) begin
         input_entry  <= {arrival_bank, arrival_set, req_key, req_op, req_wstate, req_handle};
-        input_target <= 8'(1) << arrival_bank;
+        input_target <= arrival_target;
     end
 
     assign accept_event = input_valid;
@@ -144,14 +154,55 @@ module fsc_ingress #(
     end
 
     // Head and bypass
-    assign head_valid  = held | input_valid;
-    assign head_entry  = held ? held_entry : input_entry;
-    assign head_target = held ? held_target : input_target;
-
+    // The head is the head register when it is full and the input register
+    // otherwise. Its valid and target are registered ahead for the grant,
+    // for the next cycle's head both with and without a grant, so the grant
+    // only selects one of them.
+    assign head_entry   = held ? held_entry : input_entry;
     assign head_bank    = head_entry[180:178];
     assign head_set     = head_entry[177:170];
     assign head_key     = head_entry[169:50];
     assign head_payload = head_entry[49:0];
+
+    always_comb begin
+        slot_bank = '0;
+        for (int i = 0; i < SLOTS; i++) begin
+            slot_bank = slot_bank | (entry[i][180:178] & {3{read_slot[i]}});
+        end
+    end
+
+    always_comb begin
+        stay_valid  = held | input_valid | arrival_valid;
+        stay_target = arrival_target;
+        if (held) begin
+            stay_target = held_target;
+        end else if (input_valid) begin
+            stay_target = input_target;
+        end
+
+        move_valid  = arrival_valid;
+        move_target = arrival_target;
+        if (held) begin
+            move_valid = level[0] | input_valid | arrival_valid;
+            if (level[0]) begin
+                move_target = 8'(1) << slot_bank;
+            end else if (input_valid) begin
+                move_target = input_target;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (unit_rst) begin
+            head_valid <= 1'b0;
+        end else begin
+            head_valid <= head_go ? move_valid : stay_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        head_target <= head_go ? move_target : stay_target;
+    end
 
     // Buffer control
     assign push = input_valid & held & ~(head_go & ~level[0]);
