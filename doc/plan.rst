@@ -241,11 +241,15 @@ Each bank sends its own miss and evict records out of its west edge to the
 merge station in the channel to its west (column 0's in the west region). The
 station merges them with the row chain arriving from the west and drives the
 chain into the bank's west feedthrough, so the chain crosses every bank once.
-A station holds one record and takes a new one only when empty. It weights the
-upstream input by the number of banks behind it, so no bank is starved. In the
-east region the two row chains are joined and drive the miss and evict ports.
-Each evict transferred at the port is reported back to its bank as an evict
-done on the row's return wires.
+A station holds one record. Its two ready outputs are registers: in each
+cycle it grants one input for the next cycle, and only if its entry will be
+empty then, so no ready depends on a valid that has crossed a bank. It weights
+the upstream input by the number of banks behind it, so no bank is starved,
+and an idle station grants the input whose turn it is. A station passes at
+most one record every two cycles. In the east region the two row chains are
+joined and drive the miss and evict ports, whose row readies are registered
+grants in the same way. Each evict transferred at the port is reported back to
+its bank as an evict done on the row's return wires.
 
 3.6 Fill distribution
 ---------------------

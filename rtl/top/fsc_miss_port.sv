@@ -22,9 +22,11 @@ module fsc_miss_port (
     output logic         miss_event
 );
 
-    logic         empty;
-    logic         pick_row1;
+    logic         grant_row0;
+    logic         grant_row1;
     logic         take;
+    logic         empty_next;
+    logic         pick_row1;
     logic         turn;
     logic         data_clk;
     logic [125:0] record;
@@ -37,18 +39,28 @@ module fsc_miss_port (
         unit_rst <= rst;
     end
 
-    // Alternate between the rows while both wait
-    assign empty      = ~miss_valid;
-    assign pick_row1  = row1_valid & (~row0_valid | turn);
-    assign row0_ready = empty & row0_valid & ~pick_row1;
-    assign row1_ready = empty & pick_row1;
-    assign take       = empty & (row0_valid | row1_valid);
+    // Row grants
+    // The row readies are registers, so neither waits for a valid that has
+    // crossed a bank. A row is granted for the next cycle only when the
+    // output register will be empty then. The rows alternate while both
+    // wait, and an idle port grants the row whose turn it is.
+    assign row0_ready = grant_row0;
+    assign row1_ready = grant_row1;
+    assign take       = (grant_row0 & row0_valid) | (grant_row1 & row1_valid);
+    assign empty_next = ~take & ~(miss_valid & ~miss_ready);
+    assign pick_row1  = (row1_valid | ~row0_valid) & (~row0_valid | turn);
 
     always_ff @(posedge clk) begin
         if (unit_rst) begin
-            turn <= 1'b0;
-        end else if (take && row0_valid && row1_valid) begin
-            turn <= ~turn;
+            grant_row0 <= 1'b0;
+            grant_row1 <= 1'b0;
+            turn       <= 1'b0;
+        end else begin
+            grant_row0 <= empty_next & ~pick_row1;
+            grant_row1 <= empty_next & pick_row1;
+            if (empty_next && row0_valid && row1_valid) begin
+                turn <= ~turn;
+            end
         end
     end
 
@@ -75,7 +87,7 @@ module fsc_miss_port (
     );
 
     always_ff @(posedge data_clk) begin
-        record <= pick_row1 ? row1_data : row0_data;
+        record <= grant_row1 ? row1_data : row0_data;
     end
 
     assign miss_data = {10'd0, record};

@@ -11,26 +11,28 @@ module fsc_miss_station #(
     input  logic         test_mode,
 
     input  logic         upstream_valid,
-    input  logic [125:0]  upstream_data,
+    input  logic [125:0] upstream_data,
     output logic         upstream_ready,
 
     input  logic         own_valid,
-    input  logic [125:0]  own_data,
+    input  logic [125:0] own_data,
     output logic         own_ready,
 
     output logic         out_valid,
-    output logic [125:0]  out_data,
+    output logic [125:0] out_data,
     input  logic         out_ready
 );
 
     localparam logic [1:0] UPSTREAM_TURNS = 2'(WEIGHT);
 
-    logic       empty;
-    logic       pick_upstream;
+    logic       unit_rst;
+    logic       grant_upstream;
+    logic       grant_own;
     logic       take;
+    logic       empty_next;
+    logic       pick_upstream;
     logic       data_clk;
     logic [1:0] turn;
-    logic       unit_rst;
 
     // Unit reset
     // The core reset is registered again inside the unit, so its fanout
@@ -39,20 +41,31 @@ module fsc_miss_station #(
         unit_rst <= rst;
     end
 
-    // Weighted round robin
-    // The upstream chain carries WEIGHT banks, so it gets WEIGHT turns for
-    // each turn of the own bank while both wait.
-    assign empty          = ~out_valid;
-    assign pick_upstream  = upstream_valid & (~own_valid | turn != UPSTREAM_TURNS);
-    assign upstream_ready = empty & pick_upstream;
-    assign own_ready      = empty & own_valid & ~pick_upstream;
-    assign take           = empty & (upstream_valid | own_valid);
+    // Grants
+    // Both readies are registers, so neither waits for a valid that has
+    // crossed a bank. A source is granted for the next cycle only when the
+    // entry will be empty then. The upstream chain carries WEIGHT banks, so
+    // it gets WEIGHT turns for each turn of the own bank while both wait. An
+    // idle station grants the source whose turn it is.
+    assign upstream_ready = grant_upstream;
+    assign own_ready      = grant_own;
+    assign take           = (grant_upstream & upstream_valid) | (grant_own & own_valid);
+    assign empty_next     = ~take & ~(out_valid & ~out_ready);
+    assign pick_upstream  = (WEIGHT != 0)
+                          & (upstream_valid | ~own_valid)
+                          & (~own_valid | turn != UPSTREAM_TURNS);
 
     always_ff @(posedge clk) begin
         if (unit_rst) begin
-            turn <= '0;
-        end else if (take && upstream_valid && own_valid) begin
-            turn <= pick_upstream ? turn + 1'b1 : '0;
+            grant_upstream <= 1'b0;
+            grant_own      <= 1'b0;
+            turn           <= '0;
+        end else begin
+            grant_upstream <= empty_next & pick_upstream;
+            grant_own      <= empty_next & ~pick_upstream;
+            if (empty_next && upstream_valid && own_valid) begin
+                turn <= pick_upstream ? turn + 1'b1 : '0;
+            end
         end
     end
 
@@ -75,7 +88,7 @@ module fsc_miss_station #(
     );
 
     always_ff @(posedge data_clk) begin
-        out_data <= pick_upstream ? upstream_data : own_data;
+        out_data <= grant_upstream ? upstream_data : own_data;
     end
 
 endmodule
