@@ -25,8 +25,6 @@ module fsc_response_crossbar #(
     output logic [1:0]         hit_event
 );
 
-    localparam int OWED_WIDTH = $clog2(QUEUE_DEPTH + 2) + 1;
-
     logic [BANKS-1:0] input_valid [2];
     logic [95:0]      input_data  [BANKS];
 
@@ -86,10 +84,9 @@ module fsc_response_crossbar #(
         end
 
         for (genvar p = 0; p < 2; p++) begin : g_port
-            logic                  taken;
-            logic [OWED_WIDTH-1:0] owed;
-            logic [OWED_WIDTH-1:0] pending;
-            logic                  send;
+            logic                   taken;
+            logic [QUEUE_DEPTH:0]   owed;
+            logic                   send;
 
             assign taken = grant[p][b];
 
@@ -108,17 +105,23 @@ module fsc_response_crossbar #(
             );
 
             // Response credits
-            assign pending = owed
-                           + OWED_WIDTH'(taken)
-                           + (credit_start ? OWED_WIDTH'(QUEUE_DEPTH) : '0);
-            assign send    = (pending != '0);
+            // One credit leaves per cycle while any is owed. The owed count is
+            // a thermometer code (bit k set while more than k are owed), so
+            // the late grant only selects between holding and shifting it.
+            // Nothing can be granted before the bank's first ready bit, so
+            // nothing is owed when its first credits start.
+            assign send = taken | credit_start | owed[0];
 
             always_ff @(posedge clk) begin
                 if (unit_rst) begin
                     owed                   <= '0;
                     response_credit[2*b+p] <= 1'b0;
                 end else begin
-                    owed                   <= pending - OWED_WIDTH'(send);
+                    if (credit_start) begin
+                        owed <= {taken, {QUEUE_DEPTH{1'b1}}} >> 1;
+                    end else if (!taken) begin
+                        owed <= owed >> 1;
+                    end
                     response_credit[2*b+p] <= send;
                 end
             end
@@ -134,7 +137,7 @@ module fsc_response_crossbar #(
             .WIDTH (BANKS)
         ) u_arbiter (
             .clk     (clk),
-            .rst     (unit_rst),
+            .rst          (unit_rst),
             .request (head_valid[p]),
             .urgent  (backlog[p]),
             .grant   (grant[p])
