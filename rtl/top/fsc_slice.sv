@@ -374,16 +374,21 @@ module fsc_slice (
         // on their way west pass a register in the middle of the slice,
         // because one cycle does not cross it.
         if (b == 2) begin : g_middle
-            logic       ready_east;
-            logic [3:0] events_west;
+            fsc_place_register #(
+                .WIDTH (1)
+            ) u_ready_east (
+                .clk (clk),
+                .d   (core_ready),
+                .q   (east_ready)
+            );
 
-            always_ff @(posedge clk) begin
-                ready_east  <= core_ready;
-                events_west <= east_events;
-            end
-
-            assign east_ready  = ready_east;
-            assign west_events = events_west;
+            fsc_place_register #(
+                .WIDTH (4)
+            ) u_events_west (
+                .clk (clk),
+                .d   (east_events),
+                .q   (west_events)
+            );
         end
 
         // Bank reset
