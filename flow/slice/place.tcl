@@ -32,6 +32,9 @@ if {[file tail $bank_views] eq "trial_views"} {
 # Global placement
 # ----------------------------------------------------------------------------
 
+# Long top wires route on M4 and M6 across and M3, M5 and M7 up, so the
+# estimate takes those layers in place of the platform's 32 ohm/um.
+set_wire_rc -signal -layers {M3 M4 M5 M6 M7}
 set_wire_rc -clock -layer M5
 global_placement -routability_driven -density 0.70 -pad_left 1 -pad_right 1
 
@@ -47,7 +50,21 @@ estimate_parasitics -placement
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
 
+# Synthesis leaves nine tie cells, which fed the bank identifiers and the
+# shift inputs that the row ends leave unused across the whole slice. Each
+# load gets its own tie cell beside it.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# Case analysis holds scan_en and test_mode, and repair_design leaves a
+# constant net alone, so they are freed for the electrical repair. The bank
+# views give their input pins no slew limit, so a lane net that reaches
+# four banks carried 3.4 ns of slew at the far bank: the design limit of
+# the cell views stands in for the bank pins here.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition 320 [current_design]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 set unit_report $build_dir/$::env(STAGE_OUT)_units.txt
 file delete $unit_report
