@@ -55,7 +55,7 @@ proc swap_scan_flops {} {
 # The port behind a clock pin, through clock gates, buffers and inverters.
 proc clock_source {iterm} {
     set net [$iterm getNet]
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }
@@ -166,4 +166,112 @@ proc stitch_top_chains {} {
     }
     stitch_chain [dict get $domains clk] {scan_in[8]} {scan_out[8]}
     stitch_chain [dict get $domains hclk] {scan_in[9]} {scan_out[9]}
+}
+
+# ----------------------------------------------------------------------------
+# Chain order by clock leaf
+# ----------------------------------------------------------------------------
+
+# Once the tree is built, flops on one leaf net of the tree share a clock
+# edge, while neighbours on different leaves can be 100 ps or more apart,
+# which broke the hold check of 18,692 scan hops. The clk chain is then
+# stitched again leaf by leaf: leaves in their region by the snake order of
+# their centre, and flops within a leaf by location, so most hops stay
+# within one leaf. The buffers that the old hops leave without a load are
+# removed.
+proc restitch_by_leaf {port_in port_out} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set band_height [expr {round(5.4 * $units)}]
+    set top_band [expr {[[$block getDieArea] yMax] / $band_height}]
+    set region_order {west channel1 channel2 channel3 east}
+
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[clock_source [$inst findITerm CLK]] ne "clk"} continue
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+
+    set keys {}
+    dict for {leaf flops} $leaves {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $flops]}]
+        set y [expr {$sum_y / [llength $flops]}]
+        set group [[lindex $flops 0] getGroup]
+        set region [lsearch $region_order [expr {$group eq "NULL" ? "west" : [$group getName]}]]
+        set band [expr {$y / $band_height}]
+        if {$region % 2} {
+            set band [expr {$top_band - $band}]
+        }
+        lappend keys [list $region $band [expr {$band % 2 ? -$x : $x}] $flops]
+    }
+    set keys [lsort -integer -index 2 $keys]
+    set keys [lsort -integer -index 1 $keys]
+    set keys [lsort -integer -index 0 $keys]
+
+    set order {}
+    foreach key $keys {
+        set flops {}
+        foreach inst [lindex $key 3] {
+            lassign [$inst getLocation] x y
+            lappend flops [list [expr {$y / $band_height}] $x $inst]
+        }
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {
+            lappend order [lindex $entry 2]
+        }
+    }
+
+    set old_nets {}
+    foreach inst $order {
+        set scan_input [$inst findITerm SI]
+        lappend old_nets [$scan_input getNet]
+        $scan_input disconnect
+    }
+    set output [$block findBTerm $port_out]
+    lappend old_nets [$output getNet]
+    $output disconnect
+
+    set previous [[$block findBTerm $port_in] getNet]
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    $output connect $previous
+
+    # Buffers left without a load, and the chains of them behind.
+    set removed 0
+    set pending [lsort -unique $old_nets]
+    while {[llength $pending]} {
+        set next {}
+        foreach net $pending {
+            if {[llength [$net getBTerms]]} continue
+            set loads 0
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    incr loads
+                }
+            }
+            if {$loads || $driver eq ""} continue
+            if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+            set input_net [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed
+            if {$input_net ne "NULL"} {
+                lappend next $input_net
+            }
+        }
+        set pending [lsort -unique $next]
+    }
+    puts "scan.tcl: [llength $order] clk flops on [dict size $leaves] leaves restitched, $removed idle buffers removed"
 }

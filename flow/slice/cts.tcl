@@ -1,0 +1,129 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, setup repair at SS and hold repair at FF
+# ============================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set build_dir $::env(BUILD_DIR)
+set sdc_file [file dirname $flow_dir]/constraints/fsc_slice.sdc
+
+read_db $build_dir/$::env(STAGE_IN).odb
+source $flow_dir/slice/corners.tcl
+set ::env(SIGNOFF_MODE) func
+read_sdc $sdc_file
+set_thread_count $::env(NUM_CORES)
+set_routing_layers -signal M2-M7 -clock M4-M7
+source $flow_dir/slice/fences.tcl
+source $flow_dir/slice/report.tcl
+source $flow_dir/slice/scan.tcl
+set_wire_rc -signal -layers {M3 M4 M5 M6 M7}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The bank views give each bank's clock pin its own tree's insertion delay,
+# which the builder balances the top's registers against. The trial views
+# have no tree behind that pin (1.5 to 4.5 ns of unbuffered net), so with
+# them the delay is ignored and paths into the banks are cut from repair.
+set trial_views [expr {[file tail $bank_views] eq "trial_views"}]
+set insertion [expr {$trial_views ? "-no_insertion_delay" : ""}]
+if {$trial_views} {
+    set_false_path -from [get_pins u_bank*/clk]
+    set_false_path -to [get_pins -of_objects [get_cells u_bank*] -filter "direction == input"]
+}
+
+# One tree over the whole slice clustered sinks across the banks, and their
+# leaf buffers were legalized into a fence away from half their flops: the
+# arrivals at SS spread over 300 ps and 7,500 functional hold checks failed.
+# Each region's clock pins now hang on a buffer of its own in the region's
+# middle, so every leaf cluster stays within one region. The banks stay on
+# the root.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+set die [$block getDieArea]
+set region_loads {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    set group [[$iterm getInst] getGroup]
+    dict lappend region_loads [expr {$group eq "NULL" ? "west" : [$group getName]}] $iterm
+}
+dict for {region iterms} $region_loads {
+    set fence [$block findRegion $region]
+    set box [lindex [$fence getBoundaries] 0]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] clkregion_$region]
+    set net [odb::dbNet_create $block clk_$region]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    [lindex [$fence getGroups] 0] addInst $buffer
+    puts "cts.tcl: $region clock buffer with [llength $iterms] loads"
+}
+global_connect
+
+set_wire_rc -clock -layer M5
+# Sink clustering spread the register arrivals over 180 ps between the tenth
+# and ninetieth percentile at SS, against 130 ps without it.
+clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
+    -repair_clock_nets -dont_use_dummy_load {*}$insertion
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean register arrival, so the SDC is read
+# again with the tree in place.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+if {$trial_views} {
+    set_false_path -from [get_pins u_bank*/clk]
+    set_false_path -to [get_pins -of_objects [get_cells u_bank*] -filter "direction == input"]
+}
+estimate_parasitics -placement
+
+set tree_report $build_dir/$::env(STAGE_OUT)_clocks.txt
+sta::redirect_file_begin $tree_report
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+sta::redirect_file_end
+
+legalize_in_fences
+restitch_by_leaf {scan_in[8]} {scan_out[8]}
+estimate_parasitics -placement
+set unit_report $build_dir/$::env(STAGE_OUT)_units.txt
+file delete $unit_report
+report_top_units $unit_report "clock tree"
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+
+# Setup is repaired against the slow views and hold against the fast ones,
+# with 10 ps of hold margin for the routed parasitics.
+repair_timing -setup -repair_tns 20
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+estimate_parasitics -placement
+
+# Shift hold: the scan hops from one flop's QN to the next flop's SI are
+# timed with scan_en high and repaired at the same margin. Hold does not
+# depend on the period, so the functional clocks serve, and test_mode stays
+# low so that the registers behind clock gates keep their clock.
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+legalize_in_fences
+estimate_parasitics -placement
+
+write_db $build_dir/$::env(STAGE_OUT).odb
+report_top_units $unit_report "setup and hold repair, legalized"
+source $flow_dir/common/timing_report.tcl
+puts [exec cat $tree_report]
+puts [exec cat $unit_report]

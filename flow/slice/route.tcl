@@ -1,0 +1,15 @@
+# ============================================================================
+# route.tcl
+# Detailed route, M2 to M7
+# ============================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set build_dir $::env(BUILD_DIR)
+
+read_db $build_dir/$::env(STAGE_IN).odb
+set_thread_count $::env(NUM_CORES)
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $build_dir/$::env(STAGE_OUT)_drc.rpt -droute_end_iter 64 -verbose 1
+
+write_db $build_dir/$::env(STAGE_OUT).odb
