@@ -228,11 +228,14 @@ along the whole west region. In the first, the round robin grants from the
 registered fill levels of the queues and the valid bits of the input
 registers, and the grant is held in the queue as a one-hot slot select. In
 the second, only the queue granted in the cycle before drives its entry, and
-the port's response is the OR of its eight queues. Every response is written
-into its queue, even one that is granted in the cycle in which it arrives, so
-the entry still holds it in the second stage. The credit for a granted entry
-is returned in the first stage, so the extra stage leaves the credit loop and
-the throughput unchanged.
+the port's response is the OR of its eight queues. The queue applies the
+grant to its read slot and fill level in the second stage as well, and the
+arbiter discounts the grant of the cycle before from the fill levels that it
+reads, so the grant crosses the west region only once in a cycle. Every
+response is written into its queue, even one that is granted in the cycle in
+which it arrives, so the entry still holds it in the second stage. The credit
+for a granted entry is returned when the queue applies the grant, one cycle
+after the grant, which lengthens the response-credit loop by one cycle.
 
 3.5 Miss and evict chains
 -------------------------

@@ -28,9 +28,11 @@ module fsc_response_crossbar #(
     logic [BANKS-1:0] input_valid [2];
     logic [95:0]      input_data  [BANKS];
 
-    logic [BANKS-1:0] head_valid [2];
-    logic [BANKS-1:0] backlog    [2];
+    logic [2:0]       fill       [2][BANKS];
+    logic [BANKS-1:0] request    [2];
+    logic [BANKS-1:0] urgent     [2];
     logic [BANKS-1:0] grant      [2];
+    logic [BANKS-1:0] applied    [2];
     logic [95:0]      taken_data [2][BANKS];
     logic [95:0]      merged     [2];
     logic [1:0]       granted;
@@ -88,28 +90,30 @@ module fsc_response_crossbar #(
             logic [QUEUE_DEPTH:0]   owed;
             logic                   send;
 
-            assign taken = grant[p][b];
+            assign taken = applied[p][b];
 
             fsc_response_queue #(
                 .DEPTH (QUEUE_DEPTH)
             ) u_queue (
-                .clk        (clk),
-                .rst        (unit_rst),
-                .test_mode  (test_mode),
-                .push_valid (input_valid[p][b]),
-                .push_data  (input_data[b]),
-                .head_valid (head_valid[p][b]),
-                .backlog    (backlog[p][b]),
-                .head_taken (taken),
-                .taken_data (taken_data[p][b])
+                .clk          (clk),
+                .rst          (unit_rst),
+                .test_mode    (test_mode),
+                .push_valid   (input_valid[p][b]),
+                .push_data    (input_data[b]),
+                .fill         (fill[p][b]),
+                .head_taken   (grant[p][b]),
+                .head_applied (applied[p][b]),
+                .taken_data   (taken_data[p][b])
             );
 
             // Response credits
-            // One credit leaves per cycle while any is owed. The owed count is
-            // a thermometer code (bit k set while more than k are owed), so
-            // the late grant only selects between holding and shifting it.
-            // Nothing can be granted before the bank's first ready bit, so
-            // nothing is owed when its first credits start.
+            // The credit of a granted entry leaves when the queue applies the
+            // grant, one cycle after it was made, and one credit leaves per
+            // cycle while any is owed. The owed count is a thermometer code
+            // (bit k set while more than k are owed), so the grant only
+            // selects between holding and shifting it. Nothing can be granted
+            // before the bank's first ready bit, so nothing is owed when its
+            // first credits start.
             assign send = taken | credit_start | owed[0];
 
             always_ff @(posedge clk) begin
@@ -132,16 +136,33 @@ module fsc_response_crossbar #(
     // Queues holding half their depth or more go first. Their banks are short
     // of response credits and stall every lookup behind the blocked one, so
     // serving them first keeps the port busy.
+    // The queues apply a grant one cycle after it is made, so the arbiter
+    // discounts the grant of the cycle before from the fill flags it reads.
+    // Each queue and the arbiter then close their own loop within the cycle,
+    // and the grant crosses the west region only once.
     for (genvar p = 0; p < 2; p++) begin : g_port
+        for (genvar b = 0; b < BANKS; b++) begin : g_bank
+            assign request[p][b] = fill[p][b][1] | (fill[p][b][0] & ~applied[p][b]) | input_valid[p][b];
+            assign urgent[p][b]  = applied[p][b] ? fill[p][b][2] : fill[p][b][1];
+        end
+
         fsc_round_robin #(
             .WIDTH (BANKS)
         ) u_arbiter (
             .clk     (clk),
-            .rst          (unit_rst),
-            .request (head_valid[p]),
-            .urgent  (backlog[p]),
+            .rst     (unit_rst),
+            .request (request[p]),
+            .urgent  (urgent[p]),
             .grant   (grant[p])
         );
+
+        always_ff @(posedge clk) begin
+            if (unit_rst) begin
+                applied[p] <= '0;
+            end else begin
+                applied[p] <= grant[p];
+            end
+        end
 
         // Data stage
         // Only the queue taken in the previous cycle drives its data, so the
@@ -161,7 +182,7 @@ module fsc_response_crossbar #(
             rsp0_valid <= 1'b0;
             rsp1_valid <= 1'b0;
         end else begin
-            granted    <= {(head_valid[1] != '0), (head_valid[0] != '0)};
+            granted    <= {(grant[1] != '0), (grant[0] != '0)};
             rsp0_valid <= granted[0];
             rsp1_valid <= granted[1];
         end

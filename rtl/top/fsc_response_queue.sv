@@ -13,15 +13,16 @@ module fsc_response_queue #(
     input  logic        push_valid,
     input  logic [95:0] push_data,
 
-    output logic        head_valid,
-    output logic        backlog,
+    output logic [2:0]  fill,
     input  logic        head_taken,
+    input  logic        head_applied,
     output logic [95:0] taken_data
 );
 
     logic [95:0]      entry [DEPTH];
     logic [DEPTH-1:0] write_slot;
     logic [DEPTH-1:0] read_slot;
+    logic [DEPTH-1:0] next_slot;
     logic [DEPTH-1:0] level;
     logic [DEPTH-1:0] taken_slot;
 
@@ -47,12 +48,18 @@ module fsc_response_queue #(
         assign entry[i] = entry_data;
     end
 
-    // Flags
-    // level[i] is set while more than i entries are held.
-    assign head_valid = level[0] | push_valid;
-    assign backlog    = level[DEPTH/2 - 1];
+    // Fill flags
+    // level[i] is set while more than i entries are held. The arbiter reads
+    // the lowest, the middle and the one above it, and discounts the grant
+    // that this queue applies in the same cycle.
+    assign fill = {level[DEPTH/2], level[DEPTH/2 - 1], level[0]};
 
     // Slots and fill level
+    // A grant is applied one cycle after it is made. Until then the read
+    // slot still points at the entry it took, so a grant in that cycle takes
+    // the entry after it.
+    assign next_slot = head_applied ? {read_slot[DEPTH-2:0], read_slot[DEPTH-1]} : read_slot;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             write_slot <= DEPTH'(1);
@@ -63,15 +70,13 @@ module fsc_response_queue #(
             if (push_valid) begin
                 write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
             end
-            if (head_taken) begin
-                read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
-            end
-            if (push_valid & ~head_taken) begin
+            read_slot <= next_slot;
+            if (push_valid & ~head_applied) begin
                 level <= {level[DEPTH-2:0], 1'b1};
-            end else if (head_taken & ~push_valid) begin
+            end else if (head_applied & ~push_valid) begin
                 level <= {1'b0, level[DEPTH-1:1]};
             end
-            taken_slot <= head_taken ? read_slot : '0;
+            taken_slot <= head_taken ? next_slot : '0;
         end
     end
 
