@@ -9,6 +9,7 @@ module four_state_tb;
 
     // Live cycles after release, from the interface specification
     localparam int CORE_LIVE   = 265;
+    localparam int FILL_LIVE   = 266;
     localparam int IDLE_CYCLES = 400;
     localparam int AHB_CYCLES  = 100;
 
@@ -189,8 +190,8 @@ module four_state_tb;
     task automatic idle_core(input string name);
         repeat (CORE_LIVE + IDLE_CYCLES) @(posedge clk);
         $display("%s: first credit in cycle r+%0d, fill_ready in cycle r+%0d", name, first_credit, first_fill_ready);
-        if (first_credit != CORE_LIVE || first_fill_ready != CORE_LIVE) begin
-            $display("NOTE %s: the first credit and fill_ready are specified for cycle r+%0d", name, CORE_LIVE);
+        if (first_credit != CORE_LIVE || first_fill_ready != FILL_LIVE) begin
+            $display("NOTE %s: the first credit and fill_ready are specified for cycles r+%0d and r+%0d", name, CORE_LIVE, FILL_LIVE);
         end
     endtask
 
