@@ -56,6 +56,9 @@ estimate_parasitics -placement
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
+# The new tie cells leave the estimate stale (EST-0104 in repair_design).
+estimate_parasitics -placement
+
 # Case analysis holds scan_en and test_mode, and repair_design leaves a
 # constant net alone, so they are freed for the electrical repair. The bank
 # views give their input pins no slew limit, so a lane net that reaches
