@@ -27,6 +27,15 @@ name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and the chain is stitched after synthesis"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -26,18 +26,35 @@ set flops [lsort -integer -index 0 $flops]
 # Chain ends
 # ----------------------------------------------------------------------------
 
+# Synthesis ties scan_out low, at times through a buffer. That tie logic
+# is removed back to the tie cell, since a net left behind keeps the name
+# scan_out and the written netlist then drives the port twice.
 set chain_in [[$block findBTerm scan_in] getNet]
 set chain_out [$block findBTerm scan_out]
 set old_out [$chain_out getNet]
 $chain_out disconnect
-foreach iterm [$old_out getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
+while {$old_out ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$old_out getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || [llength [$old_out getBTerms]] > 0} break
+    set next NULL
+    if {$driver ne ""} {
+        set master [[$driver getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} break
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }
+        }
         odb::dbInst_destroy $driver
     }
-}
-if {[llength [$old_out getITerms]] == 0 && [llength [$old_out getBTerms]] == 0} {
     odb::dbNet_destroy $old_out
+    set old_out $next
 }
 
 # ----------------------------------------------------------------------------
