@@ -36,10 +36,12 @@ report_tns -digits 1
 # Electrical and setup repair
 # ----------------------------------------------------------------------------
 
-# Case analysis holds scan_en and test_mode, and repair_design leaves a
-# constant net alone, so their 7,500 loads went unbuffered. They are freed
-# for the electrical repair only.
+# Case analysis holds scan_en and test_mode, and repair_design and
+# buffer_ports leave a constant net alone, so their 7,500 loads went
+# unbuffered. They are freed for the port buffers and the electrical repair
+# only. Every port gets a buffer of its own, which sign-off asks for.
 unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
