@@ -64,11 +64,15 @@ Placed bank at SS, func mode, ideal clocks, make place-bank at 8 threads::
   0d31c89                           -65.3     -16,746.0    -7.0      47,403   7,015 um2   18.1 %   8 min 49 s
   72e8940, die 163.73 um            -13.7        -497.9    -7.0      46,503   6,806 um2   16.5 %   5 min 20 s
   72e8940, die 163.84 um            -14.8        -480.3    -7.0      46,736   6,819 um2   16.4 %   5 min 30 s
+  c5b8aaa, port buffers, 163.84 um  -41.7     -12,854.4   +12.3     48,254   6,968 um2   17.6 %   about 6 min
 
 The second row rebuilt the bank on the committed slice netlist's region
 areas (die 163.73 um), the third on the region areas of the slice RTL in
 the working tree at the time (163.84 um), which is what the back-end stages
-start from. check_floorplan.tcl passed 2903 checks on the third.
+start from. The last row adds a buffer at every port, which sign-off asks
+for. It costs about 27 ps on the crossings over the wall (ec_e_data -41.7
+ps) and keeps the placed bank within 5% of the period. check_floorplan.tcl
+passed 2903 checks on the third and the last.
 
 The worst crossing of the second row, rl_e[3] to rl_w[103], takes 123.2 ps
 (468.2 ps at the output), or 153.8 ps when the same placement is read with
