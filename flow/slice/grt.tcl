@@ -35,7 +35,11 @@ legalize_in_fences
 # M8 and M9 carry the grid only.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.10
-global_route -congestion_iterations 30 -verbose \
+# After the clock tree and hold repair, 30 extra iterations left overflow in
+# the west region and the router started 30 more with the clock rules
+# dropped, a minute each. The route takes 10 and leaves what remains to the
+# detailed router, with the congestion report kept.
+global_route -allow_congestion -congestion_iterations 10 -verbose \
     -congestion_report_file $build_dir/$::env(STAGE_OUT)_congestion.rpt
 estimate_parasitics -global_routing
 
