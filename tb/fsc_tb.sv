@@ -236,9 +236,13 @@ module fsc_tb;
     int            workload_conflict_percent;
     int            workload_bank;
 
-    // Port 0 responses per bank and evict banks in transfer order
+    // Port 0 responses per bank, and transfer order of responses, misses and evicts
     longint        bank_responses     [BANKS];
     longint        bank_last_response [BANKS];
+    int            response_banks  [2][$];
+    longint        response_cycles [2][$];
+    int            miss_banks  [$];
+    longint        miss_cycles [$];
     int            evict_banks [$];
 
     // Set residents in fill order, for directed victim checks
@@ -448,9 +452,13 @@ module fsc_tb;
         end
 
         // Responses
-        for (int p = 0; p < 2; p++)
-            if (rsp_valid[p])
+        for (int p = 0; p < 2; p++) begin
+            if (rsp_valid[p]) begin
                 model.response(p, rsp_data[p], finished);
+                response_banks[p].push_back(int'(rsp_data[p][94:92]));
+                response_cycles[p].push_back(finished);
+            end
+        end
         if (rsp_valid[0]) begin
             bank_responses[rsp_data[0][94:92]]++;
             bank_last_response[rsp_data[0][94:92]] = finished;
@@ -467,6 +475,8 @@ module fsc_tb;
             fill.record = model.miss(miss_data, finished, bank, entry);
             fill.due    = finished + drive_range(fill_delay_min, fill_delay_max);
             pending_fills.push_back(fill);
+            miss_banks.push_back(bank);
+            miss_cycles.push_back(finished);
         end else if (miss_valid) begin
             miss_wait = 1;
             miss_held = miss_data;

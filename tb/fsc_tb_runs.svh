@@ -193,6 +193,9 @@
         order_set_storm();
         order_two_fills();
         order_slot_reuse();
+        order_round_robin();
+        order_replay_ports();
+        order_miss_pace();
         flush();
     endtask
 
@@ -464,6 +467,123 @@
                 fail_now($sformatf("bank %0d finished its burst at %0d of %0d cycles", b,
                                    bank_last_response[b] - start, finish - start));
         end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Response round robin
+    // ------------------------------------------------------------------------
+
+    // Cycles for which a lookup right behind another of its set is held at
+    // issue, from the gap between their responses on an idle port
+    task automatic interlock_delay(int port, output int delay);
+        key_t   keys [$];
+        int     set;
+        longint base;
+        set = test_range(0, SETS - 1);
+        keys.push_back(key_in(0, set));
+        keys.push_back(key_in(0, set));
+        warm(keys, port);
+        response_cycles[port].delete();
+        base = cycle + 8;
+        send(port, keys[0], 2'd0, 24'd0, base);
+        send(port, keys[1], 2'd0, 24'd0, base + 1);
+        wait_idle();
+        check(response_cycles[port].size() == 2, "interlock probe: two responses expected");
+        delay = int'(response_cycles[port][1] - response_cycles[port][0]) - 1;
+        $display("MEASURE port %0d set_interlock_delay %0d", port, delay);
+        check(delay >= 1, "second lookup of a set not held behind the first");
+    endtask
+
+    // A held lookup of bank low reaches the crossbar in the same cycle as a
+    // lookup of bank low + 1. The pointer has just passed bank low, whose first
+    // lookup was the last grant, so bank low + 1 must be answered first.
+    task automatic order_round_robin();
+        for (int port = 0; port < 2; port++) begin
+            int delay;
+            interlock_delay(port, delay);
+            for (int low = 0; low < BANKS - 1; low++) begin
+                key_t   keys [$];
+                int     set;
+                longint base;
+                set = test_range(0, SETS - 1);
+                keys.push_back(key_in(low, set));
+                keys.push_back(key_in(low, set));
+                keys.push_back(key_in_bank(low + 1));
+                warm(keys, port);
+                response_banks[port].delete();
+                base = cycle + 8;
+                send(port, keys[0], 2'd0, 24'd0, base);
+                send(port, keys[1], 2'd0, 24'd0, base + 1);
+                send(port, keys[2], 2'd0, 24'd0, base + 1 + delay);
+                wait_idle();
+                if (response_banks[port].size() != 3 || response_banks[port][0] != low
+                    || response_banks[port][1] != low + 1 || response_banks[port][2] != low)
+                    fail_now($sformatf("port %0d: banks %0d and %0d met after a grant to bank %0d, answered as %p",
+                                       port, low, low + 1, low, response_banks[port]));
+            end
+        end
+    endtask
+
+    // Replays of half the banks alternate between the ports while every bank
+    // crowds port 0, so a replay often has a credit only for the port of the
+    // context before it. Each round of requests is spaced in time, so that
+    // the contexts of a bank are parked with their ports alternating.
+    task automatic order_replay_ports();
+        for (int half = 0; half < 2; half++) begin
+            key_t   keys [BANKS];
+            longint base;
+            fill_hold = 1;
+            for (int b = 0; b < BANKS; b++)
+                keys[b] = key_in_bank(b);
+            base = cycle + 4;
+            for (int i = 0; i < 40; i++)
+                for (int b = 0; b < BANKS; b++)
+                    send(b % 2 == half ? i % 2 : 0, keys[b], 2'd1, random_wstate(), base + 8 * i);
+            wait_sent();
+            while (model.busy_entries() != BANKS)
+                @(negedge clk);
+            wait_cycles(40);
+            fill_hold = 0;
+            wait_idle(4000);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Miss chain pace
+    // ------------------------------------------------------------------------
+
+    // A backlog of misses in one row, released at once. Each station grants
+    // for the next cycle while its entry is being taken, and so does the
+    // port. The port's idle grant goes to row 1 when row 0 has nothing, so a
+    // row 1 backlog leaves every second cycle and a row 0 backlog every third.
+    task automatic order_miss_pace();
+        for (int row = 0; row < 2; row++) begin
+            int gaps [$];
+            int pace;
+            default_table();
+            miss_ready_percent = 0;
+            for (int i = 0; i < 6; i++)
+                for (int column = 0; column < 4; column++)
+                    send((i + column) % 2, key_in_bank(4 * row + column), 2'd0, 24'd0);
+            wait_sent();
+            wait_cycles(100);
+            miss_cycles.delete();
+            miss_ready_percent = 100;
+            wait_idle();
+            check(miss_cycles.size() == 24, "miss pace: 24 misses expected");
+            pace = row == 1 ? 2 : 3;
+            for (int i = 1; i < 16; i++)
+                gaps.push_back(int'(miss_cycles[i] - miss_cycles[i - 1]));
+            $display("MEASURE row %0d miss gaps %p", row, gaps);
+            foreach (gaps[i]) begin
+                if (gaps[i] > pace) begin
+                    fail_now($sformatf("row %0d backlog: misses %0d and %0d left %0d cycles apart, expected %0d",
+                                       row, i, i + 1, gaps[i], pace));
+                    break;
+                end
+            end
+        end
+        default_table();
     endtask
 
     // Hits, fills and scanner evictions meeting in a few sets of one bank
