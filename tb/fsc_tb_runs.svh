@@ -629,6 +629,8 @@
         flush();
         evict_done_race();
         flush();
+        evict_station_turns();
+        flush();
         evict_table_wrap();
     endtask
 
@@ -863,6 +865,60 @@
         if (first[0] < pairs - 1 || first[1] < pairs - 1)
             fail_now($sformatf("first %0d held evicts left as %0d of row 0 and %0d of row 1",
                                2 * pairs, first[0], first[1]));
+        default_table();
+    endtask
+
+    // Eight held evicts in each of the first three columns of both rows, let
+    // out slowly so that every station stays full. The column 2 station gives
+    // its upstream chain two turns for each turn of its own bank.
+    task automatic evict_station_turns();
+        key_t keys [$];
+        int   sets [BANKS][2];
+        int   banks [6];
+        banks = '{0, 1, 2, 4, 5, 6};
+        default_table();
+        fill_delay_min = 10;
+        fill_delay_max = 10;
+        foreach (banks[i]) begin
+            for (int s = 0; s < 2; s++) begin
+                sets[banks[i]][s] = test_range(0, SETS - 1);
+                for (int k = 0; k < 4; k++)
+                    keys.push_back(key_in(banks[i], sets[banks[i]][s]));
+            end
+        end
+        warm(keys);
+
+        evict_ready_percent = 0;
+        foreach (banks[i])
+            for (int s = 0; s < 2; s++)
+                for (int k = 0; k < 4; k++)
+                    send(k % 2, key_in(banks[i], sets[banks[i]][s]), 2'd1, random_wstate());
+        wait_sent();
+        wait_cycles(600);
+        foreach (banks[i])
+            check(model.owed_evicts_of(banks[i]) == 8, $sformatf("bank %0d holds %0d of 8 evicts",
+                                                                  banks[i], model.owed_evicts_of(banks[i])));
+
+        evict_banks.delete();
+        evict_ready_percent = 25;
+        wait_idle(6000);
+        for (int row = 0; row < 2; row++) begin
+            int order [$];
+            foreach (evict_banks[i])
+                if (evict_banks[i] / 4 == row)
+                    order.push_back(evict_banks[i] % 4);
+            $display("MEASURE row %0d evict columns %p", row, order);
+            check(order.size() == 24, $sformatf("row %0d: %0d of 24 held evicts left", row, order.size()));
+
+            // The first records were already in the stations when the port opened
+            for (int i = 6; i + 4 <= 18; i++) begin
+                if (order[i] != 2 && order[i + 1] != 2 && order[i + 2] != 2 && order[i + 3] != 2) begin
+                    fail_now($sformatf("row %0d: held evicts %0d to %0d came from upstream only, column 2 still held some",
+                                       row, i, i + 3));
+                    break;
+                end
+            end
+        end
         default_table();
     endtask
 
