@@ -953,16 +953,106 @@
     // ========================================================================
 
     task automatic run_aging();
-        watchdog_cycles = cycle + 60000;
+        watchdog_cycles = cycle + 90000;
+        aging_idle_pass();
         aging_saturated(3, 4, 1);
         for (int b = 0; b < BANKS; b++)
             if (b != 3)
-                aging_saturated(b, 8, 0);
+                aging_own_slot(b);
     endtask
 
-    // Both ports keep one bank's queue full while its idle flows go stale. The
-    // first bank waits for every idle flow, the others only for their first, with
-    // the idle flows spread over the sets so that one is reached early.
+    // An idle bank scans in free slots, so its pass takes far less than the
+    // 16,384 cycles of its own slot alone. Two flows per bank, half the sets
+    // apart, make the pass at least half a round.
+    task automatic aging_idle_pass();
+        key_t   keys [$];
+        longint start;
+        for (int b = 0; b < BANKS; b++) begin
+            int set;
+            set = test_range(0, SETS - 1);
+            keys.push_back(key_in(b, set));
+            keys.push_back(key_in(b, (set + SETS / 2) % SETS));
+        end
+        warm(keys);
+        time_step = 4;
+        set_aging(1, 0);
+        start = cycle;
+        while (model.cached_flows() != 0 || evict_valid) begin
+            @(negedge clk);
+            if (cycle - start > AGING_PASS / 4)
+                fail_now($sformatf("idle slice: %0d flows not aged within %0d cycles", model.cached_flows(), AGING_PASS / 4));
+        end
+        $display("MEASURE idle_pass_cycles %0d", cycle - start);
+        set_aging(0, TIMEOUT_RESET);
+        time_step = 0;
+        wait_cycles(8);
+    endtask
+
+    // Both ports keep one bank's queue full with hits and a few new flows,
+    // whose fills and key writes take the way registers and the key buffer
+    // from time to time. The own slot still scans one set in every 64 cycles,
+    // so stale flows in every eighth set are aged 512 cycles apart. One slot
+    // of slack covers a forced scan held for a few cycles.
+    task automatic aging_own_slot(int bank);
+        key_t        idle [$];
+        key_t        hot [$];
+        longint      aged_at [$];
+        longint      stale_cycle;
+        longint      deadline;
+        logic [15:0] last_seen;
+        int          base;
+        int          bound;
+        base = test_range(0, 7);
+        for (int i = 0; i < SETS / 8; i++)
+            idle.push_back(key_in(bank, base + 8 * i));
+        for (int i = 0; i < 8; i++)
+            hot.push_back(key_in_bank(bank));
+        warm(idle);
+        warm(hot);
+        last_seen = time_pins;
+
+        hot_keys = hot;
+        workload_hot_percent      = 97;
+        workload_conflict_percent = 0;
+        workload_bank             = bank;
+        time_step = 4;
+        set_aging(1, 8);
+        workload_on = 1;
+
+        while (16'(time_pins - last_seen) <= 16'd8)
+            @(negedge clk);
+        stale_cycle = cycle + 3;
+        bound       = 8 * 64 + 64;
+        deadline    = stale_cycle + 6 * bound;
+        while (aged_at.size() < 5 && cycle <= deadline) begin
+            @(negedge clk);
+            foreach (idle[i]) begin
+                if (model.flows[idle[i]].residency == FLOW_ABSENT) begin
+                    aged_at.push_back(cycle);
+                    idle.delete(i);
+                    break;
+                end
+            end
+        end
+        workload_on   = 0;
+        workload_bank = -1;
+        $display("MEASURE bank %0d own slot aged at %p after %0d", bank, aged_at, stale_cycle);
+        if (aged_at.size() < 5)
+            fail_now($sformatf("saturated bank %0d aged %0d of 5 stale flows in %0d cycles", bank, aged_at.size(), 6 * bound));
+        if (aged_at[0] - stale_cycle > bound)
+            fail_now($sformatf("saturated bank %0d aged its first stale flow after %0d cycles, bound %0d",
+                               bank, aged_at[0] - stale_cycle, bound));
+        for (int i = 1; i < aged_at.size(); i++)
+            if (aged_at[i] - aged_at[i - 1] > bound)
+                fail_now($sformatf("saturated bank %0d aged stale flows %0d cycles apart, bound %0d",
+                                   bank, aged_at[i] - aged_at[i - 1], bound));
+        wait_idle();
+        flush();
+    endtask
+
+    // Both ports keep one bank's queue full while its idle flows go stale. With
+    // every set, the run waits for every idle flow, else only for the first of
+    // flows spread over the sets so that one is reached early.
     task automatic aging_saturated(int bank, int idle_count, bit every);
         key_t        idle [$];
         key_t        hot [$];
