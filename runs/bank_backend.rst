@@ -139,7 +139,10 @@ place.tcl buffers every port. Both act at placement and are not in this
 layout. The placement with them reads -41.7 ps (TNS -12,854 ps, 48,254
 cells, SLVT 17.6 %) and passes check_floorplan.tcl. The port buffers cost
 about 27 ps on the wall's crossings. The rest stand on the bank's pending
-list.
+list. A second full run on the same layout, with the scan declared and the
+pending list in place, passed 20 checks and ended SIGNOFF OPEN (open:
+structure, routing, ir, drc, lvs, slack, clocks, electrical, record). An
+early run on the placement with the fixes passed its five checks.
 
 Hand-off views
 --------------
