@@ -20,7 +20,8 @@ include scripts/checks.mk
 
 SIGNOFF_OUT := build/signoff_runs
 
-.PHONY: signoff-function-bank signoff-function-slice signoff-early-bank signoff-early-slice
+.PHONY: signoff-function-bank signoff-function-slice signoff-early-bank signoff-early-slice \
+        signoff-coverage-bank signoff-coverage-slice
 
 # Lock, design, bench and mutants of each level.
 signoff-function: signoff-function-bank signoff-function-slice
@@ -30,6 +31,15 @@ signoff-function-bank:
 
 signoff-function-slice:
 	signoff run signoff/fsc_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/slice_function
+
+# Line and branch coverage of the benches, with the listed exclusions.
+signoff-coverage: signoff-coverage-bank signoff-coverage-slice
+
+signoff-coverage-bank:
+	signoff run signoff/fsc_bank.toml --only coverage --out $(SIGNOFF_OUT)/bank_coverage
+
+signoff-coverage-slice:
+	signoff run signoff/fsc_slice.toml --only coverage --out $(SIGNOFF_OUT)/slice_coverage
 
 # Constraints and taps before routing: the placed bank and the synthesized slice.
 signoff-early: signoff-early-bank signoff-early-slice
@@ -45,10 +55,12 @@ signoff-early-slice: $(SLICE_BUILD)/1_synth.v
 # ----------------------------------------------------------------------------
 
 # Two lanes run side by side: the function checks and the slice's early
-# sign-off (4 threads), and the bank flow with its early sign-off (8 threads).
-# Each step runs even if an earlier one failed, and the last line counts them.
+# sign-off (4 threads), and the bank flow with its early sign-off (8 threads),
+# the project's own checks on the placed bank, and coverage. Each step runs
+# even if an earlier one failed, and the last line counts them.
 CI_LANE_FUNCTION := signoff-function-bank signoff-function-slice signoff-early-slice
-CI_LANE_FLOW     := ci-flow signoff-early-bank
+CI_LANE_FLOW     := ci-flow signoff-early-bank checks-ci signoff-coverage-bank signoff-coverage-slice
+CI_STEPS         := $(words $(CI_LANE_FUNCTION) $(CI_LANE_FLOW))
 CI_LOG           := build/ci
 
 define ci_lane
@@ -70,7 +82,7 @@ ci:
 	@passed=$$(cat $(CI_LOG)/lane_*.txt | grep -c '^pass'); \
 	failed=$$(cat $(CI_LOG)/lane_*.txt | grep -c '^fail'); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 && test $$passed -eq 5
+	test $$failed -eq 0 && test $$passed -eq $(CI_STEPS)
 
 # Layout picture of the README, drawn from the placed slice
 picture: $(SLICE_BUILD)/3_place.odb
