@@ -9,27 +9,53 @@ Run table
 
 Each row is one run of the flow that decided something, and its record is
 the file of the same name in this folder. Slack is at SS in functional mode
-with 5% OCV and 25 ps setup uncertainty, on placement parasitics and before
-the clock tree (ideal clocks). Slice slack reads every path into a bank
-through the trial bank view, whose clock-tree path of 1.49 ns makes those
-paths meaningless until the bank has a tree, so the top's own worst group is
-given beside it. Overflow is the global router's total in gcell edges. No run
-has reached detailed routing, so there is no DRC count yet.
+with 5% OCV and 25 ps setup uncertainty. Up to placement it is read on
+placement parasitics with ideal clocks, after the clock tree with the tree
+propagated, and on the final layout with parasitics extracted by OpenRCX.
+Hold is the worse of SS and FF where both were read. Slice slack through
+the trial bank view, whose clock-tree path of 1.49 ns makes paths into a
+bank meaningless, is given with the top's own worst group beside it.
+Overflow is the global router's total in gcell edges, and DRC is the
+detailed router's violation count.
 
 The runs are listed in the following table.
 
-======================  =====  ============  ==================  ============  =========  =========  ==============
-Run                     Level  Stage         WNS (ps)            TNS (ps)      Hold (ps)  Overflow   Cell area
-======================  =====  ============  ==================  ============  =========  =========  ==============
-``synth_first``         both   synthesis     n/a                 n/a           n/a        n/a        5,570 / 5,747
-``bank_trial_place``    bank   placement     -1,339.3            -2,760,672    -7.0       n/a        6,830
-``bank_place_repair``   bank   placement     -47.7               -18,708       -7.0       n/a        7,027
-``bank_outline``        bank   placement     -65.3               -16,746       -7.0       n/a        about 7,000
-``slice_floorplan``     slice  floorplan     n/a                 n/a           n/a        n/a        5,747
-``slice_constraints``   slice  placement     -1,066.9 (top)      n/a           n/a        n/a        8,504
-``slice_groute``        slice  global route  -2,466.5            -5,161,779    -1,405.4   490,093    8,504
-``slice_regions``       slice  global route  -2,582.5, top       -5,825,933    -1,404.7   5,055      6,931
+======================  =====  ============  ==================  ============  =========  =========  =========  ==============
+Run                     Level  Stage         WNS (ps)            TNS (ps)      Hold (ps)  Overflow   DRC        Cell area
+======================  =====  ============  ==================  ============  =========  =========  =========  ==============
+``synth_first``         both   synthesis     n/a                 n/a           n/a        n/a        n/a        5,570 / 5,747
+``bank_trial_place``    bank   placement     -1,339.3            -2,760,672    -7.0       n/a        n/a        6,830
+``bank_place_repair``   bank   placement     -47.7               -18,708       -7.0       n/a        n/a        7,027
+``bank_outline``        bank   placement     -65.3               -16,746       -7.0       n/a        n/a        about 7,000
+``slice_floorplan``     slice  floorplan     n/a                 n/a           n/a        n/a        n/a        5,747
+``slice_constraints``   slice  placement     -1,066.9 (top)      n/a           n/a        n/a        n/a        8,504
+``slice_groute``        slice  global route  -2,466.5            -5,161,779    -1,405.4   490,093    n/a        8,504
+``slice_regions``       slice  global route  -2,582.5, top       -5,825,933    -1,404.7   5,055      n/a        6,931
                                              -372.6
-======================  =====  ============  ==================  ============  =========  =========  ==============
+``bank_feedthrough``    bank   placement     -13.7               -498          -7.0       n/a        n/a        6,806
+``bank_feedthrough``    bank   placement     -41.7               -12,854       +12.3      n/a        n/a        6,968
+``bank_backend``        bank   clock tree    -114.3              -7,134        -61.5      n/a        n/a        7,156
+``bank_backend``        bank   repair        -10.1               -373          +4.6       n/a        n/a        7,449
+``bank_backend``        bank   global route  -322.3              -60,508       -78.4      0          n/a        7,450
+``bank_backend``        bank   final         -442.1              -98,407       -74.9      n/a        32,969     7,450
+``slice_scan_repair``   slice  placement     -183.2 (top)        -22,244       n/a        n/a        n/a        8,008
+``slice_bands``         slice  global route  n/a                 n/a           n/a        0          n/a        8,008
+``top_timing``          slice  placement     +0.3 (top), -518.9  -169,700      n/a        n/a        n/a        8,114
+``slice_place_rtl``     slice  placement     -6.3 (top)          -25.5         -7.7       n/a        n/a        8,683
+======================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
-Cell area is in um2 and counts standard cells without the SRAMs or banks.
+Cell area is in um2 and counts standard cells without the SRAMs or banks,
+fill and decap. The second ``bank_feedthrough`` row adds a buffer at every
+bank port (c5b8aaa). The ``bank_backend`` rows start from the placement of
+72e8940 without those buffers, and its final row is a layout whose detailed
+route was stopped after three iterations with 32,969 violations left, so it
+has no clean DRC figure. In ``top_timing`` the second figure is the worst
+bank port against its budget, read through the trial view with its tree
+path taken out. ``slice_bands`` records overflow with 30 router iterations
+on the trial abstract.
+
+The bank placed at 0f70341, on the outline that the top RTL of that commit
+gives (164.00 x 177.12 um), reads -48.7 ps at SS (u_lookup, SRAM read to
+way select) with 48,122 cells and 17.8% SLVT. That run was made outside the
+table, to check the chain of the placed bank (scan shift simulation passed,
+7,497 flops).
