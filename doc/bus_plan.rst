@@ -213,40 +213,55 @@ figures as they land.
 7 Measured
 ==========
 
-The bus plan was checked by a global route of the slice on the placed trial
-bank's abstract (runs record ``slice_groute``). The first route, with end
-regions of 20.77 um and no fences, showed that the west region could not hold
-the top's cells, which spread into the central channel and the first
-vertical channels. The second route, with the floorplan of section 2 and
-every unit fenced into its region, gave the figures below. The first route's
-figures are kept for comparison.
+The bus plan was checked by global routes of the slice on the placed trial
+bank's abstract (runs records ``slice_groute``, ``slice_regions`` and
+``slice_bands``). The first route, with end regions of 20.77 um and no
+fences, showed that the west region could not hold the top's cells, which
+spread into the central channel and the first vertical channels. The second
+route fenced every unit into its region and left two bands just over the
+limit. The third widened the central channel to its limit of 12 um and the
+east region to 13.03 um, and moved the bank chains' scan ports above the
+vertical channels of their columns. The usage of each cut is listed in the
+following table.
 
-================================  ========  ========  ========================
-Cut                               First     Second    Against 70%
-================================  ========  ========  ========================
-Central channel, column 0         99.2%     45.5%
-Central channel, column 1         94.0%     68.6%
-Central channel, column 2         58.4%     70.4%     missed by 0.4 points
-Central channel, column 3         34.6%     35.9%
-Vertical channels, bank rows      51-76%    45-48%
-West region                       68-78%    49-51%
-East region, rows                 26-27%    43-44%
-East region, centre               30.2%     70.3%     missed by 0.3 points
-Feedthrough cuts, channel tracks  14-17%    12-15%
-Router overflow (gcell edges)     490,093   5,055
-================================  ========  ========  ========================
+================================  ========  ========  ========  ==============
+Cut                               First     Second    Third     Against 70%
+================================  ========  ========  ========  ==============
+Central channel, column 0         99.2%     45.5%     44.3%
+Central channel, column 1         94.0%     68.6%     61.6%
+Central channel, column 2         58.4%     70.4%     62.5%
+Central channel, column 3         34.6%     35.9%     32.8%
+Vertical channels, bank rows      51-76%    45-48%    47-49%
+West region                       68-78%    49-51%    45-56%
+East region, rows                 26-27%    43-44%    39%
+East region, centre               30.2%     70.3%     61.7%
+Feedthrough cuts, channel tracks  14-17%    12-15%    12-15%
+Router overflow (gcell edges)     490,093   5,055     0
+================================  ========  ========  ========  ==============
 
-The feedthroughs are well within their supply. The 1,096 wires counted
-between columns 0 and 1 agree with the 1,094 of section 4.2. Two bands are
-at the limit. The central channel carries the two lookup lanes alone (264 of
-382 tracks at column 2) and has no room left for the clock trunk. The east
-region's centre carries the rows' chains and the fill broadcast as they
-change rows. The next floorplan must either move one lookup lane into the
-row feedthroughs, where there is room, or widen the central channel, and give
-the east region about one more micron. The remaining overflow (M2 and M6)
-was not located, and the route over the banks was not judged.
+Every band is within the limit. The central channel carries the two lookup
+lanes (264 wires) and keeps about 100 tracks at columns 1 and 2 for the
+clock trunk. The third route's overflow is zero with 30 router iterations.
+With 5 iterations 7,806 edges remained, all on top nets whose straight
+route crosses a bank, which the later iterations move into the central
+channel. The route over the banks on M7 against the top's grid was not
+judged, and the figures rest on the trial abstract.
 
-Flat timing with extracted parasitics has not run, because the banks have no
-clock tree yet. The bank's placed slack against its own budgets is -65.3 ps,
-all of it on response-link feedthroughs (runs record ``bank_outline``), so
-the budget of one bank crossing is not confirmed either.
+The bank was taken through global and detailed routing with its
+feedthroughs (runs records ``bank_feedthrough`` and ``bank_backend``). With
+the shifted links pinned within the band, a crossing in the logic band
+takes about 123 ps on the M4 and M6 estimate and agrees within 10 ps at
+global route, so the budget of 150 ps for one crossing holds there. Over the
+SRAM wall M6 is the only free horizontal layer. The 575 wall feedthroughs
+take every second M6 track and the logic of the pin channels needs the rest,
+so the router moved 384 wall crossings off M6 into the channels. There they
+missed by up to 170 ps at global route and 227 ps after extraction. The wall
+needs its pin channels kept for SRAM logic, or fewer feedthroughs over it
+(the band has 256 free slots). Items DR-6, DR-11 and DR-12 stay open until
+a routed bank and slice are timed flat across both levels.
+
+Paths between the top and the banks were read once on the bank's views
+after its tree (runs record ``slice_place_rtl``): the fill broadcast into
+column 0 missed by 192.6 ps, with the top's own tree not yet balanced. Flat
+timing with extracted parasitics has not run, because neither level has a
+clean route.

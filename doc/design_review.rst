@@ -39,7 +39,7 @@ DR-4   A hit takes two SRAM slots, so a bank       serious   Writes drain in fre
        serves at most 0.5 hits per cycle                     SRAM per drain, with a queue of 8
 DR-5   Cross-port order of one key cannot be pin   serious   The order is the bank queue's, and free     ``order``
        order under back-pressure                             under back-pressure (interface section 7)
-DR-6   The central channel is over 70% of its      serious   Credits and events ride each bank's         ``slice_groute``, open at 70.4%
+DR-6   The central channel is over 70% of its      serious   Credits and events ride each bank's         ``slice_bands``, 62.5%
        tracks                                                response link, configuration the row
                                                              feedthroughs
 DR-7   The IR split is unreachable with one        serious   Bumps modelled across each pad, drop        not run yet (IR drop)
@@ -52,7 +52,7 @@ DR-9   The first transfer after a reset release    serious   ``hresetn`` used as
                                                              first live cycles specified
 DR-10  The aging scanner starves under load and    serious   The scanner owns one slot in 64 cycles,     ``aging``
        the time base wraps                                   and the timeout is limited
-DR-11  The end regions are too narrow for the      serious   End regions sized from their cells and      ``slice_groute``, open at 70.3%
+DR-11  The end regions are too narrow for the      serious   End regions sized from their cells and      ``slice_bands``, 61.7%
        wires that change rows                                wires, fill narrowed to 72 bits
 DR-12  The worst bank cut is undercounted          serious   Own records leave the west edge, context    bus plan 4.2, ``slice_groute``
                                                              SRAM at the west end of the logic band,
@@ -104,4 +104,15 @@ LC-2   The crossbar's arbitration and 96-bit       serious   Grant from register
 LC-3   Response credits limited the workload to    serious   Crossbar queues of four, backed-up queues   ``workload``
        1,856 requests per 1,000 cycles                       served first, credits counted a cycle
                                                              earlier
+LC-4   One core reset register reached the east    serious   A reset register in every unit and one per  ``core_reset``, ``four-state``,
+       region late (-751 ps placed)                          bank in its channel. East units and merge   ``top_timing``
+                                                             stations leave reset a cycle later, and
+                                                             ``fill_ready`` rises in cycle r + 266
+LC-5   The crossbar grant crossed the west region  serious   Queues apply a grant a cycle after it and   ``workload``, ``order``,
+       twice in one cycle (-48.7 ps after repair)            the arbiter discounts it. A response        ``top_timing``
+                                                             credit returns one cycle later; hit
+                                                             latency stays 9
+LC-6   Station readies depended on a valid that    serious   Stations and final ports grant one input    ``evict``, ``workload``,
+       had crossed a bank (-140 ps at the bank's             for the next cycle from registers. At most  ``top_timing``
+       input budget)                                         one record every two cycles, as before
 =====  ==========================================  ========  ==========================================  ==========================
