@@ -8,12 +8,14 @@ external flow table over the miss, fill and evict channels on the east edge.
 The 512-bit header bus of the pipelines crosses the slice in exactly two
 cycles.
 
-![Placed slice: eight banks (blue) and the top-level cells (orange)](runs/slice_place.png)
+![Slice after its clock tree: eight banks (blue) and the top-level cells (orange)](runs/slice_place.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: full RTL,
-testbench, protocol models, constraints, and both levels placed on their
-floorplan with a global route of the slice. Clock trees, routing, GDS and the
-full sign-off run come next.
+The design is **not signed off**. Both levels are placed on their designed
+floorplan and meet the placed timing of the trial netlist. The bank has a
+clock tree, a GDS and hand-off views from a route that did not converge, and
+one full `signoff run` (SIGNOFF OPEN, every miss on `signoff/pending`). The
+slice has a clock tree and a global route, and no detailed route, GDS or full
+sign-off run yet. RTL is not frozen.
 
 ## Targets and results
 
@@ -21,19 +23,23 @@ Each measured figure names the run record in `runs/` and the commit that gave it
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained requests per 1,000 cycles | at least 1,990 | 1,997 | bench `workload`, bd398ac |
-| Hit latency, pin to pin | at most 10 cycles | 9 | bench `latency`, bd398ac |
-| Header latency, pin to pin | exactly 2 cycles | 2 | bench `workload`, bd398ac |
-| Bank setup slack at SS, placed, ideal clocks | 0 ps (840 ps period) | -65.3 ps, all on feedthrough ports | `bank_outline`, 0d31c89 |
-| Slice setup slack at SS, placed, top's own paths | 0 ps | -372.6 ps (ingress) | `slice_regions`, df5158b |
-| Bank cells (planned 22,000) | synthesized logic at most 66,000 | 44,371 synthesized, 47,403 placed | `synth_first`, `bank_outline` |
-| Top cells (planned 16,000) | synthesized logic at most 48,000 | 38,292 (40,753 with buffers) | bd398ac, synthesis |
-| SLVT share per level | at most 25% | bank 18.1%, top 0% | `bank_outline`, `slice_regions` |
-| Channel and region track use | at most 70% | 70.4% worst (central channel) | `slice_groute`, df5158b |
-| Bank utilization at floorplan | 53% | 52.3% | `bank_outline` |
-| Static IR drop | 0.75% bank, 2.25% top | not run | |
-| Flat timing, both modes, SS and FF | met | not run | |
-| DRC and LVS | clean | not run | |
+| Sustained requests per 1,000 cycles | at least 1,990 | 1,997 | bench `workload`, f12cac1 |
+| Hit latency, pin to pin | at most 10 cycles | 9 | bench `latency`, f12cac1 |
+| Header latency, pin to pin | exactly 2 cycles | 2 | bench `workload`, f12cac1 |
+| Bank setup slack at SS, placed, ideal clocks | within 5% (-42 ps) | -41.7 ps (c5b8aaa); -48.7 ps on the outline of 0f70341 | `bank_feedthrough`, `runs.rst` |
+| Slice setup slack at SS, placed, top's own paths | within 5% (-42 ps) | -6.3 ps | `slice_place_rtl`, 927180c |
+| Bank setup and hold at SS and FF, routed | 0 ps | -442.1 ps setup, -74.9 ps hold (route not converged) | `bank_backend`, 084bc9f |
+| Bank cells (planned 22,000) | synthesized logic at most 66,000 | 45,976 synthesized, 48,122 placed | `runs.rst`, 0f70341 |
+| Top cells (planned 16,000) | synthesized logic at most 48,000 | 43,399 placed with scan and repair | `slice_place_rtl`, 927180c |
+| SLVT share per level | at most 25% | bank 17.8%, top 0.0% | `runs.rst`, `slice_place_rtl` |
+| Channel and region track use | at most 70% | 62.5% worst (central channel, column 2) | `slice_bands` |
+| Bank utilization at floorplan | 53% | 52.2% | `runs.rst`, 0f70341 |
+| Static IR drop, bank | at most 0.75% | 1.24% VDD, 1.15% VSS | `bank_backend`, 223612e |
+| Static IR drop, slice | at most 2.25% | not run | |
+| Line and branch coverage | at least 90% | bank 100% and 100%, slice 99.71% and 99.52% | `signoff --only coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | slice 26 of 30, 17 of 20 | `top_timing`, f12cac1 |
+| Flat timing, both modes, SS and FF | met | not run (no routed slice) | |
+| DRC and LVS | clean | bank 1,956 DRC markers, 377 shorts (route not converged) | `bank_backend` |
 
 Both levels are about twice their planned size. The bank keeps
 `REQ_QUEUE_DEPTH` at 8, the least depth that holds the full rate, so the
@@ -44,43 +50,63 @@ the difference (runs record `synth_first`).
 ## Use
 
 The project needs the installed tools: `signoff` (the sign-off command),
-OpenROAD-flow-scripts, OpenROAD, Yosys with `read_slang`, Verilator, KLayout
-and, for `make model` only, Rumur (Debian package `rumur`).
+OpenROAD-flow-scripts, OpenROAD and OpenSTA, Yosys with `read_slang`,
+Verilator, Icarus Verilog, KLayout and, for `make model` only, Rumur (Debian
+package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: function sign-off of both levels, the bank flow through placement with its floorplan and scan checks, and the early sign-off of both levels |
+| `make ci` | the CI checks: function sign-off and coverage of both levels, the bank flow through placement with its floorplan, scan and own checks, and the early sign-off of both levels |
 | `make bench` | every testbench run, in `build/bench` |
 | `make model` | the protocol models (outside CI) |
-| `make place-bank`, `make groute-slice` | the flow stages, each saving its database in `build/` |
+| `make place-bank`, `make groute-slice` | the flow stages through placement and global route, each saving its database in `build/` |
+| `make gds-bank`, `make views-bank-final` | the bank's back-end stages, GDS and hand-off views |
+| `make cts-slice`, `make route-slice` | the slice's clock tree and routing stages |
+| `make four-state`, `make scan-sim-bank`, `make scan-sim-slice`, `make flat-timing` | the project's own sign-off scripts |
 
 The test command of CI is `make ci`.
+
+## Own checks
+
+Sign-off is the `signoff` command. The project's own scripts cover what it
+does not measure, and each is seen to fail on the cases in `tests/cases/`.
+
+| Script | What it checks | Last result |
+|---|---|---|
+| `scripts/four_state.sh` | Icarus run of the slice RTL: no control output unknown from each reset's live cycle | pass |
+| `scripts/scan_sim.py` | every chain traced in the netlist and shifted in Verilator with the kit's cell models | bank pass (7,497 flops, placed at 0f70341); the routed bank fails (scan_out driven twice, fixed at placement since) |
+| `scripts/flat_timing.tcl` | both levels' netlists and parasitics, each bank copy, func and shift at SS and FF | not run: no routed slice |
+| `scripts/check_floorplan.tcl`, `scripts/flow_cell_mix.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share | bank pass in CI |
 
 ## Documents
 
 - `doc/plan.rst`: the design specification, with floorplan and clocking.
 - `doc/interface.rst`: ports, records, registers, resets and ordering.
-- `doc/bus_plan.rst`: the long buses, their track budgets and the bank port budgets.
-- `doc/design_review.rst`: the review findings with their fixes and tests.
+- `doc/bus_plan.rst`: the long buses, their track budgets, the bank port budgets and what was measured.
+- `doc/design_review.rst`: the review findings and later changes, with their fixes and tests.
 - `doc/model.rst`: the protocol models and what they found.
 - `runs/`: the run table and the records of the runs that decided something.
 
 ## Open
 
-- Timing. The bank misses by 65 ps on its feedthrough ports, whose budget
-  of one bank crossing is not yet confirmed by routed parasitics. The top
-  misses by up to 373 ps on its own paths (ingress, crossbar grant), before
-  any timing repair in the slice placement. Paths between the top and the
-  banks are not judged until the bank has a clock tree and timing views.
-- Tracks. The central channel (70.4%) and the east region's centre (70.3%)
-  are at the 70% limit, with no room left for the clock trunk.
-- Not built yet: the clock trees, routing, GDS, hand-off views, the top's
-  scan chains, flat timing, IR drop, DRC and LVS, and the own sign-off scripts
-  (scan shift simulation, four-state simulation, flat timing).
-- The full `signoff run` of either level has not been made yet. The checks
-  that CI runs (lock, design, bench, mutants, early) pass, so no pending row
-  is needed yet.
+- Bank routing. The detailed route does not converge (32,969 violations after
+  three iterations). Over the SRAM wall M6 is the only free horizontal layer,
+  its feedthroughs take every second track, and 384 crossings fall into the
+  pin channels. Setup (-442.1 ps), hold (-74.9 ps), clock slew, DRC and LVS
+  all follow from it. IR drop (1.24%) needs denser M5 and M6 straps. The
+  pending list gives each figure.
+- Slice back end. The clock tree is built per region; global route after
+  the tree still overflows with the tree's and the hold repair's cells in
+  the west region. No detailed route, GDS, SPEF or sign-off run yet, so the
+  slice has no pending list and flat timing has not run.
+- Paths between the top and the banks. On the bank's views after its tree the
+  fill broadcast into column 0 misses by 192.6 ps. The bus plan's budgets
+  (DR-6, DR-11, DR-12) are confirmed only by flat timing on routed levels.
+- The top's clk chain holds 14,583 flops against 7,497 in a bank, so it sets
+  the shift time.
+- RTL is not frozen, so coverage runs in CI already but the freeze is not
+  declared.
 
 The figures of the slice rest on the typical-only SRAM views, derated by 10%,
-and on an abstract of the bank without a clock tree, so they are estimates.
-The picture above is drawn by `make picture` from the placed slice.
+and on the bank's views of a layout that misses timing, so they are
+estimates. The picture above is drawn by `make picture`.
