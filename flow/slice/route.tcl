@@ -9,7 +9,9 @@ set build_dir $::env(BUILD_DIR)
 read_db $build_dir/$::env(STAGE_IN).odb
 set_thread_count $::env(NUM_CORES)
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+# This release takes the layers from set_routing_layers only (DRT-0509).
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
     -output_drc $build_dir/$::env(STAGE_OUT)_drc.rpt -droute_end_iter 64 -verbose 1
 
 write_db $build_dir/$::env(STAGE_OUT).odb
