@@ -70,5 +70,9 @@ The bank origins lie on the site grid (0.054 um) only. They must also lie
 on the M5 and M7 track grids, or the bank must put its pins on its own
 tracks that the slice shares.
 
+The slice was floorplanned with the 163.73 um abstract of the bank, and the
+bank's views (after its tree and final) are now 163.836 um wide, so the
+slice must be floorplanned again from the final views in any case.
+
 Not reached: detailed routing, fill, the final database, the SPEF, the GDS
 and the full sign-off run.
