@@ -38,10 +38,12 @@ Run                     Level  Stage         WNS (ps)            TNS (ps)      H
 ``bank_backend``        bank   repair        -10.1               -373          +4.6       n/a        n/a        7,449
 ``bank_backend``        bank   global route  -322.3              -60,508       -78.4      0          n/a        7,450
 ``bank_backend``        bank   final         -442.1              -98,407       -74.9      n/a        32,969     7,450
-``slice_scan_repair``   slice  placement     -183.2 (top)        -22,244       n/a        n/a        n/a        8,008
-``slice_bands``         slice  global route  n/a                 n/a           n/a        0          n/a        8,008
+``slice_bands``         slice  global route  -368.9 (top)        -46,253       -7.6       0          n/a        8,008
+``slice_scan_repair``   slice  placement     -183.2 (top)        -44,659       -7.6       n/a        n/a        9,274
 ``top_timing``          slice  placement     +0.3 (top), -518.9  -169,700      n/a        n/a        n/a        8,114
 ``slice_place_rtl``     slice  placement     -6.3 (top)          -25.5         -7.7       n/a        n/a        8,683
+``slice_cts``           slice  clock tree    -293.7              -107,934      -17.3      n/a        n/a        10,402
+``slice_route``         slice  global route  -1,443.1            -314,707      -141.8     15,691     n/a        10,462
 ======================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -52,7 +54,9 @@ route was stopped after three iterations with 32,969 violations left, so it
 has no clean DRC figure. In ``top_timing`` the second figure is the worst
 bank port against its budget, read through the trial view with its tree
 path taken out. ``slice_bands`` records overflow with 30 router iterations
-on the trial abstract.
+on the trial abstract. ``slice_scan_repair`` reads the bank through its views
+after the bank's tree, and ``slice_cts`` and ``slice_route`` build on that
+placement, which predates the top RTL of ``top_timing``.
 
 The bank placed at 0f70341, on the outline that the top RTL of that commit
 gives (164.00 x 177.12 um), reads -48.7 ps at SS (u_lookup, SRAM read to

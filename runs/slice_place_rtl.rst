@@ -34,7 +34,9 @@ the top's own registers, by endpoint unit::
   setup repair          u_response_crossbar   5           -6.3       -25.5
 
 The run is compared below with the same flow on the RTL before the changes
-(run record ``slice_scan_repair``, eeff2fc at 4 threads).
+(run record ``slice_scan_repair``, eeff2fc at 4 threads, which read the bank
+through its views after the bank's tree and therefore repaired paths into
+the banks too). Its TNS is the sum over the top's own units.
 
 ::
 
@@ -43,7 +45,7 @@ The run is compared below with the same flow on the RTL before the changes
   TNS, top's own paths (ps)       -22,244      -25.5
   worst hold, ideal clocks (ps)   n/a          -7.7
   standard cells                  n/a          43,399
-  cell area (um2)                 8,008        8,682.7
+  cell area (um2)                 9,274.2      8,682.7
   SLVT cells                      n/a          6 (0.0 %)
   scan flops, chain 8 / chain 9   14,383 / 78  14,583 / 78
 

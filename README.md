@@ -95,10 +95,15 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
   pin channels. Setup (-442.1 ps), hold (-74.9 ps), clock slew, DRC and LVS
   all follow from it. IR drop (1.24%) needs denser M5 and M6 straps. The
   pending list gives each figure.
-- Slice back end. The clock tree is built per region; global route after
-  the tree still overflows with the tree's and the hold repair's cells in
-  the west region. No detailed route, GDS, SPEF or sign-off run yet, so the
-  slice has no pending list and flat timing has not run.
+- Slice back end. The clock tree is built one per region, and the regions'
+  trees are up to 200 ps apart. Global route after the tree overflows by
+  15,691 gcell edges in the west region, which the tree, 9,573 hold buffers
+  and the split tie cells fill. Detailed routing stops in pin access on the
+  banks, whose origins lie half an M5 pitch off the slice's tracks, and the
+  slice still holds the 163.73 um trial abstract (the routed bank is 163.84
+  um wide). These runs predate the top RTL of `top_timing`. No GDS, SPEF or
+  full sign-off run yet, so flat timing has not run. The expected misses
+  stand on the pending list.
 - Paths between the top and the banks. On the bank's views after its tree the
   fill broadcast into column 0 misses by 192.6 ps. The bus plan's budgets
   (DR-6, DR-11, DR-12) are confirmed only by flat timing on routed levels.
