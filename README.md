@@ -36,8 +36,8 @@ Each measured figure names the run record in `runs/` and the commit that gave it
 | Bank utilization at floorplan | 53% | 52.2% | `runs.rst`, 0f70341 |
 | Static IR drop, bank | at most 0.75% | 1.24% VDD, 1.15% VSS | `bank_backend`, 223612e |
 | Static IR drop, slice | at most 2.25% | not run | |
-| Line and branch coverage | at least 90% | bank 100% and 100%, slice 99.71% and 99.52% | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | slice 26 of 30, 17 of 20 | `top_timing`, f12cac1 |
+| Line and branch coverage | at least 90% | bank 100% and 100%, slice 99.71% and 99.53% | `make signoff-coverage`, 0f70341 |
+| Mutants caught | 85% of 30, 70% of 20 | bank 27 of 30, 17 of 20; slice 29 of 30, 20 of 20 | `make signoff-function`, 0f70341 |
 | Flat timing, both modes, SS and FF | met | not run (no routed slice) | |
 | DRC and LVS | clean | bank 1,956 DRC markers, 377 shorts (route not converged) | `bank_backend` |
 
