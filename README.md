@@ -109,6 +109,13 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
   (DR-6, DR-11, DR-12) are confirmed only by flat timing on routed levels.
 - The top's clk chain holds 14,583 flops against 7,497 in a bank, so it sets
   the shift time.
+- The miss port and the merge stations grant row 1 or the upstream input
+  when idle, where the design specification (section 3.5) gives the input
+  whose turn it is, so a miss backlog in row 0 alone leaves every third cycle
+  instead of every second. The order run's miss-pace check follows the RTL
+  here and must change with the fix. Slice mutant 12 (the initialisation walk
+  visits sets in another order) is equivalent at the ports. The aging run's
+  own-slot bound has 61 cycles of margin (515 against 576).
 - RTL is not frozen, so coverage runs in CI already but the freeze is not
   declared.
 
