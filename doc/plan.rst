@@ -247,9 +247,11 @@ chain into the bank's west feedthrough, so the chain crosses every bank once.
 A station holds one record. Its two ready outputs are registers: in each
 cycle it grants one input for the next cycle, and only if its entry will be
 empty then, so no ready depends on a valid that has crossed a bank. It weights
-the upstream input by the number of banks behind it, so no bank is starved,
-and an idle station grants the input whose turn it is. A station passes at
-most one record every two cycles. In the east region the two row chains are
+the upstream input by the number of banks behind it, so no bank is starved.
+An input that is served while the other has nothing takes the turn, and an
+idle station grants the input whose turn it is. A station passes at most one
+record every two cycles, and a backlog on one input alone passes at that
+rate. In the east region the two row chains are
 joined and drive the miss and evict ports, whose row readies are registered
 grants in the same way. Each evict transferred at the port is reported back to
 its bank as an evict done on the row's return wires.

@@ -554,8 +554,8 @@
 
     // A backlog of misses in one row, released at once. Each station grants
     // for the next cycle while its entry is being taken, and so does the
-    // port. The port's idle grant goes to row 1 when row 0 has nothing, so a
-    // row 1 backlog leaves every second cycle and a row 0 backlog every third.
+    // port. A row served alone holds the port's turn, so a backlog in either
+    // row leaves every second cycle.
     task automatic order_miss_pace();
         for (int row = 0; row < 2; row++) begin
             int gaps [$];
@@ -571,7 +571,7 @@
             miss_ready_percent = 100;
             wait_idle();
             check(miss_cycles.size() == 24, "miss pace: 24 misses expected");
-            pace = row == 1 ? 2 : 3;
+            pace = 2;
             for (int i = 1; i < 16; i++)
                 gaps.push_back(int'(miss_cycles[i] - miss_cycles[i - 1]));
             $display("MEASURE row %0d miss gaps %p", row, gaps);

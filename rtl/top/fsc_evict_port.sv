@@ -50,12 +50,14 @@ module fsc_evict_port (
     // The row readies are registers, so neither waits for a valid that has
     // crossed a bank. A row is granted for the next cycle only when the
     // output register will be empty then. The rows alternate while both
-    // wait, and an idle port grants the row whose turn it is.
+    // wait. A row that is served alone takes the turn, and an idle port
+    // grants the row whose turn it is, so a backlog in one row alone passes
+    // every second cycle.
     assign row0_ready = grant_row0;
     assign row1_ready = grant_row1;
     assign take       = (grant_row0 & row0_valid) | (grant_row1 & row1_valid);
     assign empty_next = ~take & ~(evict_valid & ~evict_ready);
-    assign pick_row1  = (row1_valid | ~row0_valid) & (~row0_valid | turn);
+    assign pick_row1  = (row1_valid | ~row0_valid) & ((row1_valid & ~row0_valid) | turn);
 
     always_ff @(posedge clk) begin
         if (unit_rst) begin
@@ -67,6 +69,8 @@ module fsc_evict_port (
             grant_row1 <= empty_next & pick_row1;
             if (empty_next && row0_valid && row1_valid) begin
                 turn <= ~turn;
+            end else if (empty_next && (row0_valid || row1_valid)) begin
+                turn <= row1_valid;
             end
         end
     end

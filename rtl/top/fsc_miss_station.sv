@@ -45,15 +45,17 @@ module fsc_miss_station #(
     // Both readies are registers, so neither waits for a valid that has
     // crossed a bank. A source is granted for the next cycle only when the
     // entry will be empty then. The upstream chain carries WEIGHT banks, so
-    // it gets WEIGHT turns for each turn of the own bank while both wait. An
-    // idle station grants the source whose turn it is.
+    // it gets WEIGHT turns for each turn of the own bank while both wait. A
+    // source that is served alone takes the turn, and an idle station grants
+    // the source whose turn it is, so a backlog on one source alone passes
+    // every second cycle.
     assign upstream_ready = grant_upstream;
     assign own_ready      = grant_own;
     assign take           = (grant_upstream & upstream_valid) | (grant_own & own_valid);
     assign empty_next     = ~take & ~(out_valid & ~out_ready);
     assign pick_upstream  = (WEIGHT != 0)
                           & (upstream_valid | ~own_valid)
-                          & (~own_valid | turn != UPSTREAM_TURNS);
+                          & ((upstream_valid & ~own_valid) | turn != UPSTREAM_TURNS);
 
     always_ff @(posedge clk) begin
         if (unit_rst) begin
@@ -65,6 +67,10 @@ module fsc_miss_station #(
             grant_own      <= empty_next & ~pick_upstream;
             if (empty_next && upstream_valid && own_valid) begin
                 turn <= pick_upstream ? turn + 1'b1 : '0;
+            end else if (empty_next && own_valid && WEIGHT != 0) begin
+                turn <= UPSTREAM_TURNS;
+            end else if (empty_next && upstream_valid && turn == UPSTREAM_TURNS) begin
+                turn <= '0;
             end
         end
     end
