@@ -5,7 +5,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all ci signoff-function signoff-early picture clean
+.PHONY: all ci signoff signoff-function signoff-early picture clean
 
 all: bench
 
@@ -83,6 +83,20 @@ ci:
 	failed=$$(cat $(CI_LOG)/lane_*.txt | grep -c '^fail'); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -eq $(CI_STEPS)
+
+# Every level to GDS, then the whole sign-off run of each level and the
+# project's own checks. The slice's make is started anew once the bank's
+# views exist, since it picks them when it reads its makefiles.
+signoff:
+	$(MAKE) gds-bank views-bank-final
+	$(MAKE) gds-slice final-slice
+	@status=0; \
+	signoff run signoff/fsc_bank.toml --out $(SIGNOFF_OUT)/bank || status=1; \
+	signoff run signoff/fsc_slice.toml --out $(SIGNOFF_OUT)/slice || status=1; \
+	for step in four-state scan-sim-bank scan-sim-slice flat-timing cell-mix; do \
+	    $(MAKE) --no-print-directory $$step || { echo "fail $$step"; status=1; }; \
+	done; \
+	exit $$status
 
 # Layout picture of the README, drawn from the placed slice
 picture: $(SLICE_BUILD)/3_place.odb

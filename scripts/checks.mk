@@ -9,7 +9,7 @@ CHECKS_THREADS ?= 2
 # The final database when there is one, else the placed one
 level_odb = $(firstword $(wildcard build/$(1)/6_final.odb) build/$(1)/3_place.odb)
 
-.PHONY: scan-sim-bank scan-sim-slice four-state flat-timing checks-cases checks-ci
+.PHONY: scan-sim-bank scan-sim-slice four-state flat-timing cell-mix checks-cases checks-ci
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
@@ -52,6 +52,18 @@ flat-timing:
 	        if [ $$result -eq 0 ] && tail -1 $$log | grep -q '^FLAT TIMING PASS'; then echo "PASS flat timing $$mode $$corner"; \
 	        else echo "FAIL flat timing $$mode $$corner (exit $$result), log $$log"; status=1; fi; \
 	    done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# SLVT share and utilization
+# ----------------------------------------------------------------------------
+
+cell-mix:
+	@status=0; \
+	for odb in $(call level_odb,bank) $(call level_odb,slice); do \
+	    echo "== $$odb"; \
+	    CHECK_DB=$$odb openroad -exit -no_init scripts/flow_cell_mix.tcl || status=1; \
 	done; \
 	exit $$status
 
