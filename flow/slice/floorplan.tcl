@@ -44,24 +44,37 @@ foreach inst [$block getInsts] {
 set cell_area [tcl::mathop::+ {*}[dict values $region_area]]
 
 # The rows stand one central channel apart, and the outline is twice as
-# long as it is tall. The north row's origin is rounded down to 0.192 um,
-# where the 48 nm M4 and 64 nm M6 tracks of the bank pins meet the slice's,
-# so the central channel stays within 12 um. The core is whole rows, so the
-# die is rounded up to the next row to hold the north row. The east region
-# takes what its cells need (regions.tcl) and one micron more for the
-# chains and the fill broadcast that change rows there, and the west region
-# the rest.
-set channel $channel_width
+# long as it is tall. The bank pins lie on the bank's own tracks (M4 at
+# 12 nm, M5 at 12 nm, M6 at 16 nm offset), so every bank origin must put
+# them on the slice's tracks. In x the origins are multiples of 1.728 um,
+# the least common multiple of the M5 and M7 pitches and the site, which
+# widens the vertical channels to 12.258 um. In y the north row (R0) stands
+# on a row boundary whose M4 pins fall on the same grid as the mirrored
+# south row's (MX, at the die's foot), within 12 um of central channel.
+# The bank height is an odd multiple of half the M6 pitch, so no origin
+# puts both rows' M6 pins on one grid, and M6 gets a track pattern of its
+# own over each row (slice_tracks below). The east region takes what its
+# cells need (regions.tcl) and one micron more for the chains and the fill
+# broadcast that change rows there, and the west region the rest.
 set central_limit 12.0
-set pin_grid 0.192
+set bank_grid  1.728
+set row_height 0.27
 set east_margin 1.0
-set north_y [expr {floor(($bank_height + $central_limit) / $pin_grid + 1e-6) * $pin_grid}]
-set height [expr {ceil(($north_y + $bank_height) / 0.27 - 1e-6) * 0.27}]
+set bank_height_nm [expr {round($bank_height * 1000)}]
+set m4_offset_nm [expr {($bank_height_nm - 12) % 48}]
+set north_nm [expr {int(($bank_height_nm + round($central_limit * 1000)) / 270) * 270}]
+while {($north_nm + 12) % 48 != $m4_offset_nm} {
+    incr north_nm -270
+}
+set north_y [expr {$north_nm / 1000.0}]
+set height [expr {ceil(($north_y + $bank_height) / $row_height - 1e-6) * $row_height}]
 set central_channel [expr {$north_y - $bank_height}]
 set width  [expr {2 * $height}]
+set column_pitch [expr {ceil(($bank_width + $channel_width) / $bank_grid - 1e-6) * $bank_grid}]
+set channel [expr {$column_pitch - $bank_width}]
 lassign [end_region_widths $region_area $height] - east_region
 set east_region [expr {$east_region + $east_margin}]
-set west_region [expr {floor(($width - 4 * $bank_width - 3 * $channel - $east_region) / 0.054) * 0.054}]
+set west_region [expr {floor(($width - 4 * $bank_width - 3 * $channel - $east_region) / $bank_grid) * $bank_grid}]
 set east_region [expr {$width - 4 * $bank_width - 3 * $channel - $west_region}]
 
 initialize_floorplan \
@@ -69,6 +82,8 @@ initialize_floorplan \
     -core_area [list 0 0 $width $height] \
     -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
+source $flow_dir/slice/tracks.tcl
+slice_tracks $north_nm $bank_height_nm $m4_offset_nm
 
 # The rails of the lowest and highest rows lie on the die edge. pdngen drops
 # the vias of the lowest, and the legalizer's fence check fails the cells of
@@ -89,7 +104,7 @@ foreach row [$block getRows] {
 for {set bank 0} {$bank < 8} {incr bank} {
     set column [expr {$bank % 4}]
     set row [expr {$bank / 4}]
-    set x [expr {$west_region + $column * ($bank_width + $channel)}]
+    set x [expr {$west_region + $column * $column_pitch}]
     set y [expr {$row == 0 ? $north_y : 0.0}]
     place_macro -macro_name u_bank$bank -location [list $x $y] \
         -orientation [expr {$row == 0 ? "R0" : "MX"}] -exact
@@ -156,9 +171,21 @@ proc place_level_with {port bank bank_pin x} {
     set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
     set layer_name [[$shape getTechLayer] getName]
     set width [um [[$::tech findLayer $layer_name] getWidth]]
-    place_pin -pin_name $port -layer $layer_name \
-        -location [list $x [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    place_pin -pin_name $port -layer $layer_name -location [list $x [um $centre]] \
         -pin_size [list 0.24 $width] -force_to_die_boundary
+
+    # place_pin snaps to the first M6 track pattern, which is the south
+    # row's, so the shape is put back level with the bank pin.
+    set bpin [lindex [[$::block findBTerm $port] getBPins] 0]
+    set shape [lindex [$bpin getBoxes] 0]
+    set offset [expr {$centre - ([$shape yMin] + [$shape yMax]) / 2}]
+    if {$offset != 0} {
+        set layer [$shape getTechLayer]
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+        odb::dbBox_destroy $shape
+        odb::dbBox_create $bpin $layer $x0 [expr {$y0 + $offset}] $x1 [expr {$y1 + $offset}]
+    }
 }
 
 for {set bit 0} {$bit < 256} {incr bit} {
@@ -211,7 +238,9 @@ set middle [expr {([[bank_box 1] xMax] + [[bank_box 2] xMin]) / 2}]
 place_pin -pin_name clk -layer M5 -location [list [um $middle] $height] \
     -pin_size {0.032 0.24} -force_to_die_boundary
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# The pin placer reads one track pattern a layer, so the free pins stay off
+# M6 with its two patterns.
+place_pins -hor_layers {M4} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
 # Report
@@ -239,5 +268,12 @@ dict for {name span} $region_width {
 }
 close $report
 puts [exec cat $build_dir/floorplan.txt]
+
+# Every bank pin and port on its layer's tracks, or the router finds no
+# access point (DRT-0073).
+set off_track [check_pin_tracks $build_dir/floorplan_pins.txt]
+if {$off_track > 0} {
+    error "floorplan.tcl: $off_track pins off their tracks, see floorplan_pins.txt"
+}
 
 write_db $build_dir/2_1_floorplan.odb
