@@ -15,10 +15,58 @@ source $flow_dir/bank/wires.tcl
 set_thread_count $threads
 
 # ----------------------------------------------------------------------------
+# Pin channels
+# ----------------------------------------------------------------------------
+
+# Left free, the placer filled the pin channels with pending-key and lookup
+# logic, whose nets then crossed the wall on its few free M6 tracks. Partial
+# blockages keep room there for the SRAMs' own drivers and the feedthrough
+# buffers only, and thin out the channel feet, where the SRAM nets turn down
+# into the band. They are removed after global placement, so that repair and
+# hold buffers can still use the channels.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set wall_bottom [$core yMax]
+set wall_edges {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "fakeregfile_64x64"} continue
+    set box [$inst getBBox]
+    set wall_bottom [expr {min($wall_bottom, [$box yMin])}]
+    lappend wall_edges [list [$box xMin] [$box xMax]]
+}
+set wall_edges [lsort -integer -index 0 -unique $wall_edges]
+
+set channel_density 20
+set foot_density    50
+set foot_height     [expr {round(8.64 * $units)}]
+set foot_margin     [expr {round(4.0 * $units)}]
+set channel_blockages {}
+foreach left [lrange $wall_edges 0 end-1] right [lrange $wall_edges 1 end] {
+    set channel_left [lindex $left 1]
+    set channel_right [lindex $right 0]
+    if {$channel_right - $channel_left < $units} continue
+    lappend channel_blockages [create_blockage -max_density $channel_density -region [list \
+        [expr {double($channel_left) / $units}] [expr {double($wall_bottom) / $units}] \
+        [expr {double($channel_right) / $units}] [expr {double([$core yMax]) / $units}]]]
+    lappend channel_blockages [create_blockage -max_density $foot_density -region [list \
+        [expr {double($channel_left - $foot_margin) / $units}] \
+        [expr {double($wall_bottom - $foot_height) / $units}] \
+        [expr {double($channel_right + $foot_margin) / $units}] \
+        [expr {double($wall_bottom) / $units}]]]
+}
+puts "place.tcl: [llength $channel_blockages] channel blockages"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 
 # ----------------------------------------------------------------------------
 # Scan chain and constraint check
