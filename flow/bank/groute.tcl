@@ -22,11 +22,12 @@ set_thread_count $::env(NUM_CORES)
 
 # M1 carries cell pins only, and M7 and above belong to the slice. Over the
 # SRAM wall only M5 and M6 are free, and half of M6 is feedthrough pins.
-# With the platform's adjustment of 0.25 the router still had 25,000
-# overflows over the wall after three rounds, 4,400 at 0.10 and 578 at 0,
-# so no capacity is held back. Overall use is then 32%.
+# An adjustment of 0 converged only by hiding the congestion, and the
+# detailed router then stopped at 33,000 violations. With the pin channels
+# kept clear at placement, the placement routes at 0.20 with 163 overflows
+# after three rounds, so 0.15 leaves the detailed router some room.
 set_routing_layers -signal M2-M6 -clock M2-M6
-set_global_routing_layer_adjustment M2-M6 0.0
+set_global_routing_layer_adjustment M2-M6 0.15
 global_route -congestion_report_file $build_dir/$::env(STAGE_OUT)_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
