@@ -15,7 +15,7 @@ floorplan and meet the placed timing of the trial netlist. The bank has a
 clock tree, a GDS and hand-off views from a route that did not converge, and
 one full `signoff run` (SIGNOFF OPEN, every miss on `signoff/pending`). The
 slice has a clock tree and a global route, and no detailed route, GDS or full
-sign-off run yet. RTL is not frozen.
+sign-off run yet. RTL is frozen at ce2d12f.
 
 ## Targets and results
 
@@ -36,8 +36,8 @@ Each measured figure names the run record in `runs/` and the commit that gave it
 | Bank utilization at floorplan | 53% | 52.2% | `runs.rst`, 0f70341 |
 | Static IR drop, bank | at most 0.75% | 1.24% VDD, 1.15% VSS | `bank_backend`, 223612e |
 | Static IR drop, slice | at most 2.25% | not run | |
-| Line and branch coverage | at least 90% | bank 100% and 100%, slice 99.71% and 99.53% | `make signoff-coverage`, 0f70341 |
-| Mutants caught | 85% of 30, 70% of 20 | bank 27 of 30, 17 of 20; slice 29 of 30, 20 of 20 | `make signoff-function`, 0f70341 |
+| Line and branch coverage | at least 90% | bank 100% and 100% (0f70341), slice 99.72% and 99.53% (ce2d12f) | `make signoff-coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | bank 27 of 30, 17 of 20 (0f70341); slice 29 of 30, 19 of 20 (ce2d12f) | `make signoff-function` |
 | Flat timing, both modes, SS and FF | met | not run (no routed slice) | |
 | DRC and LVS | clean | bank 1,956 DRC markers, 377 shorts (route not converged) | `bank_backend` |
 
@@ -63,6 +63,8 @@ package `rumur`).
 | `make gds-bank`, `make views-bank-final` | the bank's back-end stages, GDS and hand-off views |
 | `make cts-slice`, `make route-slice` | the slice's clock tree and routing stages |
 | `make four-state`, `make scan-sim-bank`, `make scan-sim-slice`, `make flat-timing` | the project's own sign-off scripts |
+| `make cell-mix` | SLVT share and utilization of each level's final (else placed) database |
+| `make signoff` | both levels to GDS from a clean checkout, the full `signoff run` of each level and every own check (hours) |
 
 The test command of CI is `make ci`.
 
@@ -109,15 +111,19 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
   (DR-6, DR-11, DR-12) are confirmed only by flat timing on routed levels.
 - The top's clk chain holds 14,583 flops against 7,497 in a bank, so it sets
   the shift time.
-- The miss port and the merge stations grant row 1 or the upstream input
-  when idle, where the design specification (section 3.5) gives the input
-  whose turn it is, so a miss backlog in row 0 alone leaves every third cycle
-  instead of every second. The order run's miss-pace check follows the RTL
-  here and must change with the fix. Slice mutant 12 (the initialisation walk
-  visits sets in another order) is equivalent at the ports. The aging run's
-  own-slot bound has 61 cycles of margin (515 against 576).
-- RTL is not frozen, so coverage runs in CI already but the freeze is not
-  declared.
+- Slice mutant 96 (a bank's forced scan request held for one cycle only,
+  `scan_force` stuck at 0 in `u_bank4`) survives the run at ce2d12f. The
+  aging run's own-slot check saw every forced scan of bank 4 issue in its
+  own cycle (stale flows aged 446, 512, 512 and 513 cycles apart against the
+  bound of 576), so nothing blocks a forced slot there. A better test must
+  block the forced slot (key buffer or evict buffer full at the window)
+  often enough that a lost window shows. Slice mutant 12 (the
+  initialisation walk visits sets in another order) is equivalent at the
+  ports.
+- RTL is frozen at ce2d12f. The last change made the miss and evict merge
+  follow the design specification (section 3.5): a source served alone takes
+  the turn, and an idle station or port grants by the turn, so a backlog in
+  either row passes every second cycle (order run, miss pace 2 and 2).
 
 The figures of the slice rest on the typical-only SRAM views, derated by 10%,
 and on the bank's views of a layout that misses timing, so they are
