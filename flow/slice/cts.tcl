@@ -74,6 +74,7 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
     -repair_clock_nets -dont_use_dummy_load {*}$insertion
 set_propagated_clock [all_clocks]
+write_db $build_dir/$::env(STAGE_OUT)_tree.odb
 
 # Port budgets count from the mean register arrival, so the SDC is read
 # again with the tree in place.
@@ -84,6 +85,126 @@ if {$trial_views} {
     set_false_path -to [get_pins -of_objects [get_cells u_bank*] -filter "direction == input"]
 }
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tree balance
+# ----------------------------------------------------------------------------
+
+# The builder balances each region's tree on its own but not the region
+# buffers against each other, so the regions stood up to 200 ps apart. Each
+# region is delayed at its buffer's input, and each bank at its clock pin,
+# to the latest of them, by a chain of buffers. A bank counts with its pin
+# arrival plus the middle of its own tree's insertion delay from the view.
+proc bank_insertion {lib_file} {
+    set stream [open $lib_file]
+    set text [read $stream]
+    close $stream
+    set values [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text]
+    return [expr {([lindex $values 1] + [lindex $values 3]) / 2}]
+}
+
+# Empty for a pin that no clock reaches, such as a register held by case
+# analysis behind a clock gate.
+proc late_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+    if {$path eq "NULL" || $path eq ""} {
+        return ""
+    }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# The timer finds arrivals at the banks' clock pins only in a full update.
+proc tree_arrivals {insertion} {
+    set block [ord::get_db_block]
+    report_worst_slack -max -digits 1
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match u_bank* $name]} continue
+        set arrival [late_arrival $pin]
+        if {$arrival eq ""} continue
+        set group [[sta::sta_to_db_inst [$pin instance]] getGroup]
+        set region [expr {$group eq "NULL" ? "west" : [$group getName]}]
+        dict lappend arrivals $region $arrival
+    }
+    set groups {}
+    dict for {region values} $arrivals {
+        dict set groups $region [median $values]
+    }
+    for {set bank 0} {$bank < 8} {incr bank} {
+        dict set groups u_bank$bank [expr {[late_arrival [get_pins u_bank$bank/clk]] + $insertion}]
+    }
+    return $groups
+}
+
+proc report_tree_arrivals {title groups} {
+    puts "cts.tcl: $title"
+    dict for {group arrival} $groups {
+        puts [format "cts.tcl:   %-10s %8.1f ps" $group $arrival]
+    }
+}
+
+proc group_root {group} {
+    if {[string match u_bank* $group]} {
+        return [get_pins $group/clk]
+    }
+    return [get_pins clkregion_$group/A]
+}
+
+proc delay_groups {groups target stage_delay} {
+    set block [ord::get_db_block]
+    set added 0
+    dict for {group arrival} $groups {
+        set stages [expr {int(round(($target - $arrival) / $stage_delay))}]
+        if {$stages <= 0} continue
+        set root [group_root $group]
+        set iterm [sta::sta_to_db_pin $root]
+        set box [$iterm getBBox]
+        set units [$block getDbUnitsPerMicron]
+        set location [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}]]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set name clkdelay_[string map {u_ {}} $group]_$::delay_index
+            incr ::delay_index
+            insert_buffer -buffer_cell $::delay_cell -load_pins $root -location $location \
+                -buffer_name $name -net_name ${name}_net
+            incr added
+        }
+    }
+    return $added
+}
+
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_index 0
+set bank_tree_delay [bank_insertion $bank_views/fsc_bank_SS.lib]
+set groups [tree_arrivals $bank_tree_delay]
+report_tree_arrivals "arrivals at SS after the builder (bank insertion $bank_tree_delay ps)" $groups
+set target [tcl::mathfunc::max {*}[dict values $groups]]
+delay_groups $groups $target 25.0
+estimate_parasitics -placement
+set previous $groups
+set groups [tree_arrivals $bank_tree_delay]
+report_tree_arrivals "arrivals at SS after the first delay chains" $groups
+
+# The first round measures what a stage gives, the second corrects.
+set gains {}
+dict for {group arrival} $groups {
+    set gain [expr {$arrival - [dict get $previous $group]}]
+    set stages [expr {int(round(($target - [dict get $previous $group]) / 25.0))}]
+    if {$stages > 0 && $gain > 0} {
+        lappend gains [expr {$gain / $stages}]
+    }
+}
+set stage_delay [expr {[llength $gains] ? [median $gains] : 25.0}]
+set target [tcl::mathfunc::max {*}[dict values $groups]]
+delay_groups $groups $target $stage_delay
+estimate_parasitics -placement
+set groups [tree_arrivals $bank_tree_delay]
+report_tree_arrivals "arrivals at SS after the second delay chains ($stage_delay ps a stage)" $groups
 
 set tree_report $build_dir/$::env(STAGE_OUT)_clocks.txt
 sta::redirect_file_begin $tree_report
