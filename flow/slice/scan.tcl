@@ -119,19 +119,36 @@ proc stitch_chain {flops port_in port_out} {
         $input connect $previous
     }
 
+    # Synthesis ties the port low, at times through a buffer. That logic is
+    # removed back to the tie cell, since a net left behind keeps the port's
+    # name and the written netlist then drives the port twice.
     set output [$block findBTerm $port_out]
     set old_out [$output getNet]
     if {$old_out ne "NULL"} {
         $output disconnect
+    }
+    while {$old_out ne "NULL"} {
+        set driver ""
+        set loads 0
         foreach iterm [$old_out getITerms] {
-            set driver [$iterm getInst]
-            if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
-                odb::dbInst_destroy $driver
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
             }
         }
-        if {[llength [$old_out getITerms]] == 0 && [llength [$old_out getBTerms]] == 0} {
-            odb::dbNet_destroy $old_out
+        if {$loads > 0 || [llength [$old_out getBTerms]] > 0} break
+        set next NULL
+        if {$driver ne ""} {
+            set master [[$driver getMaster] getName]
+            if {![string match TIE* $master] && ![string match BUF* $master]} break
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }
+            }
+            odb::dbInst_destroy $driver
         }
+        odb::dbNet_destroy $old_out
+        set old_out $next
     }
 
     foreach entry $keys {
