@@ -47,8 +47,10 @@ set cell_area [tcl::mathop::+ {*}[dict values $region_area]]
 # long as it is tall. The bank pins lie on the bank's own tracks (M4 at
 # 12 nm, M5 at 12 nm, M6 at 16 nm offset), so every bank origin must put
 # them on the slice's tracks. In x the origins are multiples of 1.728 um,
-# the least common multiple of the M5 and M7 pitches and the site, which
-# widens the vertical channels to 12.258 um. In y the north row (R0) stands
+# the least common multiple of the M5 and M7 pitches and the site. No
+# channel may be wider than 12 um, so the vertical channels narrow to
+# 10.53 um, and the west region, whose vertical wires overflowed, takes the
+# difference. In y the north row (R0) stands
 # on a row boundary whose M4 pins fall on the same grid as the mirrored
 # south row's (MX, at the die's foot), within 12 um of central channel.
 # The bank height is an odd multiple of half the M6 pitch, so no origin
@@ -70,7 +72,7 @@ set north_y [expr {$north_nm / 1000.0}]
 set height [expr {ceil(($north_y + $bank_height) / $row_height - 1e-6) * $row_height}]
 set central_channel [expr {$north_y - $bank_height}]
 set width  [expr {2 * $height}]
-set column_pitch [expr {ceil(($bank_width + $channel_width) / $bank_grid - 1e-6) * $bank_grid}]
+set column_pitch [expr {floor(($bank_width + $channel_width) / $bank_grid + 1e-6) * $bank_grid}]
 set channel [expr {$column_pitch - $bank_width}]
 lassign [end_region_widths $region_area $height] - east_region
 set east_region [expr {$east_region + $east_margin}]
