@@ -34,6 +34,15 @@ legalize_in_fences
 
 # M8 and M9 carry the grid only.
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The router dropped the clock rule net by net and began its extra
+# iterations again each time (four rounds in 12 minutes with overflow
+# left), so the clock nets route without it from the start.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 set_global_routing_layer_adjustment M2-M7 0.10
 # After the clock tree and hold repair, 30 extra iterations left overflow in
 # the west region and the router started 30 more with the clock rules
