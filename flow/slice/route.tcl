@@ -11,7 +11,10 @@ set_thread_count $::env(NUM_CORES)
 
 # This release takes the layers from set_routing_layers only (DRT-0509).
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The router stops after 16 iterations, so that a route that does not
+# converge still leaves a database and its violation report.
 detailed_route \
-    -output_drc $build_dir/$::env(STAGE_OUT)_drc.rpt -droute_end_iter 64 -verbose 1
+    -output_drc $build_dir/$::env(STAGE_OUT)_drc.rpt -droute_end_iter 16 -verbose 1
 
 write_db $build_dir/$::env(STAGE_OUT).odb
