@@ -44,6 +44,9 @@ Run                     Level  Stage         WNS (ps)            TNS (ps)      H
 ``slice_place_rtl``     slice  placement     -6.3 (top)          -25.5         -7.7       n/a        n/a        8,683
 ``slice_cts``           slice  clock tree    -293.7              -107,934      -17.3      n/a        n/a        10,402
 ``slice_route``         slice  global route  -1,443.1            -314,707      -141.8     15,691     n/a        10,462
+``bank_route``          bank   placement     -30.6               -13,628       +12.2      163        n/a        6,931
+``bank_route``          bank   global route  -131.2              -29,866       -18.3      0          n/a        7,556
+``bank_route``          bank   final         -172.8              -64,645       -19.2      n/a        2          7,556
 ======================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -57,6 +60,10 @@ path taken out. ``slice_bands`` records overflow with 30 router iterations
 on the trial abstract. ``slice_scan_repair`` reads the bank through its views
 after the bank's tree, and ``slice_cts`` and ``slice_route`` build on that
 placement, which predates the top RTL of ``top_timing``.
+
+The ``bank_route`` rows are the bank of c90280b on the outline of 0f70341.
+Its placement overflow is from a global route at an adjustment of 0.20
+with three rounds, the back-end global route runs at 0.15.
 
 The bank placed at 0f70341, on the outline that the top RTL of that commit
 gives (164.00 x 177.12 um), reads -48.7 ps at SS (u_lookup, SRAM read to

@@ -11,11 +11,11 @@ cycles.
 ![Slice after its clock tree: eight banks (blue) and the top-level cells (orange)](runs/slice_place.png)
 
 The design is **not signed off**. Both levels are placed on their designed
-floorplan and meet the placed timing of the trial netlist. The bank has a
-clock tree, a GDS and hand-off views from a route that did not converge, and
-one full `signoff run` (SIGNOFF OPEN, every miss on `signoff/pending`). The
-slice has a clock tree and a global route, and no detailed route, GDS or full
-sign-off run yet. RTL is frozen at ce2d12f.
+floorplan. The bank is routed to 2 router violations, with a GDS, hand-off
+views and a full `signoff run` (SIGNOFF FAIL only on the stale pending rows
+that this run cleared; the misses left are on `signoff/pending`). The slice
+has no detailed route, GDS or full sign-off run yet. RTL is frozen at
+ce2d12f.
 
 ## Targets and results
 
@@ -26,20 +26,20 @@ Each measured figure names the run record in `runs/` and the commit that gave it
 | Sustained requests per 1,000 cycles | at least 1,990 | 1,997 | bench `workload`, f12cac1 |
 | Hit latency, pin to pin | at most 10 cycles | 9 | bench `latency`, f12cac1 |
 | Header latency, pin to pin | exactly 2 cycles | 2 | bench `workload`, f12cac1 |
-| Bank setup slack at SS, placed, ideal clocks | within 5% (-42 ps) | -41.7 ps (c5b8aaa); -48.7 ps on the outline of 0f70341 | `bank_feedthrough`, `runs.rst` |
+| Bank setup slack at SS, placed, ideal clocks | within 5% (-42 ps) | -30.6 ps | `bank_route`, ea1af73 |
 | Slice setup slack at SS, placed, top's own paths | within 5% (-42 ps) | -6.3 ps | `slice_place_rtl`, 927180c |
-| Bank setup and hold at SS and FF, routed | 0 ps | -442.1 ps setup, -74.9 ps hold (route not converged) | `bank_backend`, 084bc9f |
+| Bank setup and hold at SS and FF, routed | 0 ps | -172.8 ps setup, -19.2 ps hold | `bank_route`, c90280b |
 | Bank cells (planned 22,000) | synthesized logic at most 66,000 | 45,976 synthesized, 48,122 placed | `runs.rst`, 0f70341 |
 | Top cells (planned 16,000) | synthesized logic at most 48,000 | 43,399 placed with scan and repair | `slice_place_rtl`, 927180c |
 | SLVT share per level | at most 25% | bank 17.8%, top 0.0% | `runs.rst`, `slice_place_rtl` |
 | Channel and region track use | at most 70% | 62.5% worst (central channel, column 2) | `slice_bands` |
 | Bank utilization at floorplan | 53% | 52.2% | `runs.rst`, 0f70341 |
-| Static IR drop, bank | at most 0.75% | 1.24% VDD, 1.15% VSS | `bank_backend`, 223612e |
+| Static IR drop, bank | at most 0.75% | 1.24% VDD, 1.24% VSS | `bank_route`, c90280b |
 | Static IR drop, slice | at most 2.25% | not run | |
 | Line and branch coverage | at least 90% | bank 100% and 100% (0f70341), slice 99.72% and 99.53% (ce2d12f) | `make signoff-coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | bank 27 of 30, 17 of 20 (0f70341); slice 29 of 30, 19 of 20 (ce2d12f) | `make signoff-function` |
 | Flat timing, both modes, SS and FF | met | not run (no routed slice) | |
-| DRC and LVS | clean | bank 1,956 DRC markers, 377 shorts (route not converged) | `bank_backend` |
+| DRC and LVS | clean | bank 0 DRC markers and 0 shorts in sign-off, 2 router violations (M4 spacing at the state SRAMs' abutment); slice not routed | `bank_route`, c90280b |
 
 Both levels are about twice their planned size. The bank keeps
 `REQ_QUEUE_DEPTH` at 8, the least depth that holds the full rate, so the
@@ -76,7 +76,7 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
 | Script | What it checks | Last result |
 |---|---|---|
 | `scripts/four_state.sh` | Icarus run of the slice RTL: no control output unknown from each reset's live cycle | pass |
-| `scripts/scan_sim.py` | every chain traced in the netlist and shifted in Verilator with the kit's cell models | bank pass (7,497 flops, placed at 0f70341); the routed bank fails (scan_out driven twice, fixed at placement since) |
+| `scripts/scan_sim.py` | every chain traced in the netlist and shifted in Verilator with the kit's cell models | bank pass (7,497 flops, placed at 0f70341); slice pass on its placed database (10 chains, 14,583 and 78 top flops), with the tie buffer on its scan_out ports removed as da0ac95 does; no routed slice yet |
 | `scripts/flat_timing.tcl` | both levels' netlists and parasitics, each bank copy, func and shift at SS and FF | not run: no routed slice |
 | `scripts/check_floorplan.tcl`, `scripts/flow_cell_mix.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share | bank pass in CI |
 
@@ -91,12 +91,11 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
 
 ## Open
 
-- Bank routing. The detailed route does not converge (32,969 violations after
-  three iterations). Over the SRAM wall M6 is the only free horizontal layer,
-  its feedthroughs take every second track, and 384 crossings fall into the
-  pin channels. Setup (-442.1 ps), hold (-74.9 ps), clock slew, DRC and LVS
-  all follow from it. IR drop (1.24%) needs denser M5 and M6 straps. The
-  pending list gives each figure.
+- Bank timing, slew and IR (`bank_route`). The routed bank misses setup by
+  172.8 ps at SS (pending-key logic driving SRAM write data), output setup
+  by 117.4 ps and hold by 19.2 ps at FF, with 269 slew misses, because no
+  repair ran on routed wires yet. Two M4 spacing violations remain where the
+  stacked state SRAMs meet. IR drop (1.24%) needs denser M5 and M6 straps.
 - Slice back end. The clock tree is built one per region, and the regions'
   trees are up to 200 ps apart. Global route after the tree overflows by
   15,691 gcell edges in the west region, which the tree, 9,573 hold buffers
