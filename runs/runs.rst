@@ -47,6 +47,7 @@ Run                     Level  Stage         WNS (ps)            TNS (ps)      H
 ``bank_route``          bank   placement     -30.6               -13,628       +12.2      163        n/a        6,931
 ``bank_route``          bank   global route  -131.2              -29,866       -18.3      0          n/a        7,556
 ``bank_route``          bank   final         -172.8              -64,645       -19.2      n/a        2          7,556
+``slice_tracks``        slice  global route  -461.3              -172,977      -37.1      13,509     n/a        9,804
 ======================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,

@@ -28,11 +28,12 @@ Each measured figure names the run record in `runs/` and the commit that gave it
 | Header latency, pin to pin | exactly 2 cycles | 2 | bench `workload`, f12cac1 |
 | Bank setup slack at SS, placed, ideal clocks | within 5% (-42 ps) | -30.6 ps | `bank_route`, ea1af73 |
 | Slice setup slack at SS, placed, top's own paths | within 5% (-42 ps) | -6.3 ps | `slice_place_rtl`, 927180c |
+| Slice setup and hold at SS, global route | 0 ps | -461.3 ps setup, -37.1 ps hold, overflow 13,509 | `slice_tracks`, ce2d12f |
 | Bank setup and hold at SS and FF, routed | 0 ps | -172.8 ps setup, -19.2 ps hold | `bank_route`, c90280b |
 | Bank cells (planned 22,000) | synthesized logic at most 66,000 | 45,976 synthesized, 48,122 placed | `runs.rst`, 0f70341 |
 | Top cells (planned 16,000) | synthesized logic at most 48,000 | 43,399 placed with scan and repair | `slice_place_rtl`, 927180c |
 | SLVT share per level | at most 25% | bank 17.8%, top 0.0% | `runs.rst`, `slice_place_rtl` |
-| Channel and region track use | at most 70% | 62.5% worst (central channel, column 2) | `slice_bands` |
+| Channel and region track use | at most 70% | 62.5% worst (central channel, column 2) with 12.00 um channels; not measured on the 10.53 um channels of `slice_tracks` | `slice_bands` |
 | Bank utilization at floorplan | 53% | 52.2% | `runs.rst`, 0f70341 |
 | Static IR drop, bank | at most 0.75% | 1.24% VDD, 1.24% VSS | `bank_route`, c90280b |
 | Static IR drop, slice | at most 2.25% | not run | |
@@ -96,15 +97,15 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
   by 117.4 ps and hold by 19.2 ps at FF, with 269 slew misses, because no
   repair ran on routed wires yet. Two M4 spacing violations remain where the
   stacked state SRAMs meet. IR drop (1.24%) needs denser M5 and M6 straps.
-- Slice back end. The clock tree is built one per region, and the regions'
-  trees are up to 200 ps apart. Global route after the tree overflows by
-  15,691 gcell edges in the west region, which the tree, 9,573 hold buffers
-  and the split tie cells fill. Detailed routing stops in pin access on the
-  banks, whose origins lie half an M5 pitch off the slice's tracks, and the
-  slice still holds the 163.73 um trial abstract (the routed bank is 163.84
-  um wide). These runs predate the top RTL of `top_timing`. No GDS, SPEF or
-  full sign-off run yet, so flat timing has not run. The expected misses
-  stand on the pending list.
+- Slice back end (`slice_tracks`, ce2d12f). The bank origins now lie on the
+  slice's tracks (25,385 pin shapes checked, none off), and the region trees
+  and bank clock pins are balanced to within 29 ps of each other at SS, but
+  registers still arrive between 487 and 1,009 ps and hold repair adds 7,076
+  buffers. Global route overflows by 13,509 (over bank column 0, the west
+  region and the central channel), with setup at -461.3 ps and hold at
+  -37.1 ps, so detailed routing has not started. The vertical channels are
+  now 10.53 um wide, and their bands were not measured again. No GDS, SPEF
+  or full sign-off run yet, so flat timing has not run.
 - Paths between the top and the banks. On the bank's views after its tree the
   fill broadcast into column 0 misses by 192.6 ps. The bus plan's budgets
   (DR-6, DR-11, DR-12) are confirmed only by flat timing on routed levels.
