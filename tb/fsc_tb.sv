@@ -235,6 +235,7 @@ module fsc_tb;
     int            workload_hot_percent;
     int            workload_conflict_percent;
     int            workload_bank;
+    int            workload_skip_group;
 
     // Port 0 responses per bank, and transfer order of responses, misses and evicts
     longint        bank_responses     [BANKS];
@@ -626,6 +627,16 @@ module fsc_tb;
         return 1;
     endfunction
 
+    // A new flow lands in the next set when its own is in the skipped group
+    function automatic key_t new_workload_key();
+        key_t key;
+        key = steer_key({step_random(drive_random), 56'(step_random(drive_random))},
+                        workload_bank >= 0 ? workload_bank : drive_range(0, BANKS - 1), drive_range(0, SETS - 1));
+        if (workload_skip_group >= 0 && set_of(key) % 8 == workload_skip_group)
+            key = steer_key(key, bank_of(key), (set_of(key) + 1) % SETS);
+        return key;
+    endfunction
+
     function automatic stimulus_t workload_request(int port);
         stimulus_t item;
         int        pick;
@@ -635,8 +646,7 @@ module fsc_tb;
         else if (pick < (workload_hot_percent + workload_conflict_percent) * 10)
             item.key = conflict_keys[drive_range(0, conflict_keys.size() - 1)];
         else
-            item.key = steer_key({step_random(drive_random), 56'(step_random(drive_random))},
-                                 workload_bank >= 0 ? workload_bank : drive_range(0, BANKS - 1), drive_range(0, SETS - 1));
+            item.key = new_workload_key();
         pick = drive_range(0, 99);
         if (pick < 50)
             item.op = 2'd0;
@@ -652,8 +662,7 @@ module fsc_tb;
         for (int attempt = 0; attempt < 8 && !cross_port_safe(item.key, port, item.op); attempt++)
             item.key = hot_keys[drive_range(0, hot_keys.size() - 1)];
         if (!cross_port_safe(item.key, port, item.op))
-            item.key = steer_key({step_random(drive_random), 56'(step_random(drive_random))},
-                                 workload_bank >= 0 ? workload_bank : drive_range(0, BANKS - 1), drive_range(0, SETS - 1));
+            item.key = new_workload_key();
         item.wstate     = 24'(step_random(drive_random));
         item.not_before = 0;
         return item;
@@ -1048,6 +1057,7 @@ module fsc_tb;
         workload_hot_percent      = 100;
         workload_conflict_percent = 0;
         workload_bank             = -1;
+        workload_skip_group       = -1;
         ahb_busy                  = 0;
         ahb_aborted               = 0;
         aging_enable              = 0;

@@ -988,11 +988,13 @@
         wait_cycles(8);
     endtask
 
-    // Both ports keep one bank's queue full with hits and a few new flows,
-    // whose fills and key writes take the way registers and the key buffer
-    // from time to time. The own slot still scans one set in every 64 cycles,
-    // so stale flows in every eighth set are aged 512 cycles apart. One slot
-    // of slack covers a forced scan held for a few cycles.
+    // Both ports keep one bank's queue full with hits and one new flow in
+    // five, kept out of the stale flows' sets. The table answers in 4 cycles,
+    // so fills and their key writes often hold the way registers or the key
+    // buffer when the bank's own slot comes. A forced scan must wait for them
+    // and still issue in its slot, so stale flows in every eighth set are aged
+    // 512 cycles apart. One slot of slack covers a forced scan held for a few
+    // cycles.
     task automatic aging_own_slot(int bank);
         key_t        idle [$];
         key_t        hot [$];
@@ -1012,9 +1014,12 @@
         last_seen = time_pins;
 
         hot_keys = hot;
-        workload_hot_percent      = 97;
+        workload_hot_percent      = 80;
         workload_conflict_percent = 0;
         workload_bank             = bank;
+        workload_skip_group       = base;
+        fill_delay_min            = 4;
+        fill_delay_max            = 4;
         time_step = 4;
         set_aging(1, 8);
         workload_on = 1;
@@ -1034,8 +1039,9 @@
                 end
             end
         end
-        workload_on   = 0;
-        workload_bank = -1;
+        workload_on         = 0;
+        workload_bank       = -1;
+        workload_skip_group = -1;
         $display("MEASURE bank %0d own slot aged at %p after %0d", bank, aged_at, stale_cycle);
         if (aged_at.size() < 5)
             fail_now($sformatf("saturated bank %0d aged %0d of 5 stale flows in %0d cycles", bank, aged_at.size(), 6 * bound));
@@ -1047,6 +1053,7 @@
                 fail_now($sformatf("saturated bank %0d aged stale flows %0d cycles apart, bound %0d",
                                    bank, aged_at[i] - aged_at[i - 1], bound));
         wait_idle();
+        default_table();
         flush();
     endtask
 
