@@ -146,10 +146,12 @@ $(SLICE_BUILD)/2_3_grid.odb: $(SLICE_BUILD)/2_2_taps.odb $(FSC_ROOT)/flow/slice/
 	$(call run_stage,flow/slice/grid.tcl,$@,2_2_taps)
 
 $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/2_3_grid.odb $(FSC_ROOT)/flow/slice/place.tcl \
-		$(FSC_ROOT)/flow/slice/regions.tcl $(FSC_ROOT)/constraints/fsc_slice.sdc $(COMMON_TCL)
+		$(addprefix $(FSC_ROOT)/flow/slice/,regions.tcl fences.tcl scan.tcl report.tcl) \
+		$(FSC_ROOT)/constraints/fsc_slice.sdc $(COMMON_TCL)
 	$(call run_stage,flow/slice/place.tcl,$@,2_3_grid)
 
-$(SLICE_BUILD)/4_groute.odb: $(SLICE_BUILD)/3_place.odb $(FSC_ROOT)/flow/slice/groute.tcl
+$(SLICE_BUILD)/4_groute.odb: $(SLICE_BUILD)/3_place.odb $(FSC_ROOT)/flow/slice/groute.tcl \
+		$(FSC_ROOT)/flow/slice/cuts.tcl
 	$(call run_stage,flow/slice/groute.tcl,$@,3_place)
 
 # ----------------------------------------------------------------------------

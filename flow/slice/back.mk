@@ -17,7 +17,7 @@ SLICE_LEFS    := $(SLICE_KIT)/lef/asap7_tech_1x_201209.lef \
 SLICE_GDS     := $(foreach vt,L R SL,$(SLICE_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
                  $(BANK_BUILD)/6_final.gds
 
-.PHONY: cts-slice route-slice final-slice gds-slice check-slice
+.PHONY: cts-slice route-slice final-slice gds-slice check-slice cuts-slice
 
 cts-slice: $(SLICE_BUILD)/4_1_cts.odb
 route-slice: $(SLICE_BUILD)/5_2_route.odb
@@ -64,3 +64,10 @@ $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb $(BANK_BUILD)/6_final.gds
 
 check-slice: $(SLICE_BUILD)/3_place.odb
 	cd $(FSC_ROOT) && CHECK_DB=$(SLICE_BUILD)/3_place.odb CHECK_LEVEL=slice $(OPENROAD) scripts/check_floorplan.tcl
+
+# Track use of the routed slice, by the cuts of the global-route stage.
+cuts-slice: $(SLICE_BUILD)/6_final_cuts.txt
+
+$(SLICE_BUILD)/6_final_cuts.txt: $(SLICE_BUILD)/6_final.odb $(FSC_ROOT)/flow/slice/route_cuts.tcl \
+		$(FSC_ROOT)/flow/slice/cuts.tcl
+	$(call slice_stage,flow/slice/route_cuts.tcl,$(SLICE_BUILD)/6_final_cuts.odb,6_final)

@@ -52,7 +52,7 @@ foreach iterm [$clock_net getITerms] {
 dict for {region iterms} $region_loads {
     set fence [$block findRegion $region]
     set box [lindex [$fence getBoundaries] 0]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] clkregion_$region]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] clkregion_$region]
     set net [odb::dbNet_create $block clk_$region]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $clock_net
@@ -68,11 +68,28 @@ dict for {region iterms} $region_loads {
 }
 global_connect
 
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Synthesis gives ICGx1 in RVT, which drove its branch with 82 ps of slew at
+# SS and scales between corners unlike the tree. The gates become ICGx2 in
+# SLVT, as the tree's buffers are, so every branch scales alike.
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
+    incr swapped
+}
+puts "cts.tcl: $swapped clock gates swapped to ICGx2 in SLVT"
+
 set_wire_rc -clock -layer M5
 # Sink clustering spread the register arrivals over 180 ps between the tenth
 # and ninetieth percentile at SS, against 130 ps without it.
-clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
-    -repair_clock_nets -dont_use_dummy_load {*}$insertion
+# Without level balancing the gated branches reached their flops 50 to
+# 60 ps before the free ones of their region.
+clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL \
+    -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$insertion
 set_propagated_clock [all_clocks]
 write_db $build_dir/$::env(STAGE_OUT)_tree.odb
 
@@ -178,7 +195,7 @@ proc delay_groups {groups target stage_delay} {
     return $added
 }
 
-set delay_cell BUFx4_ASAP7_75t_L
+set delay_cell BUFx4_ASAP7_75t_SL
 set delay_index 0
 set bank_tree_delay [bank_insertion $bank_views/fsc_bank_SS.lib]
 set groups [tree_arrivals $bank_tree_delay]
@@ -228,6 +245,13 @@ report_top_units $unit_report "clock tree"
 # with 10 ps of hold margin for the routed parasitics.
 repair_timing -setup -repair_tns 20
 estimate_parasitics -placement
+
+# Every input port is timed from the mean clock arrival, so the 5% early
+# and late derates alone ask about 50 ps of hold at each input register.
+# Hold repair may take the HB delay cells, which give that in one cell
+# where BUFx2 needs two or three (4,718 hold buffers without them).
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 estimate_parasitics -placement
 
@@ -238,6 +262,7 @@ estimate_parasitics -placement
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 set_case_analysis 0 [get_ports scan_en]
+set_dont_use $delay_cells
 estimate_parasitics -placement
 
 legalize_in_fences

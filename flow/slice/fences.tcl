@@ -5,7 +5,10 @@
 
 # Repair and clock buffers join no group, so the legalizer would push them
 # out of every fence. Each joins the region that it stands in, or over a
-# bank the nearest one by x. Those in the central channel stay there.
+# bank the nearest one by x. Those in the central channel between two banks
+# stay there. A buffer in the west region level with the central channel
+# once stayed unfenced too, and the legalizer then pushed it into the
+# channel's mouth (840 hold buffers on the request inputs).
 proc join_fences {} {
     set block [ord::get_db_block]
     set central [list [[[$block findInst u_bank4] getBBox] yMax] [[[$block findInst u_bank0] getBBox] yMin]]
@@ -13,7 +16,6 @@ proc join_fences {} {
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
         lassign [$inst getLocation] x y
-        if {$y >= [lindex $central 0] && $y < [lindex $central 1]} continue
         set nearest ""
         foreach region [$block getRegions] {
             set box [lindex [$region getBoundaries] 0]
@@ -23,6 +25,7 @@ proc join_fences {} {
                 set best $distance
             }
         }
+        if {$best > 0 && $y >= [lindex $central 0] && $y < [lindex $central 1]} continue
         [lindex [$nearest getGroups] 0] addInst $inst
         dict incr joined [$nearest getName]
     }

@@ -46,9 +46,11 @@ foreach net [[ord::get_db_block] getNets] {
 set_global_routing_layer_adjustment M2-M7 0.10
 # After the clock tree and hold repair, 30 extra iterations left overflow in
 # the west region and the router started 30 more with the clock rules
-# dropped, a minute each. The route takes 10 and leaves what remains to the
-# detailed router, with the congestion report kept.
-global_route -allow_congestion -congestion_iterations 10 -verbose \
+# dropped, a minute each. With the clock rules off, an iteration takes about
+# 20 s. Ten left a few long top nets straight across the banks, so the route
+# takes 25 and leaves what remains to the detailed router, with the
+# congestion report kept.
+global_route -allow_congestion -congestion_iterations 25 -verbose \
     -congestion_report_file $build_dir/$::env(STAGE_OUT)_congestion.rpt
 estimate_parasitics -global_routing
 

@@ -36,7 +36,7 @@ if {[file tail $bank_views] eq "trial_views"} {
 # estimate takes those layers in place of the platform's 32 ohm/um.
 set_wire_rc -signal -layers {M3 M4 M5 M6 M7}
 set_wire_rc -clock -layer M5
-global_placement -routability_driven -density 0.70 -pad_left 1 -pad_right 1
+global_placement -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
 # Scan chains
