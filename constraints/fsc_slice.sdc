@@ -130,21 +130,21 @@ if {$mode eq "func"} {
     set_output_delay {*}$core_outside -max $header_ps   $header_outputs
     set_input_delay  {*}$core_outside -max $external_ps $external_inputs
     set_output_delay {*}$core_outside -max $external_ps $external_outputs
-    set_input_delay  {*}$core_outside -max $test_ps     [concat $test_inputs $asynchronous]
+    set_input_delay  {*}$core_outside -max $test_ps     $test_inputs
     set_output_delay {*}$core_outside -max $test_ps     $test_outputs
     set_input_delay  {*}$bus_outside  -max $bus_ps      $bus_inputs
     set_output_delay {*}$bus_outside  -max $bus_ps      $bus_outputs
 } else {
     set shift_ps [expr {$shift_period_ps * $shift_port_pct / 100.0}]
     set_input_delay  {*}$core_outside -max $shift_ps [concat $request_inputs $header_inputs \
-        $external_inputs $test_inputs $asynchronous]
+        $external_inputs $test_inputs]
     set_output_delay {*}$core_outside -max $shift_ps [concat $request_outputs $header_outputs \
         $external_outputs $test_outputs]
     set_input_delay  {*}$bus_outside  -max $shift_ps $bus_inputs
     set_output_delay {*}$bus_outside  -max $shift_ps $bus_outputs
 }
 set_input_delay  {*}$core_outside -min 0 [concat $request_inputs $header_inputs \
-    $external_inputs $test_inputs $asynchronous]
+    $external_inputs $test_inputs]
 set_output_delay {*}$core_outside -min 0 [concat $request_outputs $header_outputs \
     $external_outputs $test_outputs]
 set_input_delay  {*}$bus_outside  -min 0 $bus_inputs
@@ -157,7 +157,15 @@ set_output_delay {*}$bus_outside  -min 0 $bus_outputs
 # rst_n is asserted at any time and released through the reset synchronizer,
 # and time_gray is a Gray count sampled by two-flop synchronizers. Both keep
 # a one-cycle bound, so the synchronizers sit near their pins, and have no
-# hold check.
+# hold check. Their input delay counts from the clock's edge and not from the
+# mean register arrival, because the bound ignores clock latency but not the
+# reference pin's arrival, which took 665 ps of the 840 ps bound.
+if {$mode eq "func"} {
+    set_input_delay -clock clk -max $test_ps $asynchronous
+} else {
+    set_input_delay -clock clk -max $shift_ps $asynchronous
+}
+set_input_delay -clock clk -min 0 $asynchronous
 set_max_delay $asynchronous_bound_ps -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
 
