@@ -43,8 +43,12 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch 
 # ----------------------------------------------------------------------------
 
 # M7 runs over the whole slice and lands on the banks' M6 pins. M8 and M9
-# carry power only, M9 at the 50 um bump pitch.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8  -offset 2.7
+# carry power only, M9 at the 50 um bump pitch. At an offset of 2.7 um a
+# pair of M7 straps stood on the east edge of column 1 and the west edge of
+# column 3, and their M6 stubs came within 0.1 um of the bank pins on the
+# same tracks (203 router violations there). At 7.1 um every pair keeps
+# about 1 um from each bank edge, the most that a 10.8 um pitch allows.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8  -offset 7.1
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 50.0  -offset 12.5
 
