@@ -11,15 +11,17 @@ KIT_SRAM_LEFS    := $(foreach sram,fakeram_256x128 fakeram_256x64 fakeregfile_64
 KIT_CELL_LEFS    := $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_CELL_GDS     := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts-bank repair-bank scan-hold-bank groute-bank route-bank fill-bank final-bank gds-bank \
-        views-bank-cts views-bank-final
+.PHONY: cts-bank repair-bank scan-hold-bank groute-bank route-bank eco-bank eco-route-bank fill-bank \
+        final-bank gds-bank views-bank-cts views-bank-final
 
 cts-bank: $(BANK_BUILD)/4_1_cts.odb
 repair-bank: $(BANK_BUILD)/4_2_repair.odb
 scan-hold-bank: $(BANK_BUILD)/4_3_scan_hold.odb
 groute-bank: $(BANK_BUILD)/5_1_groute.odb
 route-bank: $(BANK_BUILD)/5_2_route.odb
-fill-bank: $(BANK_BUILD)/5_3_fill.odb
+eco-bank: $(BANK_BUILD)/5_3_eco.odb
+eco-route-bank: $(BANK_BUILD)/5_4_eco_route.odb
+fill-bank: $(BANK_BUILD)/5_5_fill.odb
 final-bank: $(BANK_BUILD)/6_final.odb
 gds-bank: $(BANK_BUILD)/6_final.gds
 
@@ -42,12 +44,25 @@ $(BANK_BUILD)/5_1_groute.odb: $(BANK_BUILD)/4_3_scan_hold.odb $(FSC_ROOT)/flow/b
 $(BANK_BUILD)/5_2_route.odb: $(BANK_BUILD)/5_1_groute.odb $(FSC_ROOT)/flow/bank/droute.tcl
 	$(call run_stage,flow/bank/droute.tcl,$@,5_1_groute)
 
-$(BANK_BUILD)/5_3_fill.odb: $(BANK_BUILD)/5_2_route.odb $(FSC_ROOT)/flow/bank/fill.tcl
-	$(call run_stage,flow/bank/fill.tcl,$@,5_2_route)
+# The repair after routing reads the routed wires' own parasitics, which
+# are extracted in a session of their own.
+$(BANK_BUILD)/5_2_route_rc.spef: $(BANK_BUILD)/5_2_route.odb $(FSC_ROOT)/flow/bank/extract.tcl
+	$(call run_stage,flow/bank/extract.tcl,$@,5_2_route)
 
-$(BANK_BUILD)/6_final.odb: $(BANK_BUILD)/5_3_fill.odb $(FSC_ROOT)/flow/bank/final.tcl \
+$(BANK_BUILD)/5_3_eco.odb: export ECO_SPEF = $(BANK_BUILD)/5_2_route_rc.spef
+$(BANK_BUILD)/5_3_eco.odb: $(BANK_BUILD)/5_2_route.odb $(BANK_BUILD)/5_2_route_rc.spef \
+		$(FSC_ROOT)/flow/bank/eco.tcl $(FSC_ROOT)/constraints/fsc_bank.sdc
+	$(call run_stage,flow/bank/eco.tcl,$@,5_2_route)
+
+$(BANK_BUILD)/5_4_eco_route.odb: $(BANK_BUILD)/5_3_eco.odb $(FSC_ROOT)/flow/bank/droute.tcl
+	$(call run_stage,flow/bank/droute.tcl,$@,5_3_eco)
+
+$(BANK_BUILD)/5_5_fill.odb: $(BANK_BUILD)/5_4_eco_route.odb $(FSC_ROOT)/flow/bank/fill.tcl
+	$(call run_stage,flow/bank/fill.tcl,$@,5_4_eco_route)
+
+$(BANK_BUILD)/6_final.odb: $(BANK_BUILD)/5_5_fill.odb $(FSC_ROOT)/flow/bank/final.tcl \
 		$(FSC_ROOT)/constraints/fsc_bank.sdc
-	$(call run_stage,flow/bank/final.tcl,$@,5_3_fill)
+	$(call run_stage,flow/bank/final.tcl,$@,5_5_fill)
 
 # ----------------------------------------------------------------------------
 # GDS
