@@ -33,6 +33,15 @@ gds  = "build/bank/6_final.gds"
 lib  = { slow = "build/bank/views/fsc_bank_SS.lib", typical = "build/bank/views/fsc_bank_TT.lib", fast = "build/bank/views/fsc_bank_FF.lib" }
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops and its two chains are stitched after synthesis"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
@@ -44,6 +53,89 @@ vars = { SIGNOFF_MODE = "func" }
 name = "shift"
 sdc  = ["constraints/fsc_slice.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what = "constant_output"
+names = [
+    "miss_data[126]", "miss_data[127]", "miss_data[128]", "miss_data[129]", "miss_data[130]", "miss_data[131]", "miss_data[132]", "miss_data[133]",
+    "miss_data[134]", "miss_data[135]",
+    "evict_data[188]", "evict_data[189]", "evict_data[190]", "evict_data[191]", "evict_data[192]", "evict_data[193]", "evict_data[194]", "evict_data[195]",
+    "evict_data[196]", "evict_data[197]", "evict_data[198]", "evict_data[199]", "evict_data[200]", "evict_data[201]", "evict_data[202]", "evict_data[203]",
+    "evict_data[204]", "evict_data[205]", "evict_data[206]", "evict_data[207]", "evict_data[208]", "evict_data[209]", "evict_data[210]", "evict_data[211]",
+    "evict_data[212]", "evict_data[213]", "evict_data[214]", "evict_data[215]", "evict_data[216]", "evict_data[217]", "evict_data[218]", "evict_data[219]",
+    "evict_data[220]", "evict_data[221]", "evict_data[222]", "evict_data[223]", "evict_data[224]", "evict_data[225]", "evict_data[226]", "evict_data[227]",
+    "evict_data[228]", "evict_data[229]", "evict_data[230]", "evict_data[231]", "evict_data[232]", "evict_data[233]", "evict_data[234]", "evict_data[235]",
+    "evict_data[236]", "evict_data[237]", "evict_data[238]", "evict_data[239]", "evict_data[240]", "evict_data[241]", "evict_data[242]", "evict_data[243]",
+    "evict_data[244]", "evict_data[245]", "evict_data[246]", "evict_data[247]", "evict_data[248]", "evict_data[249]", "evict_data[250]", "evict_data[251]",
+    "evict_data[252]", "evict_data[253]", "evict_data[254]", "evict_data[255]",
+]
+reason = "zero fields of the miss record (bits 135 to 126) and the evict record (bits 255 to 188), always 0 by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "fill_data[71]", "fill_data[72]", "fill_data[73]", "fill_data[74]", "fill_data[75]", "fill_data[76]", "fill_data[77]", "fill_data[78]",
+    "fill_data[79]", "fill_data[80]", "fill_data[81]", "fill_data[82]", "fill_data[83]", "fill_data[84]", "fill_data[85]", "fill_data[86]",
+    "fill_data[87]", "fill_data[88]", "fill_data[89]", "fill_data[90]", "fill_data[91]", "fill_data[92]", "fill_data[93]", "fill_data[94]",
+    "fill_data[95]", "fill_data[96]", "fill_data[97]", "fill_data[98]", "fill_data[99]", "fill_data[100]", "fill_data[101]", "fill_data[102]",
+    "fill_data[103]", "fill_data[104]", "fill_data[105]", "fill_data[106]", "fill_data[107]", "fill_data[108]", "fill_data[109]", "fill_data[110]",
+    "fill_data[111]", "fill_data[112]", "fill_data[113]", "fill_data[114]", "fill_data[115]", "fill_data[116]", "fill_data[117]", "fill_data[118]",
+    "fill_data[119]", "fill_data[120]", "fill_data[121]", "fill_data[122]", "fill_data[123]", "fill_data[124]", "fill_data[125]", "fill_data[126]",
+    "fill_data[127]", "fill_data[128]", "fill_data[129]", "fill_data[130]", "fill_data[131]", "fill_data[132]", "fill_data[133]", "fill_data[134]",
+    "fill_data[135]", "fill_data[136]", "fill_data[137]", "fill_data[138]", "fill_data[139]", "fill_data[140]", "fill_data[141]", "fill_data[142]",
+    "fill_data[143]", "fill_data[144]", "fill_data[145]", "fill_data[146]", "fill_data[147]", "fill_data[148]", "fill_data[149]", "fill_data[150]",
+    "fill_data[151]", "fill_data[152]", "fill_data[153]", "fill_data[154]", "fill_data[155]", "fill_data[156]", "fill_data[157]", "fill_data[158]",
+    "fill_data[159]", "fill_data[160]", "fill_data[161]", "fill_data[162]", "fill_data[163]", "fill_data[164]", "fill_data[165]", "fill_data[166]",
+    "fill_data[167]", "fill_data[168]", "fill_data[169]", "fill_data[170]", "fill_data[171]", "fill_data[172]", "fill_data[173]", "fill_data[174]",
+    "fill_data[175]", "fill_data[176]", "fill_data[177]", "fill_data[178]", "fill_data[179]", "fill_data[180]", "fill_data[181]", "fill_data[182]",
+    "fill_data[183]", "fill_data[184]", "fill_data[185]", "fill_data[186]", "fill_data[187]", "fill_data[188]", "fill_data[189]", "fill_data[190]",
+    "fill_data[191]", "fill_data[192]", "fill_data[193]", "fill_data[194]", "fill_data[195]", "fill_data[196]", "fill_data[197]", "fill_data[198]",
+    "fill_data[199]", "fill_data[200]", "fill_data[201]", "fill_data[202]", "fill_data[203]", "fill_data[204]", "fill_data[205]", "fill_data[206]",
+    "fill_data[207]", "fill_data[208]", "fill_data[209]", "fill_data[210]", "fill_data[211]", "fill_data[212]", "fill_data[213]", "fill_data[214]",
+    "fill_data[215]", "fill_data[216]", "fill_data[217]", "fill_data[218]", "fill_data[219]", "fill_data[220]", "fill_data[221]", "fill_data[222]",
+    "fill_data[223]", "fill_data[224]", "fill_data[225]", "fill_data[226]", "fill_data[227]", "fill_data[228]", "fill_data[229]", "fill_data[230]",
+    "fill_data[231]", "fill_data[232]", "fill_data[233]", "fill_data[234]", "fill_data[235]", "fill_data[236]", "fill_data[237]", "fill_data[238]",
+    "fill_data[239]", "fill_data[240]", "fill_data[241]", "fill_data[242]", "fill_data[243]", "fill_data[244]", "fill_data[245]", "fill_data[246]",
+    "fill_data[247]", "fill_data[248]", "fill_data[249]", "fill_data[250]", "fill_data[251]", "fill_data[252]", "fill_data[253]", "fill_data[254]",
+    "fill_data[255]",
+    "hburst", "hprot", "htrans[0]",
+]
+reason = "fill record bits 255 to 71 are not read by the slice; the AHB-Lite slave decodes a transfer from htrans[1] alone and ignores burst and protection"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_control.u_reset_sync.meta", "u_reset_control.u_reset_sync.rst_n_sync"]
+modes  = ["func"]
+reason = "the core reset is asserted at any time and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["time_gray"]
+to     = ["u_time_base.u_sync.meta"]
+reason = "the time base is a Gray count, so one bit changes at a time and each bit has two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.request", "u_core_registers.acknowledge", "u_reset_control.core_ready"]
+reason = "request and acknowledge of the register handshake between hclk and clk, and the core's ready flag"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.request_write", "u_ahb_slave.request_wdata", "u_ahb_slave.request_index"]
+reason = "held by the AHB slave from the request until the acknowledge returns; the core registers take them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_registers.read_data"]
+to     = ["u_ahb_slave.hrdata"]
+reason = "held by the core registers until the next request; the AHB slave takes it only on the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
 # Power

@@ -36,6 +36,10 @@ if {[file tail $bank_views] eq "trial_views"} {
 # estimate takes those layers in place of the platform's 32 ohm/um.
 set_wire_rc -signal -layers {M3 M4 M5 M6 M7}
 set_wire_rc -clock -layer M5
+
+# At a density of 0.70 the ingress units packed the west region to 83% at
+# the central channel's mouth and left its ends near 10%, and the global
+# route overflowed there. At 0.55 the peak is 78%.
 global_placement -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
