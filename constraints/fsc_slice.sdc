@@ -109,8 +109,13 @@ set external_inputs  [get_ports {miss_ready fill_valid fill_data[*] evict_ready}
 set external_outputs [get_ports {miss_valid miss_data[*] fill_ready evict_valid evict_data[*]}]
 set bus_inputs       [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
 set bus_outputs      [get_ports {hreadyout hresp hrdata[*]}]
-set test_inputs      [get_ports {scan_en test_mode scan_in[*]}]
-set test_outputs     [get_ports {scan_out[*]}]
+set test_inputs      [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+                                 scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set test_outputs     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                                 scan_out[6] scan_out[7] scan_out[8]}]
+# Chain 9 holds the hclk flops, so its ports count from hclk.
+set bus_test_inputs  [get_ports {scan_in[9]}]
+set bus_test_outputs [get_ports {scan_out[9]}]
 set asynchronous     [get_ports {rst_n time_gray[*]}]
 
 # ----------------------------------------------------------------------------
@@ -124,6 +129,7 @@ set bus_outside  [at_mean_arrival hclk]
 if {$mode eq "func"} {
     set bus_ps  [expr {$bus_clock_period_ps * $bus_port_pct / 100.0}]
     set test_ps [expr {$clock_period_ps * $test_port_pct / 100.0}]
+    set bus_test_ps [expr {$bus_clock_period_ps * $test_port_pct / 100.0}]
     set_input_delay  {*}$core_outside -max $request_ps  $request_inputs
     set_output_delay {*}$core_outside -max $request_ps  $request_outputs
     set_input_delay  {*}$core_outside -max $header_ps   $header_inputs
@@ -132,6 +138,8 @@ if {$mode eq "func"} {
     set_output_delay {*}$core_outside -max $external_ps $external_outputs
     set_input_delay  {*}$core_outside -max $test_ps     $test_inputs
     set_output_delay {*}$core_outside -max $test_ps     $test_outputs
+    set_input_delay  {*}$bus_outside  -max $bus_test_ps $bus_test_inputs
+    set_output_delay {*}$bus_outside  -max $bus_test_ps $bus_test_outputs
     set_input_delay  {*}$bus_outside  -max $bus_ps      $bus_inputs
     set_output_delay {*}$bus_outside  -max $bus_ps      $bus_outputs
 } else {
@@ -140,15 +148,15 @@ if {$mode eq "func"} {
         $external_inputs $test_inputs]
     set_output_delay {*}$core_outside -max $shift_ps [concat $request_outputs $header_outputs \
         $external_outputs $test_outputs]
-    set_input_delay  {*}$bus_outside  -max $shift_ps $bus_inputs
-    set_output_delay {*}$bus_outside  -max $shift_ps $bus_outputs
+    set_input_delay  {*}$bus_outside  -max $shift_ps [concat $bus_inputs $bus_test_inputs]
+    set_output_delay {*}$bus_outside  -max $shift_ps [concat $bus_outputs $bus_test_outputs]
 }
 set_input_delay  {*}$core_outside -min 0 [concat $request_inputs $header_inputs \
     $external_inputs $test_inputs]
 set_output_delay {*}$core_outside -min 0 [concat $request_outputs $header_outputs \
     $external_outputs $test_outputs]
-set_input_delay  {*}$bus_outside  -min 0 $bus_inputs
-set_output_delay {*}$bus_outside  -min 0 $bus_outputs
+set_input_delay  {*}$bus_outside  -min 0 [concat $bus_inputs $bus_test_inputs]
+set_output_delay {*}$bus_outside  -min 0 [concat $bus_outputs $bus_test_outputs]
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
@@ -159,12 +167,10 @@ set_output_delay {*}$bus_outside  -min 0 $bus_outputs
 # a one-cycle bound, so the synchronizers sit near their pins, and have no
 # hold check. Their input delay counts from the clock's edge and not from the
 # mean register arrival, because the bound ignores clock latency but not the
-# reference pin's arrival, which took 665 ps of the 840 ps bound.
-if {$mode eq "func"} {
-    set_input_delay -clock clk -max $test_ps $asynchronous
-} else {
-    set_input_delay -clock clk -max $shift_ps $asynchronous
-}
+# reference pin's arrival, which took 665 ps of the 840 ps bound. The
+# budget is 30% of the functional period in both modes, so that it fits the
+# bound in shift mode too.
+set_input_delay -clock clk -max [expr {$clock_period_ps * $test_port_pct / 100.0}] $asynchronous
 set_input_delay -clock clk -min 0 $asynchronous
 set_max_delay $asynchronous_bound_ps -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
@@ -173,14 +179,14 @@ set_false_path -hold -from $asynchronous
 # Crossings between clk and hclk
 # ----------------------------------------------------------------------------
 
-if {$mode eq "func"} {
-    # The clocks are asynchronous while functional. Every crossing is a
-    # handshake through two-flop synchronizers with its data held until
-    # acknowledged, so it keeps a one-cycle bound of clk and no hold check.
-    set_max_delay $asynchronous_bound_ps -ignore_clock_latency \
-        -from [get_clocks hclk] -to [get_clocks clk]
-    set_max_delay $asynchronous_bound_ps -ignore_clock_latency \
-        -from [get_clocks clk] -to [get_clocks hclk]
-    set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-}
+# The clocks are asynchronous. Every crossing is a handshake through
+# two-flop synchronizers with its data held until acknowledged, so it keeps
+# a one-cycle bound of clk and no hold check. In shift mode the two chains
+# stay in their own clocks, and the synchronizers, which are no scan flops,
+# capture from the other clock as they do while functional.
+set_max_delay $asynchronous_bound_ps -ignore_clock_latency \
+    -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $asynchronous_bound_ps -ignore_clock_latency \
+    -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
