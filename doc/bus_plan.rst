@@ -260,8 +260,50 @@ needs its pin channels kept for SRAM logic, or fewer feedthroughs over it
 (the band has 256 free slots). Items DR-6, DR-11 and DR-12 stay open until
 a routed bank and slice are timed flat across both levels.
 
-Paths between the top and the banks were read once on the bank's views
-after its tree (runs record ``slice_place_rtl``): the fill broadcast into
-column 0 missed by 192.6 ps, with the top's own tree not yet balanced. Flat
-timing with extracted parasitics has not run, because neither level has a
-clean route.
+The slice was then routed on the routed bank's abstract, with vertical
+channels of 10.53 um and a west region of 31.10 um (runs records
+``slice_mouth`` and ``slice_signoff``). The routed wires that cross each cut
+are counted against the free tracks of the same cuts, on the fourth run's
+final database (``make cuts-slice``). The use of each band is listed in the
+following table.
+
+=================================  =================  =================
+Band                               Placement route    Routed wires
+=================================  =================  =================
+Central channel, columns 0 to 3    15.5-35.0%         15.5-35.7%
+Vertical channels, bank rows       52.1-60.1%         54.6-60.6%
+Vertical channels, centre          1.2-2.5%           4.8-7.3%
+Feedthrough cuts                   13.5-16.5%         13.5-17.2%
+West region                        37.5-54.5%         42.9-59.4%
+West edge                          14.1-14.9%         26.0-26.1%
+East region                        38.9-54.3%         40.1-57.1%
+=================================  =================  =================
+
+Every band stays within 70% on the routed wires, so DR-6 and DR-11 hold for
+the tracks. The worst band is channel 2 in the south row, with M5 at 153
+of 202 tracks.
+
+The port budgets were checked by flat timing across both levels
+(``make flat-timing``: the final netlist and SPEF of the fourth slice run and
+of the bank of c90280b, ``read_spef -path`` for each bank copy). The worst
+paths into and out of the banks are listed below by mode and corner.
+
+==================  ===========================  ============================
+Mode and corner     Into the banks               Out of the banks
+==================  ===========================  ============================
+func, SS            -317.0 ps (bank 3), setup    -79.4 ps (bank 7), setup
+func, FF            -42.8 ps setup, -9.1 ps      met
+                    hold (banks 1, 5, 7)
+shift, SS           met                          met
+shift, FF           -9.1 ps hold (banks 1, 5,    met
+                    7)
+==================  ===========================  ============================
+
+The lookup lanes to the far column (lane 1 to bank 3 and bank 7) miss the
+registered-input budget by about 317 ps at SS, and the outputs of banks 0,
+3 and 7 miss by up to 79 ps on their way to the top. The registers at the two ends
+stand up to 183 ps apart in clock arrival. DR-12 therefore stays open. The
+budgets of section 5 hold for columns 1 and 2 and fail for the outer
+columns, which need either a repeater stage on the lanes or a longer clock
+arrival at the far banks. The figures rest on the typical-only SRAM views
+derated by 10%, so they are estimates.

@@ -48,6 +48,11 @@ Run                     Level  Stage         WNS (ps)            TNS (ps)      H
 ``bank_route``          bank   global route  -131.2              -29,866       -18.3      0          n/a        7,556
 ``bank_route``          bank   final         -172.8              -64,645       -19.2      n/a        2          7,556
 ``slice_tracks``        slice  global route  -461.3              -172,977      -37.1      13,509     n/a        9,804
+``slice_mouth``         slice  global route  -424.3              -72,293       -35.3      7,294      n/a        9,409
+``slice_mouth``         slice  global route  -256.4              -51,713       -25.6      0          n/a        9,219
+``slice_signoff``       slice  final         -236.1              -49,362       -37.4      n/a        203        9,219
+``bank_eco``            bank   final         -162.0, registers   -26,290       -0.35      n/a        2          8,147
+                                             -120.4
 ======================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -65,6 +70,14 @@ placement, which predates the top RTL of ``top_timing``.
 The ``bank_route`` rows are the bank of c90280b on the outline of 0f70341.
 Its placement overflow is from a global route at an adjustment of 0.20
 with three rounds, the back-end global route runs at 0.15.
+
+The ``slice_mouth`` rows are its third and fourth runs, from the floorplan
+of ce2d12f with the routed bank's views of c90280b. The ``slice_signoff``
+row is the fourth run routed and extracted, and its DRC figure is the
+detailed router's count. Its cell area is read after the global route,
+without fill. The ``bank_eco`` row gives the worst output and register
+setup paths from its full sign-off run, and its TNS is that of the
+register paths.
 
 The bank placed at 0f70341, on the outline that the top RTL of that commit
 gives (164.00 x 177.12 um), reads -48.7 ps at SS (u_lookup, SRAM read to

@@ -17,7 +17,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SRAM_MODELS = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv",
                "tb/models/fakeregfile_64x64.sv"]
-CLOCK_GATE_MODEL = "tb/models/kit_cells.sv"
+CLOCK_GATE_MODELS = ["tb/models/kit_cells.sv", "tb/models/kit_clock_gates.sv"]
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|FILLERxp|DECAP)\w*_ASAP7_75t_(L|R|SL)$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_(L|R|SL)$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(L|R|SL)$")
@@ -491,7 +491,7 @@ def main():
 
     # Models
     library = cell_models(work)
-    model_files = [library, os.path.join(ROOT, CLOCK_GATE_MODEL)] + [os.path.join(ROOT, path) for path in SRAM_MODELS]
+    model_files = [library] + [os.path.join(ROOT, path) for path in CLOCK_GATE_MODELS + SRAM_MODELS]
     directions = read_directions(model_files)
     physical = set()
     for module in modules.values():

@@ -1,0 +1,75 @@
+.. ============================================================================
+.. slice_signoff.rst
+.. Run record
+.. ============================================================================
+
+Slice detailed route and first full sign-off run
+=================================================
+
+1 Fourth run, routed
+====================
+
+The fourth run of ``slice_mouth`` (d83c98b, RTL ce2d12f, the bank's views of
+c90280b) was routed on M2 to M7 with 8 threads in 60 minutes. The router
+converged to 203 violations in its 16 iterations::
+
+  Number of violations = 25079, 4951, 3799, 400, 267, 244, ... 204, 203
+
+Every violation lies on the east edge of column 1 (x 369.6 um) or the west
+edge of column 3 (x 554.7 um), as M4 to M7 spacing and M6 shorts to VSS. A
+pair of the top's M7 straps stood right on those two bank edges (offset
+2.7 um, pitch 10.8 um), and its M6 stubs came within 0.1 um of the bank pins
+on the same tracks. In channel 1 the pair stood 1.7 um from the edge and
+routed clean. The grid now starts its M7 pairs at 7.1 um, which keeps every
+pair about 1 um from each bank edge (101881a).
+
+Extracted at SS, setup misses by 236.1 ps (TNS -49.4 ns) and hold by
+37.4 ps. The routed wires were counted across the cuts of the bus plan, and
+every band is within 70% (worst 60.6%, channel 2 in the south row). Flat
+timing across both levels ran in both modes at SS and FF on this layout (bus
+plan, section 7).
+
+2 First full sign-off run
+=========================
+
+``signoff run signoff/fsc_slice.toml`` on the fourth run (build/signoff_slice_r4)
+was stopped in its DRC, after 26 minutes, because its memory with the
+detailed route of the fifth run beside it had already cost that route one
+start (the kernel ended it). Every other check had reported. Its findings
+and what followed are listed below.
+
+=====================  =========================================  ==========================================
+Check                  Finding                                    Follow-up
+=====================  =========================================  ==========================================
+structure              78 constant outputs, 193 unread inputs     listed under [[allow]] from the interface
+                                                                  specification (zero and ignored fields)
+crossings              590 crossings without an entry             six [[crossing]] entries (7df7553)
+equiv, rtl             14,661 registers differ (scan)             [[inserted]] for the scan ports (7df7553)
+gatesim                every run stops at time 0 on a bank        open (section 4)
+                       assertion
+slack, shift mode      time_gray -2.18 ns, hclk to clk hold       constraint errors, fixed in the SDC
+                       -548 ps, scan_out[9] hold -437 ps          (456d7a9)
+slack, func mode       setup -236.1 ps (lookup lane 1 to bank     open
+                       3), hold -37.4 ps, pulse width -42.6 ps
+electrical             608 slew misses at SS (worst 796 ps)       open, no repair after routing
+lvs                    15 shorts, the router's violations         fifth run
+macros                 obstructions of the new bank abstract      fifth run reads the same abstract
+ir                     7.0% on VDD, 7.4% on VSS (at most 2.25%)   open
+=====================  =========================================  ==========================================
+
+3 Fifth run
+===========
+
+The fifth run repeats the fourth from the grid stage with the M7 offset of
+7.1 um and the constraints of 78b29ce.
+
+4 Left open
+===========
+
+The gate simulation of the slice stops at time 0 on an assertion in the
+bank's evict unit (``avail <= 8``). The likely cause, not yet confirmed, is
+that the assertion is checked on the flops' random start values before the
+top's reset registers have asserted the bank's reset. The bank's own gate
+simulation passes, and its bench drives the bank's reset from time 0. Slew and hold were
+not repaired on routed wires, and the static drop of the slice at the bumps
+is three times its limit.
