@@ -98,8 +98,8 @@ signoff:
 	done; \
 	exit $$status
 
-# Layout picture of the README, drawn from the placed slice
-picture: $(SLICE_BUILD)/3_place.odb
+# Layout picture of the README, drawn from the slice after its global route
+picture: $(SLICE_BUILD)/5_1_grt.odb
 	ODB=$< BOXES=build/slice_boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl > build/picture.log 2>&1
 	klayout -zz -r scripts/layout_picture.py -rd boxes=build/slice_boxes.txt -rd png=runs/slice_place.png -rd width=640
 

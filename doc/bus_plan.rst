@@ -262,26 +262,26 @@ a routed bank and slice are timed flat across both levels.
 
 The slice was then routed on the routed bank's abstract, with vertical
 channels of 10.53 um and a west region of 31.10 um (runs records
-``slice_mouth`` and ``slice_signoff``). The routed wires that cross each cut
-are counted against the free tracks of the same cuts, on the fourth run's
-final database (``make cuts-slice``). The use of each band is listed in the
-following table.
+``slice_mouth`` and ``slice_signoff``). The guides of the fourth run's
+placement route and the routed wires of the fifth run's final database
+(``make cuts-slice``) are counted against the free tracks of each cut. The
+use of each band is listed in the following table.
 
 =================================  =================  =================
 Band                               Placement route    Routed wires
 =================================  =================  =================
-Central channel, columns 0 to 3    15.5-35.0%         15.5-35.7%
-Vertical channels, bank rows       52.1-60.1%         54.6-60.6%
-Vertical channels, centre          1.2-2.5%           4.8-7.3%
-Feedthrough cuts                   13.5-16.5%         13.5-17.2%
-West region                        37.5-54.5%         42.9-59.4%
-West edge                          14.1-14.9%         26.0-26.1%
-East region                        38.9-54.3%         40.1-57.1%
+Central channel, columns 0 to 3    15.5-35.0%         16.0-36.7%
+Vertical channels, bank rows       52.1-60.1%         52.9-58.8%
+Vertical channels, centre          1.2-2.5%           4.4-6.9%
+Feedthrough cuts                   13.5-16.5%         14.3-17.3%
+West region                        37.5-54.5%         41.8-65.6%
+West edge                          14.1-14.9%         23.8-24.7%
+East region                        38.9-54.3%         41.5-58.9%
 =================================  =================  =================
 
 Every band stays within 70% on the routed wires, so DR-6 and DR-11 hold for
-the tracks. The worst band is channel 2 in the south row, with M5 at 153
-of 202 tracks.
+the tracks. The worst band is the west region across the south row (65.6%,
+with M3 at 599 of 864 tracks).
 
 The port budgets were checked by flat timing across both levels
 (``make flat-timing``: the final netlist and SPEF of the fourth slice run and

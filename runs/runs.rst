@@ -51,6 +51,8 @@ Run                     Level  Stage         WNS (ps)            TNS (ps)      H
 ``slice_mouth``         slice  global route  -424.3              -72,293       -35.3      7,294      n/a        9,409
 ``slice_mouth``         slice  global route  -256.4              -51,713       -25.6      0          n/a        9,219
 ``slice_signoff``       slice  final         -236.1              -49,362       -37.4      n/a        203        9,219
+``slice_signoff``       slice  global route  -298.0              -45,110       -19.0      0          n/a        9,251
+``slice_signoff``       slice  final         -277.7              -39,802       -35.4      n/a        2          9,251
 ``bank_eco``            bank   final         -162.0, registers   -26,290       -0.35      n/a        2          8,147
                                              -120.4
 ======================  =====  ============  ==================  ============  =========  =========  =========  ==============
@@ -73,9 +75,9 @@ with three rounds, the back-end global route runs at 0.15.
 
 The ``slice_mouth`` rows are its third and fourth runs, from the floorplan
 of ce2d12f with the routed bank's views of c90280b. The ``slice_signoff``
-row is the fourth run routed and extracted, and its DRC figure is the
-detailed router's count. Its cell area is read after the global route,
-without fill. The ``bank_eco`` row gives the worst output and register
+rows are the fourth run routed and extracted and the fifth run at global
+route and final. Their DRC figures are the detailed router's counts, and
+their cell area is read after the global route, without fill. The ``bank_eco`` row gives the worst output and register
 setup paths from its full sign-off run, and its TNS is that of the
 register paths.
 

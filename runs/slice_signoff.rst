@@ -61,7 +61,30 @@ ir                     7.0% on VDD, 7.4% on VSS (at most 2.25%)   open
 ===========
 
 The fifth run repeats the fourth from the grid stage with the M7 offset of
-7.1 um and the constraints of 78b29ce.
+7.1 um and the constraints of 78b29ce (the shift-mode fixes of 456d7a9 came
+after its placement and touch only the ports of chain 9 in functional
+mode). It used the bank's views of c90280b and merges the GDS of the
+ECO'd bank (``bank_eco``). Its first detailed route was ended by the kernel
+for memory, beside the sign-off run of section 2, and was started again.
+The route converged to 2 violations, both on oe_data[1060] at the west edge
+of bank 2 (an M6 short with the bank and with om_data[732])::
+
+  Number of violations = 23816, 4537, 3404, 196, 46, 38, 36, 35, 35, 2, 2
+
+The fourth and fifth runs are compared in the following table.
+
+==========================  ==============  ==============
+Figure                      Fourth run      Fifth run
+==========================  ==============  ==============
+Placed WNS (ps)             -116.7          -114.8
+Hold buffers                1,533           1,495
+Global route, WNS (ps)      -256.4          -298.0
+Router violations           203             2
+Final setup WNS at SS (ps)  -236.1          -277.7
+Final setup TNS (ps)        -49,362         -39,802
+Final hold WNS (ps)         -37.4           -35.4
+Worst routed band           60.6%           65.6%
+==========================  ==============  ==============
 
 4 Left open
 ===========
