@@ -183,10 +183,12 @@ set_false_path -hold -from $asynchronous
 # two-flop synchronizers with its data held until acknowledged, so it keeps
 # a one-cycle bound of clk and no hold check. In shift mode the two chains
 # stay in their own clocks, and the synchronizers, which are no scan flops,
-# capture from the other clock as they do while functional.
+# capture from the other clock as they do while functional. The clock gates'
+# own clocks of shift mode belong to clk here.
+set core_clocks [concat [get_clocks clk] [get_clocks -quiet gate_*]]
 set_max_delay $asynchronous_bound_ps -ignore_clock_latency \
-    -from [get_clocks hclk] -to [get_clocks clk]
+    -from [get_clocks hclk] -to $core_clocks
 set_max_delay $asynchronous_bound_ps -ignore_clock_latency \
-    -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+    -from $core_clocks -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to $core_clocks
+set_false_path -hold -from $core_clocks -to [get_clocks hclk]
