@@ -86,7 +86,36 @@ Final hold WNS (ps)         -37.4           -35.4
 Worst routed band           60.6%           65.6%
 ==========================  ==============  ==============
 
-4 Left open
+4 Second full sign-off run
+==========================
+
+``signoff run signoff/fsc_slice.toml`` on the fifth run (build/signoff_slice_r5)
+read the bank through its ECO'd views and GDS. The checks that failed in the
+first run on the configuration now pass (structure, equiv, rtl,
+crossings). The misses are listed in the following table.
+
+=====================  ======================================================
+Check                  Finding
+=====================  ======================================================
+gatesim                every run stops at time 0 on a bank assertion
+slack                  setup -248.2 ps at SS (reset fan-out to the station
+                       of bank 3), hold -42.1 ps at FF (fill rows into bank
+                       7), shift hold -501.6 ps from hclk to the gated core
+                       registers (a constraint error, fixed in ec9e045)
+electrical             684 slew misses at SS, 552 ports without a buffer
+routing, lvs           2 M6 violations and 1 short on oe_data[1060] at bank
+                       2, and 7 shorts at the banks' feedthrough pins
+macros                 the ECO'd bank's abstract differs in its obstructions
+ir                     6.75% on VDD and 7.34% on VSS at bank 7
+drc                    passes on 548 of the die's 2,738 windows (301,467
+                       markers in the 18 rules that stock blocks break too)
+=====================  ======================================================
+
+The 7 feedthrough shorts were not traced further. The slice was routed on
+the bank's abstract from before its ECO, and the GDS merges the ECO'd bank,
+so the two disagree where the bank was routed again.
+
+5 Left open
 ===========
 
 The gate simulation of the slice stops at time 0 on an assertion in the

@@ -8,14 +8,15 @@ external flow table over the miss, fill and evict channels on the east edge.
 The 512-bit header bus of the pipelines crosses the slice in exactly two
 cycles.
 
-![Slice after its clock tree: eight banks (blue) and the top-level cells (orange)](runs/slice_place.png)
+![Slice after its global route (fifth run): eight banks (blue) and the top-level cells (orange)](runs/slice_place.png)
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplan. The bank is routed to 2 router violations, with a GDS, hand-off
-views and a full `signoff run` (SIGNOFF FAIL only on the stale pending rows
-that this run cleared; the misses left are on `signoff/pending`). The slice
-has no detailed route, GDS or full sign-off run yet. RTL is frozen at
-ce2d12f.
+The design is **not signed off**. Both levels are routed to GDS from
+committed scripts and have had a full `signoff run`, and every miss is on
+`signoff/pending`. The bank, repaired by an ECO on its routed wires, ends
+SIGNOFF OPEN with 2 router violations, setup misses and IR drop over its
+limit (`bank_eco`). The slice routes to 2 router violations (`slice_signoff`),
+and its sign-off run is summarised under Open. Flat timing across both
+levels has run in both modes at SS and FF. RTL is frozen at ce2d12f.
 
 ## Targets and results
 
@@ -28,19 +29,19 @@ Each measured figure names the run record in `runs/` and the commit that gave it
 | Header latency, pin to pin | exactly 2 cycles | 2 | bench `workload`, f12cac1 |
 | Bank setup slack at SS, placed, ideal clocks | within 5% (-42 ps) | -30.6 ps | `bank_route`, ea1af73 |
 | Slice setup slack at SS, placed, top's own paths | within 5% (-42 ps) | -6.3 ps | `slice_place_rtl`, 927180c |
-| Slice setup and hold at SS, global route | 0 ps | -461.3 ps setup, -37.1 ps hold, overflow 13,509 | `slice_tracks`, ce2d12f |
-| Bank setup and hold at SS and FF, routed | 0 ps | -172.8 ps setup, -19.2 ps hold | `bank_route`, c90280b |
+| Slice setup and hold, routed and extracted | 0 ps | -248.2 ps setup at SS, -42.1 ps hold at FF, 684 slew misses | `slice_signoff`, 14c54b4 |
+| Bank setup and hold at SS and FF, routed | 0 ps | -120.4 ps setup (outputs -162.0 ps), -0.35 ps hold | `bank_eco`, 3738f7b |
 | Bank cells (planned 22,000) | synthesized logic at most 66,000 | 45,976 synthesized, 48,122 placed | `runs.rst`, 0f70341 |
-| Top cells (planned 16,000) | synthesized logic at most 48,000 | 43,399 placed with scan and repair | `slice_place_rtl`, 927180c |
-| SLVT share per level | at most 25% | bank 17.8%, top 0.0% | `runs.rst`, `slice_place_rtl` |
-| Channel and region track use | at most 70% | 62.5% worst (central channel, column 2) with 12.00 um channels; not measured on the 10.53 um channels of `slice_tracks` | `slice_bands` |
+| Top cells (planned 16,000) | synthesized logic at most 48,000 | 46,431 after global route with scan, tree and repair | `slice_signoff`, 14c54b4 |
+| SLVT share per level | at most 25% | bank 22.4% (3738f7b), top 4.5% (14c54b4) | `bank_eco`, `slice_signoff` |
+| Channel and region track use | at most 70% | 65.6% worst (west region, south row) on the routed wires of the 10.53 um channels | `slice_signoff`, 14c54b4 |
 | Bank utilization at floorplan | 53% | 52.2% | `runs.rst`, 0f70341 |
-| Static IR drop, bank | at most 0.75% | 1.24% VDD, 1.24% VSS | `bank_route`, c90280b |
-| Static IR drop, slice | at most 2.25% | not run | |
+| Static IR drop, bank | at most 0.75% | 1.39% VDD, 1.23% VSS | `bank_eco`, 3738f7b |
+| Static IR drop, slice | at most 2.25% | 6.75% VDD, 7.34% VSS | `slice_signoff`, 14c54b4 |
 | Line and branch coverage | at least 90% | bank 100% and 100% (0f70341), slice 99.72% and 99.53% (ce2d12f) | `make signoff-coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | bank 27 of 30, 17 of 20 (0f70341); slice 29 of 30, 19 of 20 (ce2d12f) | `make signoff-function` |
-| Flat timing, both modes, SS and FF | met | not run (no routed slice) | |
-| DRC and LVS | clean | bank 0 DRC markers and 0 shorts in sign-off, 2 router violations (M4 spacing at the state SRAMs' abutment); slice not routed | `bank_route`, c90280b |
+| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30, 17 of 20; slice 29 of 30, 20 of 20 (db99fdc) | `make signoff-function` |
+| Flat timing, both modes, SS and FF | met | into the banks -317.0 ps setup at SS and -9.1 ps hold at FF, out of the banks -79.4 ps setup at SS (fourth slice run, bank of c90280b) | `slice_signoff`, bus plan section 7 |
+| DRC and LVS | clean | bank 0 DRC markers and 0 shorts, 2 router violations (3738f7b); slice DRC passes (548 of 2,738 windows, no marker beyond a stock block's rules), 2 router violations and 8 shorts in the trace (14c54b4) | `bank_eco`, `slice_signoff` |
 
 Both levels are about twice their planned size. The bank keeps
 `REQ_QUEUE_DEPTH` at 8, the least depth that holds the full rate, so the
@@ -77,8 +78,8 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
 | Script | What it checks | Last result |
 |---|---|---|
 | `scripts/four_state.sh` | Icarus run of the slice RTL: no control output unknown from each reset's live cycle | pass |
-| `scripts/scan_sim.py` | every chain traced in the netlist and shifted in Verilator with the kit's cell models | bank pass (7,497 flops, placed at 0f70341); slice pass on its placed database (10 chains, 14,583 and 78 top flops), with the tie buffer on its scan_out ports removed as da0ac95 does; no routed slice yet |
-| `scripts/flat_timing.tcl` | both levels' netlists and parasitics, each bank copy, func and shift at SS and FF | not run: no routed slice |
+| `scripts/scan_sim.py` | every chain traced in the netlist and shifted in Verilator with the kit's cell models | bank pass (7,497 flops, placed at 0f70341); slice pass on the routed fourth run with the ECO'd bank (10 chains, 14,583 and 78 top flops, 7,497 a bank, 777 s) |
+| `scripts/flat_timing.tcl` | both levels' netlists and parasitics, each bank copy, func and shift at SS and FF | run on the fourth slice run and the bank of c90280b: fail in func at SS (10 misses) and FF (5), and in shift at FF (3); shift at SS passes |
 | `scripts/check_floorplan.tcl`, `scripts/flow_cell_mix.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share | bank pass in CI |
 
 ## Documents
@@ -92,39 +93,50 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
 
 ## Open
 
-- Bank timing, slew and IR (`bank_route`). The routed bank misses setup by
-  172.8 ps at SS (pending-key logic driving SRAM write data), output setup
-  by 117.4 ps and hold by 19.2 ps at FF, with 269 slew misses, because no
-  repair ran on routed wires yet. Two M4 spacing violations remain where the
-  stacked state SRAMs meet. IR drop (1.24%) needs denser M5 and M6 straps.
-- Slice back end (`slice_tracks`, ce2d12f). The bank origins now lie on the
-  slice's tracks (25,385 pin shapes checked, none off), and the region trees
-  and bank clock pins are balanced to within 29 ps of each other at SS, but
-  registers still arrive between 487 and 1,009 ps and hold repair adds 7,076
-  buffers. Global route overflows by 13,509 (over bank column 0, the west
-  region and the central channel), with setup at -461.3 ps and hold at
-  -37.1 ps, so detailed routing has not started. The vertical channels are
-  now 10.53 um wide, and their bands were not measured again. No GDS, SPEF
-  or full sign-off run yet, so flat timing has not run.
-- Paths between the top and the banks. On the bank's views after its tree the
-  fill broadcast into column 0 misses by 192.6 ps. The bus plan's budgets
-  (DR-6, DR-11, DR-12) are confirmed only by flat timing on routed levels.
+- Slice sign-off (`slice_signoff`, fifth run, 14c54b4). Lock, size,
+  structure, design, equiv, rtl, bench, coverage, mutants, placement, grid
+  and corners pass. Crossings, power, parasitics and DRC failed only on
+  pending rows that had nothing left to cover, and those rows are removed.
+  Open: gate
+  simulation, slack, electrical (slew and port buffers), routing (2 M6
+  violations and 1 short at bank 2), LVS (7 more shorts at the banks'
+  feedthrough pins, not traced), the bank abstract's obstructions, and IR
+  drop.
+- Slice timing. The paths that miss most are the lookup lanes into the far
+  column (lane 1 to banks 3 and 7), the event registers between the
+  stations and the counters, the reset fan-out to the stations and the
+  header bus from station 1 to station 2. No repair ran on the slice's
+  routed wires, so slew misses remain, and hold misses in the fill
+  distribution. Flat timing puts the outer columns outside the bank port
+  budgets (bus plan, section 7), so DR-12 stays open.
+- Slice IR drop. With a source at each modelled bump, the drop is about
+  three times the limit, so the M8 and M9 straps need to be denser or
+  wider.
+- Slice gate simulation. Every run stops at time 0 on an assertion in the
+  bank RTL (evict unit, `avail <= 8`; lookup unit), most likely because it
+  is checked on the flops' random start values before the top's reset
+  registers assert the bank's reset. Not confirmed. Guarding the bank's
+  assertions until their first reset is an RTL change that this report
+  gives reason for.
+- Bank (`bank_eco`). The ECO repaired on Steiner estimates of the edited
+  nets, so setup still misses by 120.4 ps at SS and the feedthrough outputs
+  by 162.0 ps, with 46 slew misses. A second round on the ECO's own
+  extraction is next. The two M4 violations need a gap of one M4 pitch
+  between the stacked state SRAMs, and IR drop (1.39%) needs denser straps.
+- The slice was placed and routed on the bank's abstract and views from
+  before its ECO (c90280b). The ECO'd abstract has the same outline and
+  pins but taller obstructions, which the sign-off's macro check reports.
 - The top's clk chain holds 14,583 flops against 7,497 in a bank, so it sets
   the shift time.
-- Slice mutant 96 (a bank's forced scan request held for one cycle only,
-  `scan_force` stuck at 0 in `u_bank4`) survives the run at ce2d12f. The
-  aging run's own-slot check saw every forced scan of bank 4 issue in its
-  own cycle (stale flows aged 446, 512, 512 and 513 cycles apart against the
-  bound of 576), so nothing blocks a forced slot there. A better test must
-  block the forced slot (key buffer or evict buffer full at the window)
-  often enough that a lost window shows. Slice mutant 12 (the
-  initialisation walk visits sets in another order) is equivalent at the
-  ports.
+- Slice mutant 12 (the initialisation walk visits sets in another order) is
+  equivalent at the ports. Bank mutants 6, 13, 104, 105 and 108 survive.
+  Mutant 13 only costs throughput, and no run checks throughput while aging
+  runs with key writes pending. The aging run catches a lost forced scan
+  only while one new flow in five and a 4-cycle table keep the bank busy.
 - RTL is frozen at ce2d12f. The last change made the miss and evict merge
   follow the design specification (section 3.5): a source served alone takes
   the turn, and an idle station or port grants by the turn, so a backlog in
   either row passes every second cycle (order run, miss pace 2 and 2).
 
 The figures of the slice rest on the typical-only SRAM views, derated by 10%,
-and on the bank's views of a layout that misses timing, so they are
-estimates. The picture above is drawn by `make picture`.
+so they are estimates. The picture above is drawn by `make picture`.
