@@ -63,7 +63,8 @@ package `rumur`).
 | `make model` | the protocol models (outside CI) |
 | `make place-bank`, `make groute-slice` | the flow stages through placement and global route, each saving its database in `build/` |
 | `make gds-bank`, `make views-bank-final` | the bank's back-end stages, GDS and hand-off views |
-| `make cts-slice`, `make route-slice` | the slice's clock tree and routing stages |
+| `make cts-slice`, `make route-slice`, `make gds-slice` | the slice's clock tree, routing and GDS stages |
+| `make cuts-slice` | track use of the routed slice across the bus plan's cuts |
 | `make four-state`, `make scan-sim-bank`, `make scan-sim-slice`, `make flat-timing` | the project's own sign-off scripts |
 | `make cell-mix` | SLVT share and utilization of each level's final (else placed) database |
 | `make signoff` | both levels to GDS from a clean checkout, the full `signoff run` of each level and every own check (hours) |
