@@ -111,7 +111,10 @@ drc                    passes on 548 of the die's 2,738 windows (301,467
                        markers in the 18 rules that stock blocks break too)
 =====================  ======================================================
 
-The 7 feedthrough shorts were not traced further. The slice was routed on
+The run gave no verdict line. Its last check, the timing audit of shift
+mode at SS, where every clock gate has a clock of its own (95 clocks), was
+still running after 70 minutes and was stopped with the session. All other
+checks had reported. The 7 feedthrough shorts were not traced further. The slice was routed on
 the bank's abstract from before its ECO, and the GDS merges the ECO'd bank,
 so the two disagree where the bank was routed again.
 

@@ -102,7 +102,9 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
   simulation, slack, electrical (slew and port buffers), routing (2 M6
   violations and 1 short at bank 2), LVS (7 more shorts at the banks'
   feedthrough pins, not traced), the bank abstract's obstructions, and IR
-  drop.
+  drop. The run's last check, the timing audit of shift mode at SS with its 95
+  clocks (one per clock gate), was still running after 70 minutes when the
+  work landed, so the run gave no verdict line.
 - Slice timing. The paths that miss most are the lookup lanes into the far
   column (lane 1 to banks 3 and 7), the event registers between the
   stations and the counters, the reset fan-out to the stations and the
