@@ -11,8 +11,9 @@ cycles.
 ![Slice after its global route (fifth run): eight banks (blue) and the top-level cells (orange)](runs/slice_place.png)
 
 The design is **not signed off**. Both levels are routed to GDS from
-committed scripts and have had a full `signoff run`, and every miss is on
-`signoff/pending`. The bank, repaired by an ECO on its routed wires, ends
+committed scripts. The bank has had a full `signoff run`, and the slice's
+full run reported every check but its last, the shift-mode timing audit at
+SS. Every miss found is on `signoff/pending`. The bank, repaired by an ECO on its routed wires, ends
 SIGNOFF OPEN with 2 router violations, setup misses and IR drop over its
 limit (`bank_eco`). The slice routes to 2 router violations (`slice_signoff`),
 and its sign-off run is summarised under Open. Flat timing across both
