@@ -61,16 +61,15 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 
-    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICGx*"] {
-        set gate_name [get_full_name $gate]
-        set clock_name gate_[regsub -all {[^A-Za-z0-9_]+} $gate_name _]
-        # OpenSTA passes no rising edge through an ICG whose SE is held at 1,
-        # which leaves the registers behind it unclocked. The open gate passes
-        # clk unchanged, so its output gets a copy of clk. The source is the
-        # clk port because OpenSTA hangs on a source at the gate's CLK pin.
-        create_generated_clock -name $clock_name -combinational \
-            -source [get_ports clk] [get_pins $gate_name/GCLK]
-    }
+    # OpenSTA passes no rising edge through an ICG whose SE is held at 1,
+    # which leaves the registers behind it unclocked. The open gate passes
+    # clk unchanged, so every gate output gets one copy of clk. The source is
+    # the clk port because OpenSTA hangs on a source at the gate's CLK pin.
+    # One clock on all outputs keeps the clock pairs to three, where a clock
+    # per gate gave 95 clocks and a constraint audit of over an hour.
+    set gate_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICGx*"] \
+        -filter "direction == output"]
+    create_generated_clock -name gate_clk -combinational -source [get_ports clk] $gate_outputs
 } else {
     # Functional mode: scan_en and test_mode are tied low by the tester, so
     # no scan mux or clock-gate override is timed at 840 ps. The shift

@@ -601,6 +601,7 @@ module fsc_bank #(
 
     fsc_bank_lookup u_lookup (
         .clk                (clk),
+        .rst                (reset),
         .test_mode          (test_mode),
         .read_lookup        (read_lookup),
         .read_replay        (read_replay),

@@ -5,6 +5,7 @@
 
 module fsc_bank_lookup (
     input  logic         clk,
+    input  logic         rst,
     input  logic         test_mode,
 
     // Operation in the read stage
@@ -72,8 +73,21 @@ module fsc_bank_lookup (
         end
     end
 
+`ifndef SYNTHESIS
+    // Checks start after eight cycles of reset. Before the first reset every
+    // register holds any value, and the reset pipeline of the slice can carry
+    // a short pulse of its own initial state ahead of the real reset.
+    logic [3:0] reset_cycles = '0;
+    logic       checked      = 1'b0;
+
+    always @(posedge clk) begin
+        reset_cycles <= rst ? reset_cycles + 4'(reset_cycles != 4'd8) : 4'd0;
+        if (reset_cycles == 4'd8) checked <= 1'b1;
+    end
+
     // A key is valid in one way at most.
-    assert property (@(posedge clk) !read_lookup || (hit_vector & (hit_vector - 4'd1)) == 4'd0);
+    assert property (@(posedge clk) disable iff (rst || !checked) !read_lookup || (hit_vector & (hit_vector - 4'd1)) == 4'd0);
+`endif
 
     // ------------------------------------------------------------------------
     // Victim: an invalid way first, else the oldest insertion

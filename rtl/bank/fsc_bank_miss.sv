@@ -281,9 +281,22 @@ module fsc_bank_miss (
         end
     end
 
-    assert property (@(posedge clk) disable iff (rst) entry_credit <= 4'd8 && slot_credit <= 7'd64);
-    assert property (@(posedge clk) disable iff (rst) !(park_valid || alloc_valid) || slot_free[slot_a]);
-    assert property (@(posedge clk) disable iff (rst) !alloc_valid || (slot_free[slot_b] && slot_a != slot_b && (|free_entry)));
+`ifndef SYNTHESIS
+    // Checks start after eight cycles of reset. Before the first reset every
+    // register holds any value, and the reset pipeline of the slice can carry
+    // a short pulse of its own initial state ahead of the real reset.
+    logic [3:0] reset_cycles = '0;
+    logic       checked      = 1'b0;
+
+    always @(posedge clk) begin
+        reset_cycles <= rst ? reset_cycles + 4'(reset_cycles != 4'd8) : 4'd0;
+        if (reset_cycles == 4'd8) checked <= 1'b1;
+    end
+
+    assert property (@(posedge clk) disable iff (rst || !checked) entry_credit <= 4'd8 && slot_credit <= 7'd64);
+    assert property (@(posedge clk) disable iff (rst || !checked) !(park_valid || alloc_valid) || slot_free[slot_a]);
+    assert property (@(posedge clk) disable iff (rst || !checked) !alloc_valid || (slot_free[slot_b] && slot_a != slot_b && (|free_entry)));
+`endif
 
     always_ff @(posedge clk) begin
         if (rst) begin

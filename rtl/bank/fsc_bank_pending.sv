@@ -166,8 +166,21 @@ module fsc_bank_pending #(
 
     assign empty = (valid == '0);
 
-    assert property (@(posedge clk) disable iff (rst) avail <= 3'(ENTRIES));
-    assert property (@(posedge clk) disable iff (rst) alloc_count <= release_count);
+`ifndef SYNTHESIS
+    // Checks start after eight cycles of reset. Before the first reset every
+    // register holds any value, and the reset pipeline of the slice can carry
+    // a short pulse of its own initial state ahead of the real reset.
+    logic [3:0] reset_cycles = '0;
+    logic       checked      = 1'b0;
+
+    always @(posedge clk) begin
+        reset_cycles <= rst ? reset_cycles + 4'(reset_cycles != 4'd8) : 4'd0;
+        if (reset_cycles == 4'd8) checked <= 1'b1;
+    end
+
+    assert property (@(posedge clk) disable iff (rst || !checked) avail <= 3'(ENTRIES));
+    assert property (@(posedge clk) disable iff (rst || !checked) alloc_count <= release_count);
+`endif
 
     // ------------------------------------------------------------------------
     // Bypass selects, registered at issue

@@ -89,8 +89,21 @@ module fsc_bank_queue #(
         end
     end
 
+`ifndef SYNTHESIS
+    // Checks start after eight cycles of reset. Before the first reset every
+    // register holds any value, and the reset pipeline of the slice can carry
+    // a short pulse of its own initial state ahead of the real reset.
+    logic [3:0] reset_cycles = '0;
+    logic       checked      = 1'b0;
+
+    always @(posedge clk) begin
+        reset_cycles <= rst ? reset_cycles + 4'(reset_cycles != 4'd8) : 4'd0;
+        if (reset_cycles == 4'd8) checked <= 1'b1;
+    end
+
     // Credit flow control keeps the queue within its depth.
-    assert property (@(posedge clk) disable iff (rst) count <= CW'(DEPTH));
-    assert property (@(posedge clk) disable iff (rst) !pop || count != '0);
+    assert property (@(posedge clk) disable iff (rst || !checked) count <= CW'(DEPTH));
+    assert property (@(posedge clk) disable iff (rst || !checked) !pop || count != '0);
+`endif
 
 endmodule
