@@ -135,7 +135,16 @@ $(SLICE_BUILD)/1_synth.v: $(SLICE_RTL) $(FSC_ROOT)/flow/slice/config.mk $(FSC_RO
 		$(ORFS_WORK)/results/asap7/fsc_slice/base/1_2_yosys.v > $@
 	cp $(ORFS_WORK)/reports/asap7/fsc_slice/base/synth_stat.txt $(SLICE_BUILD)/1_synth_stat.txt
 
-$(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_BUILD)/1_synth.v $(BANK_VIEWS)/fsc_bank.lef \
+# The slice is placed on the bank's final abstract once it is written, so
+# that its database and the sign-off read one LEF, and on the trial views
+# until then (the CI flow).
+SLICE_FRONT_VIEWS := $(firstword $(foreach dir,views trial_views, \
+                     $(if $(wildcard $(BANK_BUILD)/$(dir)/fsc_bank.lef),$(BANK_BUILD)/$(dir))) $(BANK_VIEWS))
+
+$(addprefix $(SLICE_BUILD)/,2_1_floorplan.odb 2_2_taps.odb 2_3_grid.odb 3_place.odb 4_groute.odb): \
+    BANK_VIEWS = $(SLICE_FRONT_VIEWS)
+
+$(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_BUILD)/1_synth.v $(SLICE_FRONT_VIEWS)/fsc_bank.lef \
 		$(FSC_ROOT)/flow/slice/floorplan.tcl $(FSC_ROOT)/flow/slice/regions.tcl $(COMMON_TCL)
 	$(call run_stage,flow/slice/floorplan.tcl,$@,)
 

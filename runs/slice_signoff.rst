@@ -114,17 +114,54 @@ drc                    passes on 548 of the die's 2,738 windows (301,467
 The run gave no verdict line. Its last check, the timing audit of shift
 mode at SS, where every clock gate has a clock of its own (95 clocks), was
 still running after 70 minutes and was stopped with the session. All other
-checks had reported. The 7 feedthrough shorts were not traced further. The slice was routed on
-the bank's abstract from before its ECO, and the GDS merges the ECO'd bank,
-so the two disagree where the bank was routed again.
+checks had reported. The 7 feedthrough shorts were not traced further. The
+slice was routed on the bank's abstract from before its ECO, and the GDS
+merges the ECO'd bank, so the two disagree where the bank was routed again.
 
-5 Left open
+5 Third full sign-off run
+=========================
+
+Two faults stood between the second run and a verdict, and both were fixed
+in a3abfc0. The gate simulation of the slice builds the bank from its RTL
+and starts every flop at a random value (``+verilator+rand+reset``), so the
+bank's assertions fired on start values at time 0. A guard that started
+them at the first reset cycle still stopped 36 of 96 runs at 2 ns, where
+the reset pipeline of the slice carried a pulse of its own start values
+into a bank ahead of the real reset::
+
+  [2000] %Error: fsc_bank_pending.sv:177: Assertion failed in fsc_tb.dut.u_u_bank2.u_pending_key
+
+The assertions now start after eight cycles of reset, which only the real
+reset gives (the bench holds it for at least 16 cycles), and they stay out
+of synthesis. The shift-mode audit walked every pair of the 95 gate clocks.
+Shift mode now has one clock over all gate outputs, which times the same
+paths, and the audit ends in 20 minutes.
+
+``signoff run signoff/fsc_slice.toml`` on the fifth run (build/signoff_slice_r5b,
+a3abfc0) then completed in 52 minutes, 26 of them in DRC, with the verdict line::
+
+  SIGNOFF FAIL fsc_slice (not signed off): 21 passed; failed: clocks, levels, record;
+  open: macros, routing, ir, lvs, slack, electrical
+
+Gate simulation now passes all 24 runs, and with the audit finished the
+clocks check reported for the first time. The misses new to this run are
+listed in the following table. The others are those of section 4.
+
+=====================  ======================================================
+Check                  Finding
+=====================  ======================================================
+clocks                 clock slew up to 270.8 ps at TT on the fill
+                       distribution's row 0 data flops (68 pins, at most
+                       60 ps), port-register skew up to 59.1 ps at
+                       evict_valid (at most 42 ps)
+levels                 the bank's sign-off report is older than the RTL
+                       change of a3abfc0, so the bank runs again
+record                 runs/signoff.csv has no row for the slice yet
+=====================  ======================================================
+
+6 Left open
 ===========
 
-The gate simulation of the slice stops at time 0 on an assertion in the
-bank's evict unit (``avail <= 8``). The likely cause, not yet confirmed, is
-that the assertion is checked on the flops' random start values before the
-top's reset registers have asserted the bank's reset. The bank's own gate
-simulation passes, and its bench drives the bank's reset from time 0. Slew and hold were
-not repaired on routed wires, and the static drop of the slice at the bumps
-is three times its limit.
+Slew and hold were not repaired on routed wires, and the static drop of the
+slice at the bumps is three times its limit. The sixth run (``slice_repair``)
+takes both on.

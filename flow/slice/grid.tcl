@@ -42,15 +42,23 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch 
 # Upper straps
 # ----------------------------------------------------------------------------
 
-# M7 runs over the whole slice and lands on the banks' M6 pins. M8 and M9
-# carry power only, M9 at the 50 um bump pitch. At an offset of 2.7 um a
-# pair of M7 straps stood on the east edge of column 1 and the west edge of
-# column 3, and their M6 stubs came within 0.1 um of the bank pins on the
-# same tracks (203 router violations there). At 7.1 um every pair keeps
-# about 1 um from each bank edge, the most that a 10.8 um pitch allows.
+# M7 runs over the whole slice and lands on the banks' M6 pins. At an
+# offset of 2.7 um a pair of M7 straps stood on the east edge of column 1
+# and the west edge of column 3, and their M6 stubs came within 0.1 um of
+# the bank pins on the same tracks (203 router violations there). At 7.1 um
+# every pair keeps about 1 um from each bank edge, the most that a 10.8 um
+# pitch allows.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8  -offset 7.1
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 50.0  -offset 12.5
+
+# M8 and M9 carry power only. The kit's M8 and M9 have the sheet resistance
+# of M7 and a width of at most 2 um, and with one pair per bump column (M9
+# at 50 um, M8 at 21.6 um) the static drop reached 6.75% at the banks, with
+# up to 21 mA in one M9 strap beside a bump. Both layers are filled with
+# pairs at a 6.4 um pitch instead, so that every 16 um bump lands on two or
+# three straps of its net. The M9 offset keeps a strap of each net under
+# the bump centres of the signoff configuration.
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 6.4   -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 6.4   -offset 12.5
 
 # pdngen's own via arrays break the V6 and V8 spacing rules, so those cuts
 # get an explicit pitch.

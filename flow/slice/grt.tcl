@@ -1,6 +1,6 @@
 # ============================================================================
 # grt.tcl
-# Global route of the clocked slice, antenna repair
+# Global route of the clocked slice, repair, antennas
 # ============================================================================
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -43,7 +43,13 @@ foreach net [[ord::get_db_block] getNets] {
         $net setNonDefaultRule NULL
     }
 }
-set_global_routing_layer_adjustment M2-M7 0.10
+# With the bank views after the ECO and the port buffers, the router saw
+# 7% less original resource on every layer than in the fifth run, and five
+# long nets between regions of the north row (scan hops and station events)
+# crossed a bank with 1,849 gcell edges of overflow at an adjustment of
+# 0.10. At 0.05 the five nets still cross, with the same overflow, and every
+# other net routes. The cause of the lost resource is not yet found.
+set_global_routing_layer_adjustment M2-M7 0.05
 # After the clock tree and hold repair, 30 extra iterations left overflow in
 # the west region and the router started 30 more with the clock rules
 # dropped, a minute each. With the clock rules off, an iteration takes about
@@ -52,6 +58,45 @@ set_global_routing_layer_adjustment M2-M7 0.10
 # congestion report kept.
 global_route -allow_congestion -congestion_iterations 25 -verbose \
     -congestion_report_file $build_dir/$::env(STAGE_OUT)_congestion.rpt
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+# The placement estimate put the long top wires on average layers. The
+# fifth run, routed without a repair after this point, had 684 slew misses,
+# -248 ps of setup on the reset fan-out to the far stations and -42 ps of
+# hold at FF, so slew, setup and hold are repaired on the global routes.
+set unit_report $build_dir/$::env(STAGE_OUT)_units.txt
+file delete $unit_report
+report_top_units $unit_report "global route, before repair"
+
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition 320 [current_design]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+global_route -start_incremental
+legalize_in_fences
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+    -congestion_report_file $build_dir/$::env(STAGE_OUT)_congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -repair_tns 20 -skip_buffer_removal
+
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $delay_cells
+
+global_route -start_incremental
+legalize_in_fences
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+    -congestion_report_file $build_dir/$::env(STAGE_OUT)_congestion_timing.rpt
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
@@ -69,8 +114,6 @@ if {$violations > 0} {
 }
 
 write_db $build_dir/$::env(STAGE_OUT).odb
-set unit_report $build_dir/$::env(STAGE_OUT)_units.txt
-file delete $unit_report
-report_top_units $unit_report "global route"
+report_top_units $unit_report "global route, repaired"
 source $flow_dir/common/timing_report.tcl
 puts [exec cat $unit_report]

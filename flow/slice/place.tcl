@@ -70,6 +70,11 @@ estimate_parasitics -placement
 # the cell views stands in for the bank pins here.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_transition 320 [current_design]
+
+# Every port but the clocks gets its own buffer beside the pin, as the
+# sign-off asks (552 ports met logic directly in the fifth run).
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
