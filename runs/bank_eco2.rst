@@ -51,21 +51,21 @@ ECO_WIRE_RC, ECO_SETUP_MARGIN and ECO_REROUTE), so the first round runs as
 before. In the second round every feedthrough chain with less than 10 ps
 of slack has its buffers spread evenly from pin to pin, with the first next
 to the input pin and any spot on an SRAM moved to its nearer edge. Buffers
-ahead of the output buffer become BUFx12f_ASAP7_75t_SL. 845 chains were
-spread and 2,279 buffers moved. The chains are dont-touch during the
+ahead of the output buffer become BUFx12f_ASAP7_75t_SL. In all, 845 chains
+were spread and 2,279 buffers moved. The chains are dont-touch during the
 repair, because their moved nets still carry the old extracted parasitics
 in that session.
 
 Their wires are cleared at once, so the database no longer counts as routed
 and repair_timing stays on the Steiner estimate. Edited nets are estimated
-at 0.022 kohm/um and 0.22 fF/um. That is the average resistance of M3 to
-M6 and about the capacitance that the extraction gives on the feedthrough
-nets that were sampled (0.18 and 0.24 fF/um, 0.6 over an SRAM), a quarter
-above the layer average. The figure was not calibrated on more nets. Setup is repaired at SS with 10 ps of margin, hold at FF with 5 ps.
-The repair added 48 buffers for slew and wire length, 81 for setup and 125
-for hold, resized 842 cells (510 of them to another threshold voltage),
-swapped pins on 82 and cloned 24. Legalization moved 3,143 cells, the
-largest by 18.8 um.
+at 0.022 kohm/um and 0.22 fF/um. That is the average resistance of M3 to M6
+and about the capacitance that the extraction gives on the feedthrough nets
+that were sampled (0.18 and 0.24 fF/um, 0.6 over an SRAM), a quarter above
+the layer average. The figure was not calibrated on more nets. Setup is
+repaired at SS with 10 ps of margin, hold at FF with 5 ps. The repair added
+48 buffers for slew and wire length, 81 for setup and 125 for hold, resized
+842 cells (510 of them to another threshold voltage), swapped pins on 82 and
+cloned 24. Legalization moved 3,143 cells, the largest by 18.8 um.
 
 Only the wires of edited nets are cleared (4,937 nets, 3,141 cells new,
 resized or moved). The global router counts the remaining wires as
@@ -83,7 +83,8 @@ droute.tcl can clear the wires named by a router stop and run again
 =========
 
 The second round was run in build/bank_eco2 and signed off for slack and
-electrical only (build/signoff_bank_eco2_part). To finish within the time
+electrical only (build/signoff_bank_eco2_part), and for IR drop in a run of
+its own (build/signoff_bank_eco2_ir). To finish within the time
 given, its detailed route was stopped after two passes
 (ROUTE_END_ITERATION=1), with 7,098 violations left. The committed chain
 routes to convergence. The two runs are compared in the following table.
@@ -102,7 +103,7 @@ Hold at FF                 -0.35 ps, 1 end         +4.33 ps
 Slew misses at SS          46, worst 444 ps        62, worst 582 ps
 Router violations          2                       7,098 (two passes)
 Cells without fill         55,562                  55,840
-IR drop, VDD and VSS       1.39% and 1.23%         not run
+IR drop, VDD and VSS       1.39% and 1.23%         1.54% and 1.44%
 =========================  ======================  ======================
 
 Register setup, TT and hold improved. The feedthroughs got worse, although
@@ -112,8 +113,8 @@ and ec_e_data, whose pins lie in the band of the SRAM wall (y from 91 to
 126 to 146 um. The even spacing put their two middle buffers on SRAMs.
 clear_spot moves a spot to the nearer edge of one SRAM at a time, so a spot
 moved off one SRAM could land on the SRAM abutting it, and legalization
-then put place3998 at 36 um and wire13991 at 127 um. That leaves 91 um and 55.6 fF
-for one BUFx12f, on a route not yet cleaned up::
+then put place3998 at 36 um and wire13991 at 127 um. That leaves 91 um and
+55.6 fF for one BUFx12f, on a route not yet cleaned up::
 
   1   55.6   12.5   19.0  646.9 v place3998/Y (BUFx12f_ASAP7_75t_SL)
                576.5  192.3  839.2 v wire13991/A (BUFx12f_ASAP7_75t_SL)
@@ -123,7 +124,14 @@ at u_lookup/selected_state[16] (-129.1 ps). Hold has no miss, so the
 pending row fsc_bank:slack:hold/* now fails the slack check as a row with
 nothing under it.
 
-The outline and the 2,881 pins of the new abstract equal the old ones
+IR drop rose to 1.54% on VDD and 1.44% on VSS, now at the top of the west
+wall (19.5, 174.7 um, at clkbuf_sram_0 and wire14732), where the spread
+chains put their first buffers beside the key SRAM of way 0::
+
+  fail drop/VDD: 1.5364 % (at most 0.75), 10.8 mV at clkbuf_sram_0 (19.494, 174.69)
+
+The outline and the 2,881 pins (2,879 signal pins and the two supplies) of
+the new abstract equal the old ones
 (build/bank_eco2/views/fsc_bank.lef against build/bank/views/fsc_bank.lef).
 Its obstructions grew from 176.819 to 177.053 um in height.
 
@@ -138,8 +146,8 @@ run to convergence. At 4 threads its first two passes took 29 minutes
 The incremental rip-up saves little, because the 3,500 cleared chain nets
 cross the whole bank.
 
-Not run on this result: routing, drc, lvs, ir, clocks and the other checks
-of the full sign-off, and the route's last passes. The retry of droute.tcl
+Not run on this result: routing, drc, lvs, clocks and the other checks of
+the full sign-off, and the route's last passes. The retry of droute.tcl
 after a router stop (ROUTE_RETRIES) was not exercised, since the route did
 not stop. The two M4 spacing violations at the stacked state SRAMs are
 unchanged by this round and still need the macro gap.
