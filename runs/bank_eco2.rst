@@ -151,3 +151,13 @@ the full sign-off, and the route's last passes. The retry of droute.tcl
 after a router stop (ROUTE_RETRIES) was not exercised, since the route did
 not stop. The two M4 spacing violations at the stacked state SRAMs are
 unchanged by this round and still need the macro gap.
+
+5 Outcome
+=========
+
+The round made output setup, slew and IR drop worse and its route did not
+converge, so its stages were taken out of the bank's chain again. The bank
+stays at the first ECO round (``bank_eco``), which the full sign-off run of
+build/signoff_bank_h measures. The scripts of this round are kept in the
+history at 40c12d1, from where the next attempt starts with the spacing fix
+of section 4.

@@ -11,8 +11,8 @@ KIT_SRAM_LEFS    := $(foreach sram,fakeram_256x128 fakeram_256x64 fakeregfile_64
 KIT_CELL_LEFS    := $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_CELL_GDS     := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts-bank repair-bank scan-hold-bank groute-bank route-bank eco-bank eco-route-bank eco2-bank \
-        eco2-route-bank fill-bank final-bank gds-bank views-bank-cts views-bank-final
+.PHONY: cts-bank repair-bank scan-hold-bank groute-bank route-bank eco-bank eco-route-bank fill-bank \
+        final-bank gds-bank views-bank-cts views-bank-final
 
 cts-bank: $(BANK_BUILD)/4_1_cts.odb
 repair-bank: $(BANK_BUILD)/4_2_repair.odb
@@ -21,9 +21,7 @@ groute-bank: $(BANK_BUILD)/5_1_groute.odb
 route-bank: $(BANK_BUILD)/5_2_route.odb
 eco-bank: $(BANK_BUILD)/5_3_eco.odb
 eco-route-bank: $(BANK_BUILD)/5_4_eco_route.odb
-eco2-bank: $(BANK_BUILD)/5_6_eco2.odb
-eco2-route-bank: $(BANK_BUILD)/5_7_eco2_route.odb
-fill-bank: $(BANK_BUILD)/5_8_fill.odb
+fill-bank: $(BANK_BUILD)/5_5_fill.odb
 final-bank: $(BANK_BUILD)/6_final.odb
 gds-bank: $(BANK_BUILD)/6_final.gds
 
@@ -59,35 +57,12 @@ $(BANK_BUILD)/5_3_eco.odb: $(BANK_BUILD)/5_2_route.odb $(BANK_BUILD)/5_2_route_r
 $(BANK_BUILD)/5_4_eco_route.odb: $(BANK_BUILD)/5_3_eco.odb $(FSC_ROOT)/flow/bank/droute.tcl
 	$(call run_stage,flow/bank/droute.tcl,$@,5_3_eco)
 
-# The second round repairs on the first round's own extraction. Its
-# settings are private, so a rebuild of the first round never sees them.
-$(BANK_BUILD)/5_4_eco_route_rc.spef: $(BANK_BUILD)/5_4_eco_route.odb $(FSC_ROOT)/flow/bank/extract.tcl
-	$(call run_stage,flow/bank/extract.tcl,$@,5_4_eco_route)
+$(BANK_BUILD)/5_5_fill.odb: $(BANK_BUILD)/5_4_eco_route.odb $(FSC_ROOT)/flow/bank/fill.tcl
+	$(call run_stage,flow/bank/fill.tcl,$@,5_4_eco_route)
 
-$(BANK_BUILD)/5_6_eco2.odb: private export ECO_SPEF              = $(BANK_BUILD)/5_4_eco_route_rc.spef
-$(BANK_BUILD)/5_6_eco2.odb: private export ECO_FEEDTHROUGH_SLACK = 10
-$(BANK_BUILD)/5_6_eco2.odb: private export ECO_WIRE_RC           = 0.022 0.22
-$(BANK_BUILD)/5_6_eco2.odb: private export ECO_SETUP_MARGIN      = 10
-$(BANK_BUILD)/5_6_eco2.odb: private export ECO_REROUTE           = edited
-$(BANK_BUILD)/5_6_eco2.odb: $(BANK_BUILD)/5_4_eco_route.odb $(BANK_BUILD)/5_4_eco_route_rc.spef \
-		$(FSC_ROOT)/flow/bank/eco.tcl $(FSC_ROOT)/constraints/fsc_bank.sdc
-	$(call run_stage,flow/bank/eco.tcl,$@,5_4_eco_route)
-
-$(BANK_BUILD)/5_6_eco2_grt.guide: $(BANK_BUILD)/5_6_eco2.odb $(FSC_ROOT)/flow/bank/guides.tcl
-	$(call run_stage,flow/bank/guides.tcl,$@,5_6_eco2)
-
-$(BANK_BUILD)/5_7_eco2_route.odb: private export ROUTE_GUIDES  = 5_6_eco2_grt.guide
-$(BANK_BUILD)/5_7_eco2_route.odb: private export ROUTE_RETRIES = 3
-$(BANK_BUILD)/5_7_eco2_route.odb: $(BANK_BUILD)/5_6_eco2.odb $(BANK_BUILD)/5_6_eco2_grt.guide \
-		$(FSC_ROOT)/flow/bank/droute.tcl
-	$(call run_stage,flow/bank/droute.tcl,$@,5_6_eco2)
-
-$(BANK_BUILD)/5_8_fill.odb: $(BANK_BUILD)/5_7_eco2_route.odb $(FSC_ROOT)/flow/bank/fill.tcl
-	$(call run_stage,flow/bank/fill.tcl,$@,5_7_eco2_route)
-
-$(BANK_BUILD)/6_final.odb: $(BANK_BUILD)/5_8_fill.odb $(FSC_ROOT)/flow/bank/final.tcl \
+$(BANK_BUILD)/6_final.odb: $(BANK_BUILD)/5_5_fill.odb $(FSC_ROOT)/flow/bank/final.tcl \
 		$(FSC_ROOT)/constraints/fsc_bank.sdc
-	$(call run_stage,flow/bank/final.tcl,$@,5_8_fill)
+	$(call run_stage,flow/bank/final.tcl,$@,5_5_fill)
 
 # ----------------------------------------------------------------------------
 # GDS
