@@ -284,26 +284,28 @@ the tracks. The worst band is the west region across the south row (65.6%,
 with M3 at 599 of 864 tracks).
 
 The port budgets were checked by flat timing across both levels
-(``make flat-timing``: the final netlist and SPEF of the fourth slice run and
-of the bank of c90280b, ``read_spef -path`` for each bank copy). The worst
-paths into and out of the banks are listed below by mode and corner.
+(``make flat-timing``: the final netlist and SPEF of each level,
+``read_spef -path`` for each bank copy). The worst paths into and out of the
+banks are listed below by mode and corner, for the fourth slice run with the
+bank of c90280b and for the sixth run (``slice_repair``) with the bank after
+its ECO.
 
-==================  ===========================  ============================
-Mode and corner     Into the banks               Out of the banks
-==================  ===========================  ============================
-func, SS            -317.0 ps (bank 3), setup    -79.4 ps (bank 7), setup
-func, FF            -42.8 ps setup, -9.1 ps      met
-                    hold (banks 1, 5, 7)
-shift, SS           met                          met
-shift, FF           -9.1 ps hold (banks 1, 5,    met
-                    7)
-==================  ===========================  ============================
+==================  =====================  =====================  =====================  =====================
+Mode and corner     Into banks, fourth     Out of banks, fourth   Into banks, sixth      Out of banks, sixth
+==================  =====================  =====================  =====================  =====================
+func, SS            -317.0 ps setup        -79.4 ps setup         -197.5 ps setup,       -122.9 ps setup
+                                                                  -41.2 ps hold          (banks 3, 7)
+func, FF            -42.8 ps setup,        met                    -48.2 ps hold          met
+                    -9.1 ps hold                                  (banks 1, 3, 7)
+shift, SS           met                    met                    -41.2 ps hold          met
+shift, FF           -9.1 ps hold           met                    -48.2 ps hold          met
+==================  =====================  =====================  =====================  =====================
 
-The lookup lanes to the far column (lane 1 to bank 3 and bank 7) miss the
-registered-input budget by about 317 ps at SS, and the outputs of banks 0,
-3 and 7 miss by up to 79 ps on their way to the top. The registers at the two ends
-stand up to 183 ps apart in clock arrival. DR-12 therefore stays open. The
-budgets of section 5 hold for columns 1 and 2 and fail for the outer
-columns, which need either a repeater stage on the lanes or a longer clock
-arrival at the far banks. The figures rest on the typical-only SRAM views
-derated by 10%, so they are estimates.
+In the sixth run every column but column 1 misses the registered-input
+budget at SS (bank 0 by 197.5 ps), and the outputs of banks 3 and 7 miss by
+up to 123 ps on their way to the top. The tree now reaches banks 3 and 7
+about 240 ps after the top's port registers, which costs their outputs
+setup and their inputs hold. DR-12 therefore stays open. The budgets of
+section 5 need either a repeater stage on the lanes or clock arrivals at the
+far banks that match the port registers. The figures rest on the
+typical-only SRAM views derated by 10%, so they are estimates.

@@ -55,6 +55,9 @@ Run                     Level  Stage         WNS (ps)            TNS (ps)      H
 ``slice_signoff``       slice  final         -277.7              -39,802       -35.4      n/a        2          9,251
 ``bank_eco``            bank   final         -162.0, registers   -26,290       -0.35      n/a        2          8,147
                                              -120.4
+``slice_repair``        slice  placement     -65.5               -169          +11.7      n/a        n/a        8,403
+``slice_repair``        slice  global route  -185.3              -11,139       -18.3      1,849      n/a        9,214
+``slice_repair``        slice  final         -181.4              -18,459       -31.5      n/a        141        9,214
 ======================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -79,7 +82,10 @@ rows are the fourth run routed and extracted and the fifth run at global
 route and final. Their DRC figures are the detailed router's counts, and
 their cell area is read after the global route, without fill. The ``bank_eco`` row gives the worst output and register
 setup paths from its full sign-off run, and its TNS is that of the
-register paths.
+register paths. The ``slice_repair`` rows are the sixth run (246a119), read
+by the flow, with the same conventions as ``slice_signoff``; its final
+figure of 141 counts the router's violations, 129 of them on two repeater
+nets that cross a bank.
 
 The bank placed at 0f70341, on the outline that the top RTL of that commit
 gives (164.00 x 177.12 um), reads -48.7 ps at SS (u_lookup, SRAM read to

@@ -14,3 +14,19 @@ fsc_bank,setup_slack_ns,-0.161993
 fsc_bank,synth_cells,45976
 fsc_bank,timed_endpoints,34916
 fsc_bank,wire_length_um,774671
+fsc_slice,bench_header_latency_cycles,2
+fsc_slice,bench_hit_latency_cycles,9
+fsc_slice,bench_requests_per_kcycle,1997
+fsc_slice,cell_area_um2,9213.86
+fsc_slice,core_area_um2,268088
+fsc_slice,die_area_um2,268088
+fsc_slice,excepted_endpoints,416
+fsc_slice,exceptions,10
+fsc_slice,hold_slack_ns,-0.031471
+fsc_slice,max_delays_ns,0.84
+fsc_slice,period_ns,0.84
+fsc_slice,power_mw,748.559
+fsc_slice,setup_slack_ns,-0.181449
+fsc_slice,synth_cells,39076
+fsc_slice,timed_endpoints,68668
+fsc_slice,wire_length_um,978381
