@@ -48,6 +48,7 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb $(FSC_ROOT)/flow/slice/
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb $(FSC_ROOT)/flow/slice/eco.tcl $(SLICE_TCL)
 	$(call slice_stage,flow/slice/eco.tcl,$@,5_2_route)
 
+$(SLICE_BUILD)/5_4_eco_route.odb: export ROUTE_RETRIES = 2
 $(SLICE_BUILD)/5_4_eco_route.odb: $(SLICE_BUILD)/5_3_eco.odb $(FSC_ROOT)/flow/slice/route.tcl
 	$(call slice_stage,flow/slice/route.tcl,$@,5_3_eco)
 
