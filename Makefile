@@ -87,18 +87,48 @@ ci:
 	test $$failed -eq 0 && test $$passed -eq $(CI_STEPS)
 
 # Every level to GDS, then the whole sign-off run of each level and the
-# project's own checks. The slice's make is started anew once the bank's
-# views exist, since it picks them when it reads its makefiles.
+# project's own checks. The slice is synthesized beside the bank. The
+# slice's make is started anew once the bank's views exist, since it picks
+# them when it reads its makefiles, and the bank's sign-off and own checks
+# run beside the slice's flow. A flow stage that fails stops the target;
+# each check records its result in $(SIGNOFF_STEPS_DIR), its output in a log
+# beside it, and the last lines list them all.
+SIGNOFF_STEPS_DIR := $(SIGNOFF_OUT)/steps
+SIGNOFF_STEPS     := signoff-run-bank four-state scan-sim-bank \
+                     signoff-run-slice scan-sim-slice flat-timing cell-mix
+
+.PHONY: signoff-bank-flow signoff-slice-flow signoff-run-bank signoff-run-slice \
+        $(addprefix step-,$(SIGNOFF_STEPS))
+
 signoff:
-	$(MAKE) gds-bank views-bank-final
-	$(MAKE) gds-slice final-slice
-	@status=0; \
-	signoff run signoff/fsc_bank.toml --out $(SIGNOFF_OUT)/bank || status=1; \
-	signoff run signoff/fsc_slice.toml --out $(SIGNOFF_OUT)/slice || status=1; \
-	for step in four-state scan-sim-bank scan-sim-slice flat-timing cell-mix; do \
-	    $(MAKE) --no-print-directory $$step || { echo "fail $$step"; status=1; }; \
-	done; \
-	exit $$status
+	@rm -rf $(SIGNOFF_STEPS_DIR) && mkdir -p $(SIGNOFF_STEPS_DIR)
+	@echo "signoff: $$(date +%T) bank flow and slice synthesis"
+	$(MAKE) -j2 -Otarget signoff-bank-flow $(SLICE_BUILD)/1_synth.v
+	@echo "signoff: $$(date +%T) slice flow, bank sign-off and checks"
+	$(MAKE) -j4 -Otarget signoff-slice-flow step-signoff-run-bank step-four-state step-scan-sim-bank
+	@echo "signoff: $$(date +%T) slice sign-off and checks"
+	$(MAKE) -j3 -Otarget step-signoff-run-slice step-scan-sim-slice step-flat-timing
+	$(MAKE) step-cell-mix
+	@echo "signoff: $$(date +%T) done"
+	@cat $(addprefix $(SIGNOFF_STEPS_DIR)/,$(addsuffix .txt,$(SIGNOFF_STEPS))); \
+	test $$(cat $(SIGNOFF_STEPS_DIR)/*.txt | grep -c '^pass') -eq $(words $(SIGNOFF_STEPS))
+
+signoff-bank-flow: gds-bank views-bank-final
+signoff-slice-flow: gds-slice final-slice
+
+signoff-run-bank:
+	signoff run signoff/fsc_bank.toml --out $(SIGNOFF_OUT)/bank
+
+signoff-run-slice:
+	signoff run signoff/fsc_slice.toml --out $(SIGNOFF_OUT)/slice
+
+$(addprefix step-,$(SIGNOFF_STEPS)): step-%:
+	@echo "signoff: $$(date +%T) $* started"
+	@mkdir -p $(SIGNOFF_STEPS_DIR)
+	@if $(MAKE) --no-print-directory $* > $(SIGNOFF_STEPS_DIR)/$*.log 2>&1; \
+	then echo "pass $*"; else echo "fail $*, log $(SIGNOFF_STEPS_DIR)/$*.log"; fi \
+	    | tee $(SIGNOFF_STEPS_DIR)/$*.txt
+	@echo "signoff: $$(date +%T) $* ended"
 
 # Layout picture of the README, drawn from the slice after its global route
 picture: $(SLICE_BUILD)/5_1_grt.odb

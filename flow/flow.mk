@@ -30,7 +30,7 @@ SLICE_RTL     := $(BANK_RTL) $(wildcard $(FSC_ROOT)/rtl/top/*.sv)
 # log's end when the stage fails.
 define run_stage
 	@mkdir -p $(dir $(2))
-	@echo "flow: $(notdir $(2))"
+	@echo "flow: $$(date +%T) $(notdir $(2))"
 	@cd $(FSC_ROOT) && BUILD_DIR=$(dir $(2)) STAGE_IN=$(3) STAGE_OUT=$(basename $(notdir $(2))) \
 		NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST=$(dir $(2))1_synth.v BANK_VIEWS=$(BANK_VIEWS) \
 		REGION_AREAS=$(REGION_AREAS) \

@@ -39,21 +39,25 @@ four-state:
 FLAT_MODES   := func shift
 FLAT_CORNERS := SS FF
 
+FLAT_RUNS    := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner)))
+FLAT_JOBS    ?= 2
+
+.PHONY: $(FLAT_RUNS)
+
 flat-timing:
-	@mkdir -p $(CHECKS_BUILD)/flat; status=0; \
-	for mode in $(FLAT_MODES); do \
-	    for corner in $(FLAT_CORNERS); do \
-	        log=$(CHECKS_BUILD)/flat/$${mode}_$${corner}.log; \
-	        FLAT_MODE=$$mode FLAT_CORNER=$$corner timeout 3600 sta -exit -threads $(CHECKS_THREADS) \
-	            scripts/flat_timing.tcl > $$log 2>&1; \
-	        result=$$?; \
-	        grep -E '^(MISS|flat_timing.tcl:)' $$log; \
-	        sed -n '/^== Paths between/,/^$$/p; /^== Clock arrival/,/^$$/p' $$log; \
-	        if [ $$result -eq 0 ] && tail -1 $$log | grep -q '^FLAT TIMING PASS'; then echo "PASS flat timing $$mode $$corner"; \
-	        else echo "FAIL flat timing $$mode $$corner (exit $$result), log $$log"; status=1; fi; \
-	    done; \
-	done; \
-	exit $$status
+	@$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) -Otarget $(FLAT_RUNS)
+
+$(FLAT_RUNS): flat-%:
+	@mkdir -p $(CHECKS_BUILD)/flat; \
+	mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	log=$(CHECKS_BUILD)/flat/$${mode}_$${corner}.log; \
+	FLAT_MODE=$$mode FLAT_CORNER=$$corner timeout 3600 sta -exit -threads $(CHECKS_THREADS) \
+	    scripts/flat_timing.tcl > $$log 2>&1; \
+	result=$$?; \
+	grep -E '^(MISS|flat_timing.tcl:)' $$log; \
+	sed -n '/^== Paths between/,/^$$/p; /^== Clock arrival/,/^$$/p' $$log; \
+	if [ $$result -eq 0 ] && tail -1 $$log | grep -q '^FLAT TIMING PASS'; then echo "PASS flat timing $$mode $$corner"; \
+	else echo "FAIL flat timing $$mode $$corner (exit $$result), log $$log"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # SLVT share and utilization

@@ -27,7 +27,7 @@ gds-slice: $(SLICE_BUILD)/6_final.gds
 
 # As run_stage, with the bank's newest views.
 define slice_stage
-	@echo "flow: $(notdir $(2)) with $(notdir $(SLICE_VIEWS))"
+	@echo "flow: $$(date +%T) $(notdir $(2)) with $(notdir $(SLICE_VIEWS))"
 	@cd $(FSC_ROOT) && BUILD_DIR=$(dir $(2)) STAGE_IN=$(3) STAGE_OUT=$(basename $(notdir $(2))) \
 		NUM_CORES=$(FLOW_THREADS) BANK_VIEWS=$(SLICE_VIEWS) \
 		$(OPENROAD) $(1) > $(basename $(2)).log 2>&1 \
