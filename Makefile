@@ -130,10 +130,10 @@ $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
 	    | tee $(SIGNOFF_STEPS_DIR)/$*.txt
 	@echo "signoff: $$(date +%T) $* ended"
 
-# Layout picture of the README, drawn from the slice after its global route
-picture: $(SLICE_BUILD)/5_1_grt.odb
-	ODB=$< BOXES=build/slice_boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl > build/picture.log 2>&1
-	klayout -zz -r scripts/layout_picture.py -rd boxes=build/slice_boxes.txt -rd png=runs/slice_place.png -rd width=640
+# Layout pictures of the README, drawn from the final GDS of each level
+picture: $(SLICE_BUILD)/6_final.gds $(BANK_BUILD)/6_final.gds
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(SLICE_BUILD)/6_final.gds -rd png=runs/slice_layout.png -rd width=640
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(BANK_BUILD)/6_final.gds -rd png=runs/bank_layout.png -rd width=320
 
 clean:
 	rm -rf build/*

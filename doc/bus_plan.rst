@@ -320,7 +320,20 @@ Scan ports (shift)   every port                                    30%      30%
 ===================  ============================================  =======  ========
 
 The feedthrough budgets keep their values, which now leave 125 ps for a
-crossing after the uncertainty. The slice's own pin budgets (request and
+crossing after the uncertainty.
+
+The proposed budgets were tried on the routed bank of ``bank_closure``
+(166ad24) in a timing-only sign-off run, with the constraints and the
+sign-off configuration changed to the proposed column and nothing else.
+The register paths then missed by -105.3 ps at SS (131 endpoints, was -59.3
+ps and 330), the worst from ``bank_id[1]`` to ``lane0_valid`` at the
+registered input budget of 585 ps, and the outputs by -92.3 ps, the worst
+on the tapped fill broadcast (``fb_e_data[31]`` to ``fb_w_data[31]``) at
+the tapped output budget of 240 ps. The bank as built does not fit the
+proposed budgets, so they stay proposed and the bank is signed off with the
+present ones. The bank's tapped crossings take 150 to 200 ps, and its
+registered inputs up to about 360 ps, against the 85 and 255 ps that the
+proposal leaves them. The slice's own pin budgets (request and
 response ports 336 ps, header 378 ps, external-table channels 462 ps, AHB-Lite
 45%) are the system's and stay as they are.
 
