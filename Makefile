@@ -92,7 +92,8 @@ ci:
 # them when it reads its makefiles, and the bank's sign-off and own checks
 # run beside the slice's flow. A flow stage that fails stops the target;
 # each check records its result in $(SIGNOFF_STEPS_DIR), its output in a log
-# beside it, and the last lines list them all.
+# beside it, and the last lines list them all. The sign-off runs write their
+# figures into runs/signoff.csv.
 SIGNOFF_STEPS_DIR := $(SIGNOFF_OUT)/steps
 SIGNOFF_STEPS     := signoff-run-bank four-state scan-sim-bank \
                      signoff-run-slice scan-sim-slice flat-timing cell-mix
@@ -117,10 +118,10 @@ signoff-bank-flow: gds-bank views-bank-final
 signoff-slice-flow: gds-slice final-slice
 
 signoff-run-bank:
-	signoff run signoff/fsc_bank.toml --out $(SIGNOFF_OUT)/bank
+	signoff run signoff/fsc_bank.toml --record --out $(SIGNOFF_OUT)/bank
 
 signoff-run-slice:
-	signoff run signoff/fsc_slice.toml --out $(SIGNOFF_OUT)/slice
+	signoff run signoff/fsc_slice.toml --record --out $(SIGNOFF_OUT)/slice
 
 $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
 	@echo "signoff: $$(date +%T) $* started"
