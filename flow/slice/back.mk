@@ -43,8 +43,8 @@ $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_1_cts.odb $(FSC_ROOT)/flow/slice/gr
 $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb $(FSC_ROOT)/flow/slice/route.tcl
 	$(call slice_stage,flow/slice/route.tcl,$@,5_1_grt)
 
-# Slew, setup and hold are repaired on the extracted route, and only the
-# edited nets are routed again.
+# Slew, setup and hold are repaired on the extracted route, and the edited
+# nets are routed again.
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb $(FSC_ROOT)/flow/slice/eco.tcl $(SLICE_TCL)
 	$(call slice_stage,flow/slice/eco.tcl,$@,5_2_route)
 
@@ -52,8 +52,12 @@ $(SLICE_BUILD)/5_4_eco_route.odb: export ROUTE_RETRIES = 2
 $(SLICE_BUILD)/5_4_eco_route.odb: $(SLICE_BUILD)/5_3_eco.odb $(FSC_ROOT)/flow/slice/route.tcl
 	$(call slice_stage,flow/slice/route.tcl,$@,5_3_eco)
 
-$(SLICE_BUILD)/5_5_fill.odb: $(SLICE_BUILD)/5_4_eco_route.odb $(FSC_ROOT)/flow/slice/fill.tcl
-	$(call slice_stage,flow/slice/fill.tcl,$@,5_4_eco_route)
+# The ECO's route of the sixth run's edited nets routed every net again
+# with the kept wires in place (717,848 violations a tenth into its first
+# pass, 18 GB). The fill therefore takes the first route, and the ECO stages
+# stand apart (make eco-slice).
+$(SLICE_BUILD)/5_5_fill.odb: $(SLICE_BUILD)/5_2_route.odb $(FSC_ROOT)/flow/slice/fill.tcl
+	$(call slice_stage,flow/slice/fill.tcl,$@,5_2_route)
 
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/5_5_fill.odb $(FSC_ROOT)/flow/slice/final.tcl
 	$(call slice_stage,flow/slice/final.tcl,$@,5_5_fill)
