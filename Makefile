@@ -134,7 +134,7 @@ $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
 # Layout pictures of the README, drawn from the final GDS of each level
 picture: $(SLICE_BUILD)/6_final.gds $(BANK_BUILD)/6_final.gds
 	klayout -zz -r scripts/gds_picture.py -rd gds=$(SLICE_BUILD)/6_final.gds -rd png=runs/slice_layout.png -rd width=640
-	klayout -zz -r scripts/gds_picture.py -rd gds=$(BANK_BUILD)/6_final.gds -rd png=runs/bank_layout.png -rd width=320
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(BANK_BUILD)/6_final.gds -rd png=runs/bank_layout.png -rd width=320 -rd top=M5
 
 clean:
 	rm -rf build/*
