@@ -94,9 +94,7 @@ report_tns -digits 1
 # ----------------------------------------------------------------------------
 
 # Cells the repair left as they were are locked, so only new and resized
-# cells move. Those keep one site free on each side, because the route
-# found no access point on the pins of kept flops that a new hold buffer
-# abutted (DRT-1231).
+# cells move.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -104,8 +102,6 @@ foreach inst [$block getInsts] {
             && [dict get $old_places $name] eq [inst_place $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
-    } elseif {![dict exists $old_places $name] || [dict get $old_places $name] ne [inst_place $inst]} {
-        dpl::set_padding_inst $inst 1 1
     }
 }
 

@@ -81,23 +81,15 @@ report_tns -digits 1
 # ----------------------------------------------------------------------------
 
 # Cells the repair left as they were are locked, so only new and resized
-# cells move. Those keep one site free on each side, because the router
-# found no access point on the pins of kept flops that a new hold buffer
-# abutted (DRT-1231 in the bank's ECO route).
+# cells move.
 set locked {}
-set edited {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_places $name]
             && [dict get $old_places $name] eq [inst_place $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
-    } elseif {![dict exists $old_places $name] || [dict get $old_places $name] ne [inst_place $inst]} {
-        lappend edited $inst
     }
-}
-foreach inst $edited {
-    dpl::set_padding_inst $inst 1 1
 }
 legalize_in_fences
 foreach inst $locked {
