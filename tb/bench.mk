@@ -49,8 +49,8 @@ bench: $(BENCH_BINARY)
 BENCH_MISS_SEEDS := 1 2 3 4 5 6
 BENCH_MISS_ARGS  ?=
 
-# A failure found at the very end of a run can be followed by BENCH PASS, so
-# the log is searched for BENCH FAIL as well as read at its last line
+# The log is searched for BENCH FAIL as well as read at its last line, as the
+# sign-off bench check does
 bench-known-misses: $(BENCH_BINARY)
 	@status=0; \
 	for seed in $(BENCH_MISS_SEEDS); do \

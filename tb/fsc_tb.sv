@@ -175,6 +175,7 @@ module fsc_tb;
 
     longint        cycle;
     longint        watchdog_cycles;
+    bit            bench_failed;    // set by every BENCH FAIL; BENCH PASS is printed only while it is 0
 
     // Core reset and its first live cycles
     bit            reset_control;
@@ -303,9 +304,12 @@ module fsc_tb;
     // Ending a run
     // ========================================================================
 
+    // Under Verilator $finish stops the process only once it waits, so the
+    // code after a failure runs on and bench_failed keeps BENCH PASS out
     task automatic fail_now(string message);
         $display("ERROR cycle %0d: %s", cycle, message);
         $display("BENCH FAIL");
+        bench_failed = 1;
         $finish;
     endtask
 
@@ -313,6 +317,7 @@ module fsc_tb;
         if (!condition) begin
             $display("ERROR cycle %0d: %s", cycle, message);
             $display("BENCH FAIL");
+            bench_failed = 1;
             $finish;
         end
     endfunction
@@ -383,6 +388,7 @@ module fsc_tb;
 
         if (model.errors != 0) begin
             $display("BENCH FAIL");
+            bench_failed = 1;
             $finish;
         end
         if (cycle > watchdog_cycles)
@@ -1041,6 +1047,7 @@ module fsc_tb;
     task automatic start_up();
         model                     = new();
         cycle                     = 0;
+        bench_failed              = 0;
         reset_control             = 1;
         in_reset                  = 0;
         reset_assert_cycle        = 0;
@@ -1155,11 +1162,15 @@ module fsc_tb;
             default:         fail_now($sformatf("unknown test %s", test_name));
         endcase
 
+        // +inject_end_failure (off by default) reports one failure in the run's last step, to show that no BENCH PASS follows
+        if ($test$plusargs("inject_end_failure"))
+            check(0, "failure injected in the last step of the run (+inject_end_failure)");
         if (model.errors != 0)
             fail_now(model.first_error);
         $display("MEASURE cycles %0d responses %0d parked %0d header_words %0d", cycle, model.responses,
                  model.parked_responses, header_words);
-        $display("BENCH PASS");
+        if (!bench_failed)
+            $display("BENCH PASS");
         $finish;
     end
 
