@@ -334,6 +334,7 @@
         order_round_robin();
         order_replay_ports();
         order_miss_pace();
+        order_one_sram();
         flush();
     endtask
 
@@ -721,6 +722,87 @@
                 end
             end
         end
+        default_table();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Pending writes
+    // ------------------------------------------------------------------------
+
+    // A set of the bank that holds no flow
+    function automatic int empty_set(int bank);
+        for (int attempt = 0; attempt < 1000; attempt++) begin
+            int set;
+            bit used;
+            set  = test_range(0, SETS - 1);
+            used = 0;
+            for (int w = 0; w < WAYS; w++)
+                used |= model.owner[bank][set][w].valid;
+            if (!used)
+                return set;
+        end
+        check(0, $sformatf("no empty set left in bank %0d", bank));
+        return 0;
+    endfunction
+
+    // Bursts of hits that all write words of one state SRAM. Each bank gets
+    // four flows in way 2 of four empty sets (the third fill of an empty set
+    // takes way 2). A burst is the four flows of one bank in consecutive
+    // cycles from one port, updates with random state, so the pending-write
+    // buffer takes four words of the way 2 SRAM and drains them one at a
+    // time (plan 4.7). In bank 0, the bank of the bank-level mutants, port 1
+    // then sends the fourth flow again and the first, so that a write meets
+    // its own word still in the buffer and replaces it. Aging is on with no
+    // flow stale, so the scanner's own slot (one cycle in 64, plan 4.2) is a
+    // read op and can stand in a cycle that would drain. Port 0 sends the
+    // bursts of bank 0, 65 cycles apart, so that the own slot meets every
+    // cycle of a burst; port 1 sends bursts into banks 1 to 7 in turn. Every
+    // response is checked by the model, and each burst reads the state that
+    // the one before wrote.
+    task automatic order_one_sram();
+        key_t   flows [BANKS][$];
+        longint base;
+        default_table();
+        fill_delay_min = 4;
+        fill_delay_max = 4;
+        for (int b = 0; b < BANKS; b++) begin
+            while (flows[b].size() < 4) begin
+                key_t key;
+                key = key_in(b, empty_set(b));
+                foreach (flows[b][i])
+                    if (set_of(flows[b][i]) == set_of(key))
+                        key = '0;
+                if (key != '0)
+                    flows[b].push_back(key);
+            end
+        end
+        for (int w = 0; w < 3; w++) begin
+            for (int b = 0; b < BANKS; b++)
+                foreach (flows[b][i])
+                    send((b + i) % 2, w == 2 ? flows[b][i] : key_in(b, set_of(flows[b][i])), 2'd1, random_wstate());
+            wait_idle();
+        end
+        for (int b = 0; b < BANKS; b++)
+            foreach (flows[b][i])
+                check(model.flows[flows[b][i]].way == 2, $sformatf("bank %0d: third flow of an empty set not in way 2", b));
+
+        set_aging(1, TIMEOUT_LIMIT);
+        base = cycle + 8;
+        for (int burst = 0; burst < 64; burst++) begin
+            longint start;
+            int     bank;
+            start = base + 65 * burst;
+            bank  = 1 + burst % (BANKS - 1);
+            for (int i = 0; i < 4; i++) begin
+                send(0, flows[0][i], 2'd1, random_wstate(), start + i);
+                send(1, flows[bank][i], 2'd1, random_wstate(), start + i);
+            end
+            send(1, flows[0][3], 2'd1, random_wstate(), start + 4);
+            send(1, flows[0][0], 2'd1, random_wstate(), start + 5);
+        end
+        wait_sent(65 * 64 + 1000);
+        wait_idle();
+        set_aging(0, TIMEOUT_RESET);
         default_table();
     endtask
 
