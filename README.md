@@ -163,9 +163,6 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
   (reachable only through a scan of three ways followed at once by a fill
   into way 2, which no run reaches), and slice mutant 12 is equivalent at
   the ports; the testbench mutants document gives the reasons.
-- A bench failure reported in a run's last step can be followed by BENCH
-  PASS under Verilator, because `$finish` stops only once the process waits.
-  `workload_miss` waits a cycle, and the older runs have not been audited.
 - Rate at one miss in 20 (`workload_miss`, design review LR-2). With fills
   after 200 cycles the slice gives 1,897 to 1,988 requests per 1,000 cycles,
   and 1,943 to 1,998 after 150 cycles, against the goal of 1,990. A bank
