@@ -852,6 +852,146 @@
         evict_station_turns();
         flush();
         evict_table_wrap();
+        for (int place = 9; place <= 11; place++)
+            evict_scan_then_fill(place);
+    endtask
+
+    // Waits until exactly the given numbers of requests and miss entries are open
+    task automatic wait_open(int requests, int entries, int limit = 2000);
+        longint start;
+        start = cycle;
+        while (model.outstanding() != requests || model.busy_entries() != entries) begin
+            @(negedge clk);
+            if (cycle - start > limit)
+                fail_now($sformatf("%0d requests and %0d miss entries open after %0d cycles, expected %0d and %0d",
+                                   model.outstanding(), model.busy_entries(), limit, requests, entries));
+        end
+    endtask
+
+    // A scan that ages three ways of a set writes their key words into the
+    // pending-write buffer, and a fill that issues right after it writes a
+    // fourth, so a read op can meet four key writes there (plan 4.7). A
+    // lookup of a flow in a set next to the fill's (the sets differ in bit 0
+    // only) must still hit: a read takes from the buffer the writes of its
+    // own set alone (plan 4.2). After a core reset the scanner starts at set
+    // 0 and aging is off. Bank 0 (the bank of the bank-level mutants) gets
+    // four flows in set 0, two in a set S and three in S xor 1, and five
+    // fills into a full set X with the evict channel closed hold five of the
+    // eight evict-pending entries, which stops every scan, since a scan needs
+    // four free entries (plan 4.2). Misses of three keys M and of a key K of
+    // set S wait for fills held in the table. Aging goes on, with a timeout
+    // that ways 0, 1 and 3 of set 0 exceed and way 2, looked up again, does
+    // not. Then the evict channel opens: the scanner's own slot, already due,
+    // scans set 0 as soon as an entry is free, and its three evicts are
+    // staged. Lookups of the keys M, one each cycle from port 0, park behind
+    // their misses and keep every slot a read op, so no drain takes the key
+    // writes. K's fill (into way 2 of S) reaches the bank during the scan and
+    // issues once the evicts are staged, and the flow in way 2 of S xor 1 is
+    // looked up in the train so that it issues in the cycle after the fill's
+    // writes. It must hit. In the train the scan and the fill each take a
+    // slot, so the lookup at place 10 issues in that cycle; places 9 and 11
+    // are run as well, a cycle either side.
+    task automatic evict_scan_then_fill(int train_b);
+        key_t        g [4];
+        key_t        s_flows [2];
+        key_t        n_flows [3];
+        key_t        x_flows [$];
+        key_t        m [3];
+        key_t        k;
+        int          sets [$];
+        int          s_set;
+        int          x_set;
+        longint      open_at;
+        longint      hits;
+
+        core_reset(16);
+        settle_reset();
+        default_table();
+        fill_delay_min = 4;
+        fill_delay_max = 4;
+        time_step      = 4;
+
+        // Sets of bank 0: 0 (scanned first), S and S xor 1, X, three for M
+        s_set = 2 * test_range(8, 60);
+        x_set = test_range(130, 160);
+        sets  = '{0, 1, s_set, s_set + 1, x_set};
+        for (int i = 0; i < 3; i++) begin
+            int set;
+            do set = test_range(170, 250); while (set inside {sets});
+            sets.push_back(set);
+            m[i] = key_in(0, set);
+        end
+        k = key_in(0, s_set);
+        for (int w = 0; w < 4; w++) begin
+            g[w] = key_in(0, 0);
+            send(0, g[w], 2'd1, random_wstate());
+            if (w < 2) begin
+                s_flows[w] = key_in(0, s_set);
+                send(1, s_flows[w], 2'd1, random_wstate());
+            end
+            if (w < 3) begin
+                n_flows[w] = key_in(0, s_set + 1);
+                send(0, n_flows[w], 2'd1, random_wstate());
+            end
+            x_flows.push_back(key_in(0, x_set));
+            send(1, x_flows[w], 2'd1, random_wstate());
+            wait_idle();
+        end
+        for (int w = 0; w < 4; w++)
+            check(model.flows[g[w]].way == w, "scan-then-fill: set 0 not filled in way order");
+        check(model.flows[n_flows[2]].way == 2, "scan-then-fill: third flow of S xor 1 not in way 2");
+
+        // Five evicts held in the evict-pending table
+        evict_ready_percent = 0;
+        for (int i = 0; i < 5; i++) begin
+            send(i % 2, key_in(0, x_set), 2'd1, random_wstate());
+            wait_sent();
+            wait_open(0, 0);
+        end
+        check(model.owed_evicts_of(0) == 5, "scan-then-fill: five evicts of bank 0 expected to wait");
+
+        // Misses whose fills wait in the table
+        fill_delay_min = 20000;
+        fill_delay_max = 20000;
+        foreach (m[i])
+            send(1, m[i], 2'd0, 24'd0);
+        send(1, k, 2'd1, random_wstate());
+        wait_sent();
+        wait_open(4, 4);
+
+        // Aging on; the own slot comes due while no scan can issue
+        set_aging(1, 8);
+        wait_cycles(80);
+        send(0, g[2], 2'd0, 24'd0);
+        wait_sent();
+        wait_open(4, 4);
+
+        // Evict channel open, lookups of M with the flow of S xor 1 among them, K's fill
+        open_at = cycle + 4;
+        hits    = model.hit_count;
+        for (int j = 0; j < 30; j++)
+            send(0, j == train_b ? n_flows[2] : m[j % 3], 2'd0, 24'd0, open_at + j);
+        foreach (pending_fills[i])
+            if (pending_fills[i].record[70:68] == 3'd0 && pending_fills[i].record[67:65] == 3'(miss_entry_of(k)))
+                pending_fills[i].due = open_at + 4;
+        while (cycle < open_at)
+            @(negedge clk);
+        evict_ready_percent = 100;
+        $display("MEASURE scan-then-fill place %0d: evict channel opens at cycle %0d", train_b, open_at);
+        wait_sent();
+        wait_cycles(100);
+
+        // The other fills, then every lookup is answered
+        foreach (pending_fills[i])
+            pending_fills[i].due = cycle;
+        wait_idle();
+        if (model.hit_count - hits != 1)
+            fail_now($sformatf("scan-then-fill: the flow in way 2 of the set next to the fill gave %0d hits, not 1",
+                               model.hit_count - hits));
+        set_aging(0, TIMEOUT_RESET);
+        default_table();
+        flush();
+        time_step = 0;
     endtask
 
     task automatic wait_evict_offer(int limit, output key_t key);
