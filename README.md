@@ -50,7 +50,7 @@ Each measured figure names the run record in `runs/` and the commit that gave it
 | Static IR drop, bank | at most 0.75% | 0.52% VDD, 0.56% VSS | `bank_closure`, 166ad24 |
 | Static IR drop, slice | at most 2.25% | 4.23% VDD, 4.02% VSS | `slice_repair`, 246a119 |
 | Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.78% | clean-clone CI, edd2a32 |
-| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30, 19 of 20; slice 29 of 30, 20 of 20 (one set aside, one proved equivalent) | `signoff --only mutants` (bank and slice), f7b0a6f |
+| Mutants caught | 85% of 30, 70% of 20 | bank 29 of 30, 19 of 20; slice 29 of 30, 20 of 20 (one set aside, one proved equivalent) | `signoff --only mutants` (bank and slice), 0818c31 |
 | Flat timing, both modes, SS and FF | met | into the banks -197.5 ps setup at SS and -48.2 ps hold at FF, out of the banks -122.9 ps setup at SS (sixth slice run, bank of 3738f7b) | `slice_repair`, bus plan section 7 |
 | DRC and LVS | clean | bank 0 DRC markers, 0 router violations, LVS pass (166ad24); slice 19 DRC markers beyond a stock block's rules, 141 router violations and 1 short in the trace, all but a few on two repeater nets (246a119) | `bank_closure`, `slice_repair` |
 
@@ -158,11 +158,11 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
   and edd2a32 assigns those copies element by element for the four-state
   run's Icarus compile. The assertions stay out of synthesis.
 - Mutants. The order run's bursts into one state SRAM (`order_one_sram`)
-  kill bank mutant 103 and slice mutant 0. Bank mutants 6 and 102 survive
-  (no specified behaviour tells them apart), bank mutant 17 survives
-  (reachable only through a scan of three ways followed at once by a fill
-  into way 2, which no run reaches), and slice mutant 12 is equivalent at
-  the ports; the testbench mutants document gives the reasons.
+  kill bank mutant 103 and slice mutant 0, and the evict run's scan of
+  three ways followed at once by a fill into way 2 (`evict_scan_then_fill`)
+  kills bank mutant 17. Bank mutants 6 and 102 survive (no specified
+  behaviour tells them apart), and slice mutant 12 is equivalent at the
+  ports; the testbench mutants document gives the reasons.
 - Rate at one miss in 20 (`workload_miss`, design review LR-2). With fills
   after 200 cycles the slice gives 1,897 to 1,988 requests per 1,000 cycles,
   and 1,943 to 1,998 after 150 cycles, against the goal of 1,990. A bank
