@@ -533,3 +533,68 @@ broadcast also at SS), whose registers the tree clocks late. In shift mode
 the path from the last flop of bank 3's chain to ``scan_out[3]`` misses hold
 by 183.9 ps at SS. The figures rest on the typical-only SRAM views derated by
 10%, so they are estimates.
+
+The release run (``release_run``, 65dd3ce) was routed with the same
+channels and the bank of d0bb7fd, whose feedthrough pins had moved into the
+band. Its routed wires (``make cuts-slice``) use the bands as listed in the
+following table, and every band stays within 70%.
+
+=================================  =================
+Band                               Routed wires
+=================================  =================
+Central channel, columns 0 to 3    15.0-27.4%
+Vertical channels, bank rows       22.0-24.5%
+Vertical channels, centre          3.9-7.2%
+Feedthrough cuts                   14.9-16.8%
+West region                        41.2-66.5%
+West edge                          20.9-21.0%
+East region                        14.5-57.3%
+=================================  =================
+
+Flat timing of the release run puts the port registers of every bank within
+18.1 ps of the top's registers at the other end in functional mode, so the
+skew that the budgets assume holds. The worst paths into and out of the
+banks are listed below (ps).
+
+==================  ========================  ========================  ========================  ========================
+Mode and corner     Into banks, setup         Into banks, hold          Out of banks, setup       Out of banks, hold
+==================  ========================  ========================  ========================  ========================
+func, SS            -245.6 (banks 3 and 7)    34.2                      -18.6 (bank 0)            79.0
+func, FF            -21.1 (banks 3 and 7)     22.7                      226.9                     31.9
+shift, SS           8,914.4                   34.2                      8,928.9                   84.4
+shift, FF           9,138.9                   22.7                      9,344.4                   31.9
+==================  ========================  ========================  ========================  ========================
+
+With the clock in place the hold misses of the sixth run are gone. Setup
+still misses into banks 3 and 7 (-245.6 ps, worst on the lookup lanes),
+banks 2 and 6 (-115.6 ps), bank 0 (-73.5 ps) and bank 4 (-0.9 ps), which
+are the crossings that section 5.4 finds over their budgets with the skew
+at 30 ps.
+
+Timed bus by bus (``make bus-report`` on the release run, buses as built,
+section 5), the buses that miss in the functional mode are listed below
+with their worst slack at SS (ps). Every other bus meets setup and hold in
+both modes at SS and FF, and every bus meets setup in shift.
+
+===========================  ============  ===========================================
+Bus                          Setup, func   Other misses
+===========================  ============  ===========================================
+Lookup lanes                 -245.6        setup -21.1 at FF
+Configuration and time base  -126.7
+Request and response ports   -106.3        hold -82.4 at SS and -70.5 at FF, in both
+                                           modes
+Miss chain                   -80.3
+Fill broadcast               -73.5
+Payload lanes                -56.4
+Fill credits                 -18.6
+Response credits             -11.7
+Scan links                   met           hold -97.8 in shift at SS, -99.4 at FF
+===========================  ============  ===========================================
+
+The hold misses of the request ports end at the ingress input registers
+(``req0_key[41]`` to ``u_ingress0/input_entry[91]``), which take the clock
+later than the reference pin of the input delays. The scan links miss hold
+from the last flop of a chain to its ``scan_out`` pin in shift mode.
+In shift mode the check fails every bank on its clock table, because the
+top's scan neighbours of the bank chains take the clock 78 to 92 ps before
+the banks at FF. Setup and hold pass there. DR-12 stays open.

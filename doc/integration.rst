@@ -17,12 +17,14 @@ macro is timed at 1.19 GHz (``clk``, 840 ps) with the AHB-Lite slave on
 ``hclk`` at 500 MHz. Its ports, records and registers are given in the
 interface specification.
 
-Every figure below was measured on, or written from, the final database of
-the slice's sixth run (run record ``slice_repair``, 246a119,
-``build/slice/6_final.odb``) with the bank of the run record ``bank_eco``
-(3738f7b, ``build/bank/6_final.odb``), unless another run is named. These
-databases are not signed off (section 7), so every timing, power and layout
-figure describes the current state and not a released one.
+Every figure below was measured on, or written from, the final databases of
+the release run (run record ``release_run``, 65dd3ce), unless another run is
+named. That run built both levels with ``make signoff`` in a clean checkout,
+the slice into ``build/slice/6_final.odb`` and the bank into
+``build/bank/6_final.odb``. The bank was built from d0bb7fd, whose flow
+inputs for the bank are those of 65dd3ce. Neither database is signed off
+(section 7), so every timing, power and layout figure describes the design
+as it stands and not a signed-off one.
 
 The hand-off views are written by ``make handoff`` into ``build/handoff``.
 Each timing model is written in an OpenROAD session of its own at one
@@ -44,7 +46,8 @@ File                         Content
 ``fsc_slice_shift.sdc``      constraints in scan shift, as resolved
 ``fsc_bank.*``               the same set for the bank, from its own views
 ``fsc_bank_budget_*.sdc``    the bank's port budgets in each mode
-``reports/``                 read-back checks, pins, chains, clock arrival
+``reports/``                 read-back checks, pins, chains, port registers,
+                             clock arrival
 ``MANIFEST.txt``             file, size, hash, database and commit
 ===========================  ================================================
 
@@ -69,7 +72,7 @@ routes no signal across the slice.
 
 The pins of each interface are listed below with their edge, layer and span
 along the edge, measured from the south or west corner on the final
-database of the sixth run.
+database of the release run.
 
 ========================================  =====  =========  ==================
 Interface                                 Edge   Layer      Span (um)
@@ -96,7 +99,7 @@ spread along the north edge on M5 and M7.
 2.3 Supplies
 ------------
 
-The supply pins ``VDD`` and ``VSS`` are the M9 straps of the sixth run's
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the release run's
 final database, 1.6 um wide and running north to south. Each net has one
 strap every 6.4 um, and the VSS straps lie 3.2 um from the VDD straps, so
 the abstract holds 112 VDD and 113 VSS straps on M9. M8 carries horizontal
@@ -111,15 +114,17 @@ below, because the drops of the two levels add.
 =========  ========  ==================  =====================================
 Level      Share     Measured            Run
 =========  ========  ==================  =====================================
-Top        2.25%     4.23% VDD,          ``slice_repair``, 246a119
-                     4.02% VSS
-Bank       0.75%     1.39% VDD,          ``bank_eco``, 3738f7b
-                     1.23% VSS
+Top        2.25%     4.29% VDD,          ``release_run``, 65dd3ce
+                     3.93% VSS
+Bank       0.75%     0.53% VDD,          ``release_run``, d0bb7fd
+                     0.62% VSS
 =========  ========  ==================  =====================================
 
-Both levels exceed their share on these runs (section 7). The macro power
-in the drop analysis is taken at full access, 33.5 mW per bank (design
-specification, section 6).
+The top exceeds its share at the mouth of channel 1, around (203.9,
+177.9 um), and the bank stays within its own (section 7). Each drop analysis
+takes its power from the sign-off power run of its level, at TT with
+simulated activity. The bank draws 87.9 mW, and the slice 743.8 mW with
+every bank counted at that figure.
 
 3 Clocks and timing
 ===================
@@ -139,20 +144,27 @@ capturing and launching registers.
 =============================  ========  ========  ========  ========  ========  ========
 Registers                      SS early  SS mean   SS late   FF early  FF mean   FF late
 =============================  ========  ========  ========  ========  ========  ========
-Top, ``clk`` (14,619)          560.0     666.4     737.4     378.5     453.9     532.6
-Top, ``hclk`` (82)             47.5      58.7      59.8      29.5      36.1      37.1
-Banks 0 and 4, port registers  590.7     684-701   716.2     396.6     461-475   487.5
-Banks 2 and 6, port registers  613.9     710-723   738.3     413.4     480-488   500.8
-Banks 1 and 5, port registers  655.2     756-768   782.6     452.1     523-530   543.1
-Banks 3 and 7, port registers  697.4     803-814   829.0     485.6     560-568   581.0
+Top, ``clk`` (14,619)          548.6     666.4     727.4     367.4     443.7     487.4
+Top, ``hclk`` (82)             47.0      58.4      62.1      29.2      36.2      39.5
+Banks 0 and 4, port registers  608.1     709-717   728.3     404.6     471-477   485.6
+Banks 1 and 5, port registers  597.7     697-705   715.9     398.3     464-469   477.9
+Banks 2 and 6, port registers  598.3     699-707   717.8     397.1     463-468   477.3
+Banks 3 and 7, port registers  592.9     692-701   711.5     394.4     459-465   474.1
 =============================  ========  ========  ========  ========  ========  ========
 
-A bank's port registers are the 798 registers that take data from its
+A bank's port registers are the 806 registers that take data from its
 functional inputs and the 417 that drive its functional outputs (scan and
-test ports excluded). The far columns see the clock later than the top's
-registers. For banks 3 and 7 the mean is 136 to 148 ps later at SS and 106
-to 114 ps later at FF, which costs their outputs setup and their inputs
-hold (bus plan, section 7).
+test ports excluded). Every bank sees the clock later than the top's
+registers, by 26 to 51 ps in the mean at SS and by 16 to 33 ps at FF. The
+means of the eight banks lie within 25.0 ps of each other at SS and 17.1 ps
+at FF, with banks 0 and 4 the latest and banks 3 and 7 the earliest. Against
+the top's registers at the other end of their own paths, the port registers
+of every bank stand within 18.1 ps at SS and 16.9 ps at FF in flat timing,
+inside the 30 ps that the port budgets assume (bus plan, section 5.1).
+
+The slice's sign-off run finds the clock slew at 56.0 ps at TT against its
+limit of 60 ps, and the port registers of ``clk`` within 35.6 ps of their
+mean arrival at SS against 42 ps.
 
 3.2 Port budgets
 ----------------
@@ -175,6 +187,10 @@ Scan ports of chain 9               ``hclk``      30%, 600 ps
 ``rst_n``, ``time_gray``            ``clk``       252 ps, input only
 ==================================  ============  ==================
 
+On the release run the request inputs miss hold with the minimum of 0 ps,
+by up to 103.5 ps at SS and 81.4 ps at FF, because their ingress registers
+take the clock later than the reference pin (section 7).
+
 ``rst_n`` and ``time_gray`` are asynchronous. They keep a bound of 840 ps
 from the pin with clock latency ignored and have no hold check. Every
 crossing between ``clk`` and ``hclk`` is bounded to 840 ps in the same
@@ -195,8 +211,8 @@ files keep the project's driving cell on the clock ports, as the sign-off
 run read them.
 
 Read back from the delivered files alone, the slice gives a worst setup
-slack of -181.4 ps and a worst hold slack of -11.0 ps at SS in functional
-mode (``make handoff`` read-back check). The sign-off run of the sixth run
+slack of -205.5 ps and a worst hold slack of -103.5 ps at SS in functional
+mode (``make handoff`` read-back check). The sign-off run of the release run
 gave the same two figures, and both are open misses (section 7).
 
 4 Operation
@@ -277,7 +293,7 @@ inverters and delay cells to its ``scan_out`` port, and are listed below.
 =======  ===================  ======================  ========  =============
 Chain    Ports                Content                 Flops     Clock
 =======  ===================  ======================  ========  =============
-0 - 7    ``scan_in[N]``,      bank N's own chain      7,497     ``clk``
+0 - 7    ``scan_in[N]``,      bank N's own chain      7,529     ``clk``
          ``scan_out[N]``      only                    each
 8        ``scan_in[8]``,      top-level flops         14,583    ``clk``
          ``scan_out[8]``
@@ -290,6 +306,11 @@ every flop along a chain, and the test program must allow for it. Chain 8
 sets the shift time, 14,583 cycles or 145.8 us a load at 100 MHz. The two
 flops of each synchronizer are on no chain.
 
+The shift was simulated on the release run's final databases of both levels,
+and every chain passes. Each gives its pattern out after as many shifts as
+it holds flops, inverted on chains 0 to 8 and true on chain 9, whose flop
+count is even.
+
 6 Estimates
 ===========
 
@@ -297,30 +318,42 @@ The SRAM views exist at the typical corner only. They are derated by 10% at
 SS and FF inside the bank's models, so every timing figure of both levels,
 including the delivered models, is an estimate. The kit has no layout for
 the SRAMs, so their 72 copies stand as empty cells in the delivered GDS,
-and the layout is complete except for them. The macro power behind the drop
-figures is an estimate at full access.
+and the layout is complete except for them. The power behind the drop
+figures takes the SRAMs' power from their Liberty views as given and leaves
+glitch power out, so it is an estimate as well.
 
 7 Open items
 ============
 
-The slice is not signed off. The sign-off run of the sixth run ends
-SIGNOFF FAIL, and every miss stands on the sign-off pending list. The open
-items that bear on integration are listed below with the section of the
-project overview (Mykonos-FSC flow-state cache slice, section Open) or of
-the design review that holds them.
+The slice is not signed off. Its sign-off run on the release run ends
+SIGNOFF OPEN with 21 checks passed. Slack, electrical, routing, DRC, LVS and
+IR drop are open, and so is the check of the levels, because the bank is
+open as well. The bank's own run ends SIGNOFF OPEN with 25 checks passed and
+slack and electrical open. Every miss of both levels stands on the sign-off
+pending list. The open items that bear on integration are listed below with
+the section of the project overview (Mykonos-FSC flow-state cache slice,
+section Open) or of the design review that holds them.
 
 ==========================================  ==================================
 Item                                        Where it is followed
 ==========================================  ==================================
-Setup -181.5 ps at SS, hold -31.5 ps at FF  project overview, Open, slice
-                                            timing
-Port budgets of banks 3 and 7 missed in     design review, section 2, DR-12;
-flat timing                                 bus plan, section 7
-Static drop over the top and bank shares    design review, section 2, DR-7;
-                                            project overview, Open
-19 DRC markers, 141 router violations and   project overview, Open, slice
-one LVS short on two repeater nets          routing
-411 slew misses and one unbuffered port     project overview, Open, slice
-                                            sign-off
-Bank setup -120.4 ps, outputs -162.0 ps     project overview, Open, bank
+Setup -205.5 ps at SS on the lookup lanes   project overview, Open, slice
+into bank 3, output setup -20.0 ps at       setup
+``scan_out[5]``
+Hold -103.5 ps at SS and -81.4 ps at FF     project overview, Open, slice
+on the request inputs                       hold
+Flat timing setup into banks 3 and 7        design review, section 2, DR-12;
+-245.6 ps at SS, and the shift clock        bus plan, section 7
+table missed by every bank
+Static drop of the top 4.29% VDD and        design review, section 2, DR-7;
+3.93% VSS at the mouth of channel 1         project overview, Open, slice IR
+                                            drop
+19 LVS shorts and 128 router violations     project overview, Open, slice
+at the west edge beside request port 1,     routing, LVS and DRC
+16 DRC markers in rules that stock
+blocks meet
+335 slew misses and one unbuffered port     project overview, Open, repair on
+(``scan_out[8]``)                           the routed wires
+Bank setup -81.0 ps, outputs -61.0 ps,      project overview, Open, bank
+hold -2.6 ps at FF, 239 slew misses
 ==========================================  ==================================

@@ -69,6 +69,14 @@ Run                     Level  Stage         WNS (ps)            TNS (ps)      H
 ``slice_balance``       slice  placement     -90.7               -1,621        +11.8      n/a        n/a        n/a
 ``slice_balance``       slice  clock tree    -199.5              -17,529       -29.4      n/a        n/a        n/a
 ``slice_balance``       slice  global route  -180.0              -5,744        -18.3      0          n/a        9,304
+``release_run``         bank   placement     -5.4                -236          +12.4      n/a        n/a        7,187
+``release_run``         bank   global route  -55.5               -4,265        -1.0       0          n/a        7,736
+``release_run``         bank   final         -81.0, outputs      -6,152        -2.6       n/a        0          7,736
+                                             -61.0
+``release_run``         slice  placement     -39.7               -1,451        +12.4      n/a        n/a        8,436
+``release_run``         slice  clock tree    -143.2              -8,968        -97.2      n/a        n/a        9,186
+``release_run``         slice  global route  -86.9               -1,810        -89.1      0          n/a        9,219
+``release_run``         slice  final         -205.5              -46,320       -103.5     n/a        128        9,219
 ======================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -113,3 +121,9 @@ gives (164.00 x 177.12 um), reads -48.7 ps at SS (u_lookup, SRAM read to
 way select) with 48,122 cells and 17.8% SLVT. That run was made outside the
 table, to check the chain of the placed bank (scan shift simulation passed,
 7,497 flops).
+
+The ``release_run`` rows are read by the flow up to global route, and the
+final rows come from the whole sign-off runs of ``make signoff`` (65dd3ce,
+run again at 712510c), with the register setup and its TNS first. The
+slice's final hold is at SS, where it is worst (-81.4 ps at FF), and its DRC
+figure counts the router's violations.

@@ -2,31 +2,31 @@ name,figure,value
 fsc_bank,bench_header_latency_cycles,2
 fsc_bank,bench_hit_latency_cycles,9
 fsc_bank,bench_requests_per_kcycle,1997
-fsc_bank,cell_area_um2,7730.48
+fsc_bank,cell_area_um2,7736.03
 fsc_bank,core_area_um2,27965.6
 fsc_bank,die_area_um2,29047.3
 fsc_bank,excepted_endpoints,0
 fsc_bank,exceptions,4
-fsc_bank,hold_slack_ns,-0.003632
+fsc_bank,hold_slack_ns,-0.002617
 fsc_bank,period_ns,0.84
-fsc_bank,power_mw,88.2386
-fsc_bank,setup_slack_ns,-0.059336
-fsc_bank,synth_cells,46414
-fsc_bank,timed_endpoints,35300
-fsc_bank,wire_length_um,758963
+fsc_bank,power_mw,87.8625
+fsc_bank,setup_slack_ns,-0.081042
+fsc_bank,synth_cells,46215
+fsc_bank,timed_endpoints,35044
+fsc_bank,wire_length_um,751979
 fsc_slice,bench_header_latency_cycles,2
 fsc_slice,bench_hit_latency_cycles,9
 fsc_slice,bench_requests_per_kcycle,1997
-fsc_slice,cell_area_um2,9213.86
+fsc_slice,cell_area_um2,9219.12
 fsc_slice,core_area_um2,268088
 fsc_slice,die_area_um2,268088
 fsc_slice,excepted_endpoints,416
 fsc_slice,exceptions,10
-fsc_slice,hold_slack_ns,-0.031471
+fsc_slice,hold_slack_ns,-0.103517
 fsc_slice,max_delays_ns,0.84
 fsc_slice,period_ns,0.84
-fsc_slice,power_mw,748.559
-fsc_slice,setup_slack_ns,-0.181449
+fsc_slice,power_mw,743.836
+fsc_slice,setup_slack_ns,-0.205478
 fsc_slice,synth_cells,39076
 fsc_slice,timed_endpoints,68668
-fsc_slice,wire_length_um,978381
+fsc_slice,wire_length_um,964254
