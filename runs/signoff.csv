@@ -2,18 +2,18 @@ name,figure,value
 fsc_bank,bench_header_latency_cycles,2
 fsc_bank,bench_hit_latency_cycles,9
 fsc_bank,bench_requests_per_kcycle,1997
-fsc_bank,cell_area_um2,7736.03
+fsc_bank,cell_area_um2,7936.19
 fsc_bank,core_area_um2,27965.6
 fsc_bank,die_area_um2,29047.3
 fsc_bank,excepted_endpoints,0
 fsc_bank,exceptions,4
-fsc_bank,hold_slack_ns,-0.002617
+fsc_bank,hold_slack_ns,0.007076
 fsc_bank,period_ns,0.84
-fsc_bank,power_mw,87.8625
-fsc_bank,setup_slack_ns,-0.081042
+fsc_bank,power_mw,88.1372
+fsc_bank,setup_slack_ns,-0.089381
 fsc_bank,synth_cells,46215
 fsc_bank,timed_endpoints,35044
-fsc_bank,wire_length_um,751979
+fsc_bank,wire_length_um,757666
 fsc_slice,bench_header_latency_cycles,2
 fsc_slice,bench_hit_latency_cycles,9
 fsc_slice,bench_requests_per_kcycle,1997

@@ -20,7 +20,7 @@ scan-hold-bank: $(BANK_BUILD)/4_3_scan_hold.odb
 groute-bank: $(BANK_BUILD)/5_1_groute.odb
 route-bank: $(BANK_BUILD)/5_2_route.odb
 eco-bank: $(BANK_BUILD)/5_3_eco.odb
-eco-route-bank: $(BANK_BUILD)/5_4_eco_route.odb
+eco-route-bank: $(BANK_BUILD)/5_7_eco2_route.odb
 fill-bank: $(BANK_BUILD)/5_5_fill.odb
 final-bank: $(BANK_BUILD)/6_final.odb
 gds-bank: $(BANK_BUILD)/6_final.gds
@@ -50,6 +50,7 @@ $(BANK_BUILD)/5_2_route_rc.spef: $(BANK_BUILD)/5_2_route.odb $(FSC_ROOT)/flow/ba
 	$(call run_stage,flow/bank/extract.tcl,$@,5_2_route)
 
 $(BANK_BUILD)/5_3_eco.odb: export ECO_SPEF = $(BANK_BUILD)/5_2_route_rc.spef
+$(BANK_BUILD)/5_3_eco.odb: export ECO_WIRES = all
 $(BANK_BUILD)/5_3_eco.odb: $(BANK_BUILD)/5_2_route.odb $(BANK_BUILD)/5_2_route_rc.spef \
 		$(FSC_ROOT)/flow/bank/eco.tcl $(FSC_ROOT)/constraints/fsc_bank.sdc
 	$(call run_stage,flow/bank/eco.tcl,$@,5_2_route)
@@ -58,12 +59,26 @@ $(BANK_BUILD)/5_4_eco_route.odb: export ROUTE_RETRIES = 2
 $(BANK_BUILD)/5_4_eco_route.odb: $(BANK_BUILD)/5_3_eco.odb $(FSC_ROOT)/flow/bank/droute.tcl
 	$(call run_stage,flow/bank/droute.tcl,$@,5_3_eco)
 
-# The ECO's route of the edited nets stopped in its third pass at SI pins
-# that had lost their access points beside new hold buffers (DRT-1231),
-# after 20 minutes. The fill therefore takes the first route, and the ECO
-# stages stand apart (make eco-bank eco-route-bank).
-$(BANK_BUILD)/5_5_fill.odb: $(BANK_BUILD)/5_2_route.odb $(FSC_ROOT)/flow/bank/fill.tcl
-	$(call run_stage,flow/bank/fill.tcl,$@,5_2_route)
+# With the other wires kept, the first round's route stopped at SI pins
+# without an access point (DRT-1231) in each of three runs, so that round
+# clears every wire and routes the bank again on the incremental guides.
+# The new route moves the setup paths, and a second round repairs them on
+# its extraction with only the edited nets cleared.
+$(BANK_BUILD)/5_4_eco_route_rc.spef: $(BANK_BUILD)/5_4_eco_route.odb $(FSC_ROOT)/flow/bank/extract.tcl
+	$(call run_stage,flow/bank/extract.tcl,$@,5_4_eco_route)
+
+$(BANK_BUILD)/5_6_eco2.odb: export ECO_SPEF = $(BANK_BUILD)/5_4_eco_route_rc.spef
+$(BANK_BUILD)/5_6_eco2.odb: export ECO_WIRES = edited
+$(BANK_BUILD)/5_6_eco2.odb: $(BANK_BUILD)/5_4_eco_route.odb $(BANK_BUILD)/5_4_eco_route_rc.spef \
+		$(FSC_ROOT)/flow/bank/eco.tcl $(FSC_ROOT)/constraints/fsc_bank.sdc
+	$(call run_stage,flow/bank/eco.tcl,$@,5_4_eco_route)
+
+$(BANK_BUILD)/5_7_eco2_route.odb: export ROUTE_RETRIES = 2
+$(BANK_BUILD)/5_7_eco2_route.odb: $(BANK_BUILD)/5_6_eco2.odb $(FSC_ROOT)/flow/bank/droute.tcl
+	$(call run_stage,flow/bank/droute.tcl,$@,5_6_eco2)
+
+$(BANK_BUILD)/5_5_fill.odb: $(BANK_BUILD)/5_7_eco2_route.odb $(FSC_ROOT)/flow/bank/fill.tcl
+	$(call run_stage,flow/bank/fill.tcl,$@,5_7_eco2_route)
 
 $(BANK_BUILD)/6_final.odb: $(BANK_BUILD)/5_5_fill.odb $(FSC_ROOT)/flow/bank/final.tcl \
 		$(FSC_ROOT)/constraints/fsc_bank.sdc

@@ -141,6 +141,18 @@ foreach net_name [dict keys $edited_nets] {
         incr cleared
     }
 }
+
+# Kept wires beside the edits left SI pins without an access point
+# (DRT-1231) in three routes. With ECO_WIRES = all, every signal wire is
+# cleared, and the route starts afresh on the incremental guides.
+if {[info exists ::env(ECO_WIRES)] && $::env(ECO_WIRES) eq "all"} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+}
 puts "eco.tcl: $edited_cells cells new, resized, moved or rewired, $cleared wires cleared"
 
 write_db $build_dir/$stage.odb
