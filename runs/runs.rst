@@ -77,6 +77,18 @@ Run                     Level  Stage         WNS (ps)            TNS (ps)      H
 ``release_run``         slice  clock tree    -143.2              -8,968        -97.2      n/a        n/a        9,186
 ``release_run``         slice  global route  -86.9               -1,810        -89.1      0          n/a        9,219
 ``release_run``         slice  final         -205.5              -46,320       -103.5     n/a        128        9,219
+``bank_eco3``           bank   ECO round 1   -94.9, outputs      -9,260        +4.2       n/a        0          7,888
+                                             -81.3
+``bank_eco3``           bank   ECO round 2   -89.4, outputs      -9,043        +7.1       n/a        0          7,936
+                                             -78.1
+``slice_input_hold``    slice  clock tree    -122.2              -8,396        -79.1      n/a        n/a        9,161
+``slice_input_hold``    slice  clock tree    -210.4 (trial 1)    -16,672       -36.5      n/a        n/a        9,190
+``slice_input_hold``    slice  clock tree    -291.4 (trial 2)    -17,849       -37.1      n/a        n/a        9,303
+``slice_input_hold``    slice  clock tree    -350.6 (trial 3)    -14,057       +7.6       n/a        n/a        9,305
+``slice_input_hold``    slice  clock tree    -502.1 (trial 4)    -15,666       +7.6       n/a        n/a        9,304
+``slice_ports``         slice  global route  -130.7 (both)       -5,872        -69.4      0          n/a        9,918
+``slice_ports``         slice  global route  -85.0 (pins)        -1,773        -23.6      0          n/a        9,194
+``slice_ports``         slice  global route  -98.4 (repeaters)   -3,714        -89.3      0          n/a        9,975
 ======================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -127,3 +139,13 @@ final rows come from the whole sign-off runs of ``make signoff`` (65dd3ce,
 run again at 712510c), with the register setup and its TNS first. The
 slice's final hold is at SS, where it is worst (-81.4 ps at FF), and its DRC
 figure counts the router's violations.
+
+The ``bank_eco3`` rows come from whole sign-off runs of the bank after each
+ECO round (6 threads, from the release run's routed bank), with the
+register setup first. The ``slice_input_hold`` rows are the clock-tree
+stage's own reports: the first is the stage as committed on the spread
+pins of ``slice_ports``, the others its trials. The ``slice_ports`` rows are
+read by the flow at global route. The run with both changes went on into
+detailed routing and was stopped after three passes (51,564, 23,906 and
+about 22,000 violations), the other two ran global route alone at 7
+threads.

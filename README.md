@@ -37,7 +37,7 @@ they are estimates.
 ## Targets and results
 
 Each measured figure names the run record in `runs/` and the commit that
-gave it. The release run's sign-off figures are in `runs/signoff.csv`.
+gave it. The release run's sign-off figures are in `runs/signoff.csv`, with the bank's rows renewed from `bank_eco3`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -46,7 +46,7 @@ gave it. The release run's sign-off figures are in `runs/signoff.csv`.
 | Header latency, pin to pin | exactly 2 cycles | 2 | sign-off bench `workload`, `release_run`, 712510c |
 | Bank setup slack at SS, placed | within 5% (-42 ps) | -5.4 ps | `release_run`, d0bb7fd |
 | Slice setup slack at SS, placed | within 5% (-42 ps) | -39.7 ps | `release_run`, 65dd3ce |
-| Bank setup and hold, routed and extracted, SS and FF | 0 ps | -81.0 ps setup at SS (outputs -61.0 ps), -2.6 ps hold at FF, 239 slew misses | `release_run`, 712510c |
+| Bank setup and hold, routed and extracted, SS and FF | 0 ps | -81.0 ps setup at SS (outputs -61.0 ps), -2.6 ps hold at FF, 239 slew misses; with the ECO now in the chain -89.4 ps (outputs -78.1 ps), +7.1 ps hold, 95 slew misses | `release_run`, 712510c; `bank_eco3` |
 | Slice setup and hold, routed and extracted, SS and FF | 0 ps | -205.5 ps setup at SS, -103.5 ps hold at SS (-81.4 ps at FF), 335 slew misses | `release_run`, 712510c |
 | Bank cells (planned 22,000) | synthesized logic at most 66,000 | 46,215 synthesized, 52,732 final | `release_run`, d0bb7fd |
 | Top cells (planned 16,000) | synthesized logic at most 48,000 | 39,076 synthesized, 48,485 final with port buffers, scan, tree and repair | `release_run`, 65dd3ce |
@@ -82,7 +82,7 @@ package `rumur`).
 | `make model` | the protocol models (outside CI) |
 | `make place-bank`, `make groute-slice` | the flow stages through placement and global route, each saving its database in `build/` |
 | `make gds-bank`, `make views-bank-final` | the bank's back-end stages, GDS and timing views |
-| `make eco-bank`, `make eco-route-bank` | the bank's repair on the routed wires and its route, outside the chain |
+| `make eco-bank`, `make eco-route-bank` | the bank's two repair rounds on the routed wires and their routes, part of the chain since `bank_eco3` |
 | `make cts-slice`, `make route-slice`, `make gds-slice` | the slice's clock tree, routing and GDS stages |
 | `make eco-slice` | the slice's repair on the routed wires and its route, outside the chain |
 | `make handoff` | the hand-off views of both levels and their manifest, from the final databases, in `build/handoff` |
@@ -90,7 +90,7 @@ package `rumur`).
 | `make cuts-slice` | track use of the routed slice across the bus plan's cuts |
 | `make four-state`, `make scan-sim-bank`, `make scan-sim-slice`, `make flat-timing` | the project's own sign-off scripts |
 | `make cell-mix` | SLVT share and utilization of each level's final (else placed) database |
-| `make signoff` | both levels to GDS from a clean checkout, the full `signoff run` of each level and every own check, with the results in `build/signoff_runs/steps` (about 4 hours 20 minutes at 8 threads) |
+| `make signoff` | both levels to GDS from a clean checkout, the full `signoff run` of each level and every own check, with the results in `build/signoff_runs/steps` (about 4 hours 20 minutes at 8 threads in the release run; the bank's ECO rounds, in the chain since, add about an hour by the stage times of `bank_eco3`) |
 | `make picture` | the layout pictures in `runs/`, from each level's final GDS |
 
 The test command of CI is `make ci`.
@@ -117,7 +117,7 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
 - `doc/design_review.rst`: the review findings and later changes, with their fixes and tests.
 - `doc/model.rst`: the protocol models and what they found.
 - `tb/mutants.rst`: the mutants that the testbench caught late or does not catch, with the reasons.
-- `runs/`: the run table, the records of the runs that decided something, the sign-off figures of the release run (`signoff.csv`) and the layout pictures.
+- `runs/`: the run table, the records of the runs that decided something, the sign-off figures (`signoff.csv`: the slice's from the release run, the bank's from `bank_eco3`) and the layout pictures.
 
 ## Release 1.0
 
@@ -139,6 +139,28 @@ The hand-off views of both levels were written from those databases by
 picture`. `doc/integration.rst` gives what chip integration needs from
 them. None of these files but the bus tables and the pictures is committed.
 
+## After release 1.0
+
+These changes came after the release. No `make signoff` run has built them
+yet, so the figures come from the runs named, each started from a release
+database in a build folder of its own.
+
+- The bank's ECO is in the chain (`bank_eco3`). Its first round clears
+  every wire and routes the bank again, which avoids the DRT-1231 stop, and
+  a second round repairs on that route's extraction. Hold now passes
+  (+7.1 ps at FF) and the slew misses fall from 239 to 95, but setup reads
+  -89.4 ps and output setup -78.1 ps, worse than the release run's -81.0
+  and -61.0 ps. `runs/signoff.csv` carries the bank figures of that run,
+  written by a sign-off run with `--record` (SIGNOFF OPEN, 25 checks passed).
+- The slice's input hold was studied in four trials of the clock-tree
+  stage (`slice_input_hold`). None is in the flow.
+- Spread request pins and an 80 um limit on long wires were run on the
+  slice (`slice_ports`). Together they did not converge in detailed
+  routing. The spread pins alone read like the release run at global route
+  (-85.0 ps setup, hold -23.6 ps), but their detailed route kept about 2.5
+  times the release run's violations after three passes. Neither is in the
+  flow.
+
 ## Open
 
 - Slice setup. The lookup lanes into banks 3 and 7 miss by 205.5 ps at SS
@@ -150,14 +172,18 @@ them. None of these files but the bus tables and the pictures is committed.
   section 5.3), so they are not applied.
 - Slice hold. 41 to 53 request inputs miss by up to 103.5 ps at SS and 81.4
   ps at FF, because their registers take the clock after the reference pin
-  that the input delays count from.
-- Repair on the routed wires. Neither level's ECO stage is in the chain.
-  The slice's ECO route routed every net again with the kept wires in place
-  (717,848 violations a tenth into its first pass), and the bank's stopped
-  at two scan inputs without access point (DRT-1231) in three runs, with
-  and without a one-site padding of the new cells. The slew misses (bank
-  239, slice 335) and the slice's hold therefore stay, and `scan_out[8]`
-  still meets logic with no buffer.
+  that the input delays count from, and the 5% derates act on about 700 ps
+  of clock latency that no common path cancels. Buffer chains at the
+  register inputs met hold in four trials of the clock-tree stage but cost
+  up to 350 ps of setup, where legalization at the crowded west edge spread
+  them, and 47 hash, target, fill and evict registers have no setup slack
+  to give (`slice_input_hold`).
+- Repair on the routed wires at the slice. The slice's ECO stage is not in
+  the chain, because its route routed every net again with the kept wires
+  in place (717,848 violations a tenth into its first pass). Its 335 slew
+  misses therefore stay, and `scan_out[8]` still meets logic with no
+  buffer. The bank's ECO is in the chain since `bank_eco3`, which clears
+  every wire in its first round and so avoids the DRT-1231 stop.
 - Slice routing, LVS and DRC. 111 of the 128 router violations, and the 19
   shorts, lie in a 20 um square at the west edge beside request port 1
   (`u_ingress1`). The rest are M6 end-of-line rules between VDD and
@@ -168,12 +194,14 @@ them. None of these files but the bus tables and the pictures is committed.
   channel 1 but did not route (seventh run), and wider pairs at 5.4 um
   estimated 1.86% on the same estimate, which read 2.60% where sign-off read
   4.23%. No grid that both routes and meets the limit has been found.
-- Bank. Setup -81.0 ps on a pending-key select copy that drives 55 loads
-  through a BUFx24 and a long wire into the key compare, outputs -61.0 ps on
-  the tapped fill broadcast and on crossings with one repeater over about
-  175 um, hold -2.6 ps on 8 scan inputs and 239 slew misses. The wire
-  estimate reads the bank's global route 31 ps optimistic on average
-  (`rc_correlation`, target 20 ps).
+- Bank. With the two ECO rounds (`bank_eco3`), setup misses by 89.4 ps on
+  a pending-key select copy that drives 55 loads through a BUFx24 and a
+  long wire into the key compare, the outputs by 78.1 ps on the tapped fill
+  broadcast and on crossings with one repeater over about 175 um, and 95
+  pins miss the slew limit. Both setup figures are worse than the release
+  run's (-81.0 and -61.0 ps), because the repair's estimate read about 45
+  ps better than the new route. The wire estimate reads the bank's global
+  route 31 ps optimistic on average (`rc_correlation`, target 20 ps).
 - Flat timing fails in func on the setup misses above, and in shift on its
   clock table, where every bank stands 78 to 92 ps after the top's scan
   neighbours at FF while setup and hold pass.
