@@ -95,6 +95,6 @@ Both rounds are in the make chain, since they close hold and most slew
 misses, which no other stage does. The hold row is gone from
 signoff/pending, the setup, output and slew rows carry the second round's
 figures, and the bank's rows of runs/signoff.csv were written by a third
-sign-off run of the same database with ``--record``. Setup at SS and on the outputs stays
-open, with the select copy's fanout as the next step (an RTL change with
-this report as its reason).
+sign-off run of the same database with ``--record``. Setup at SS and on the
+outputs stays open, with the select copy's fanout as the next step (an RTL
+change with this report as its reason).

@@ -33,9 +33,9 @@ buffer's net, and it does not split the register loads from the rest.
 2 Trials
 ========
 
-Each trial ran the clock-tree stage of the slice on the placement of this
-session's slice run (``slice_ports``, build/sx1) and read the stage's own
-report. None is in the flow.
+Each trial ran the clock-tree stage of the slice on the placement with
+spread request pins (``slice_ports``, build/sx1), at 8 threads, and read
+the stage's own report. None is in the flow.
 
 =====  ==============================================  ==========  ===========
 Trial  Change                                          Hold (ps)   Setup (ps)
@@ -66,13 +66,14 @@ set dont-touch and the stock repair, ended at -45.5 ps of hold and
 3 Window
 ========
 
-A timing-only read of the base stage's database (a scratch session, not kept) lists 375
-input endpoints under 10 ps of hold at FF. 328 of them have a setup slack
-above 2.3 times what they miss, which a BUFx2 chain (28 ps a stage at SS,
-12 ps at FF, unloaded) fits. The other 47 are the hash and target
-registers of both ingress units and registers of the fill and evict ports,
-whose setup already misses (-109 to -114 ps at ``input_entry[170]`` to
-``[177]`` of ingress 0), so no delay on their data path can serve both.
+A timing-only read of the base stage's database, in a scratch session that
+was not kept, lists 375 input endpoints under 10 ps of hold at FF. 328 of
+them have a setup slack above 2.3 times what they miss, which a BUFx2 chain
+(28 ps a stage at SS, 12 ps at FF, unloaded) fits. The other 47 are the hash
+and target registers of both ingress units and registers of the fill and
+evict ports, whose setup already misses (-109 to -114 ps at
+``input_entry[170]`` to ``[177]`` of ingress 0), so no delay on their data
+path can serve both.
 
 4 Status
 ========
