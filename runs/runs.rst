@@ -89,6 +89,7 @@ Run                     Level  Stage         WNS (ps)            TNS (ps)      H
 ``slice_ports``         slice  global route  -130.7 (both)       -5,872        -69.4      0          n/a        9,918
 ``slice_ports``         slice  global route  -85.0 (pins)        -1,773        -23.6      0          n/a        9,194
 ``slice_ports``         slice  global route  -98.4 (repeaters)   -3,714        -89.3      0          n/a        9,975
+``slice_ports``         slice  global route  -98.9 (4 tracks)    -2,426        -110.8     0          n/a        9,147
 ======================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -147,5 +148,6 @@ stage's own reports: the first is the stage as committed on the spread
 pins of ``slice_ports``, the others its trials. The ``slice_ports`` rows are
 read by the flow at global route. The run with both changes went on into
 detailed routing and was stopped after three passes (51,564, 23,906 and
-about 22,000 violations), the other two ran global route alone at 7
-threads.
+about 22,000 violations), the pins alone went on to fourteen passes (1,337
+violations, stopped), and the repeaters alone and the four-track layout ran
+to global route at 7 threads.

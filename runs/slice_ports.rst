@@ -67,15 +67,23 @@ and 7 on the configuration and lookup buses. Whether they shorten the
 routed lanes was not read, because their route was not run alone. The pins
 alone read like the release run on setup, 65.5 ps better on hold and 34.5
 ps better at the ingress units. Their detailed route (8 threads) left
-40,273, 15,359 and 13,920 violations after its first three passes, against
-27,821, 6,450 and 5,571 in the release run, so the spread pins route worse
-along the whole west edge than the packed pins did in one corner of it.
-The route was still running when this record was written.
+40,273, 15,359 and 13,920 violations after its first three passes and
+1,337 after fourteen, against 27,821, 6,450, 5,571 and 143 in the release
+run, and was stopped before its last pass, so no report of where the
+violations lie was written. The spread pins route worse than the packed
+pins did.
+
+A third layout, four tracks between pins with the key pins nearest
+mid-height and the other request and response pins beyond them (build/sxc,
+7 threads, global route only), read -98.9 ps of setup at the ingress units
+and -110.8 ps of hold at a request input (``req1_key[22]``), worse than
+six tracks on both. Its detailed route was not run.
 
 4 Status
 ========
 
-Neither change is in the flow. Six tracks between pins take M4 along
-155 um of the west edge, where the release run's pins took 30 um. A pitch
-between the two, with the key pins nearest the hash and the response pins
-outside, is the next layout to route.
+Neither change is in the flow, and the west edge stays open. Six tracks
+between pins take M4 along 155 um of the west edge, where the release
+run's pins took 30 um, and routing got worse along all of it. The router's
+violation map of a spread layout, which this run did not reach, is the
+next thing to read before another pin layout is tried.

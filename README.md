@@ -157,8 +157,9 @@ database in a build folder of its own.
 - Spread request pins and an 80 um limit on long wires were run on the
   slice (`slice_ports`). Together they did not converge in detailed
   routing. The spread pins alone read like the release run at global route
-  (-85.0 ps setup, hold -23.6 ps), but their detailed route kept about 2.5
-  times the release run's violations after three passes. Neither is in the
+  (-85.0 ps setup, hold -23.6 ps), but their detailed route still had
+  1,337 violations after fourteen passes, against 143 in the release run. A
+  four-track layout read worse at global route. Neither change is in the
   flow.
 
 ## Open
