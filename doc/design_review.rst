@@ -122,11 +122,11 @@ LC-7   The drain select of the pending key writes  serious   Each way's drain se
        u_pending_key/valid[0] to the write data              equal to valid and the entry's way
        of the key SRAM of way 2)
 LC-8   The bypass select of the pending key        serious   Every 32-bit group of the bypass data has   ``workload``, ``order``,
-       drove the 128 bits of its way into the key            its own copy of the selects, kept apart     ``evict``, ``aging``,
-       compare through a buffer tree (fanout 61,             from synthesis's register merging. An       ``bank_closure``
-       -47.5 ps at SS after global route,                    assertion holds every copy equal to the
-       u_pending_key/select[2][1] to                         select
-       u_lookup/selected_state[49])
+       drove the 128 bits of its way into the key            its own copy of the selects, an instance    ``evict``, ``aging``,
+       compare through a buffer tree (fanout 61,             of a register module whose hierarchy is     ``bank_closure``,
+       -47.5 ps at SS after global route,                    kept (LR-3). An assertion holds every copy  ``bank_lc8``, floorplan
+       u_pending_key/select[2][1] to                         equal to the select, and the placed bank's  check
+       u_lookup/selected_state[49])                          check counts the copies (LR-4)
 =====  ==========================================  ========  ==========================================  ==========================
 
 5 Review of the later changes
@@ -136,8 +136,16 @@ LC-1 to LC-6 were reviewed against the requirements and the changed plan
 by working concrete cases through each change: a lone hit traced pin to pin,
 back-to-back grants of one crossbar queue, the credit loop with a full
 queue, the release of every reset register, and long back-pressure on a
-station. LC-2, LC-4, LC-5 and LC-6 held in every case worked. The faults
-found are listed in the following table.
+station. LC-2, LC-4, LC-5 and LC-6 held in every case worked.
+
+LC-7 and LC-8 had a review of their own, in which the cases were worked
+through the RTL and the release run's synthesized bank: a lookup of a set in
+the cycle after its pending write, a drain and a merge of one entry in one
+cycle, a drain beside an allocation in the same way, an entry written again
+while its drain waits, reset in mid-traffic and in its first cycle, the
+four-state start and scan shift. LC-7 held in every case, and its 16 copies
+a table are in the netlist. The faults found in all the later changes are
+listed in the following table.
 
 =====  ==========================================  ========  ==========================================  ==========================
 No.    Case worked                                 Severity  Status                                      Covered by
@@ -154,4 +162,14 @@ LR-2   Both ports at one request a cycle, keys     serious   Open. The workload 
        1,976 to 1,997 requests per 1,000 cycles              lookup of a bank is held while no miss
        at 150 (3 of 6 seeds under 1,990), 1,893              entry is free, hits included
        to 1,937 at 200 (LC-3)
+LR-3   The bypass select copies of LC-8 in the     serious   Fixed. Each copy is an instance of a        ``bank_lc8``, floorplan
+       synthesized bank: 24 of the 96 copy flops             register module whose hierarchy is kept,    check
+       remain, because the front end dropped the             and the synthesized bank holds all 96
+       keep attribute, so one register drives all            (7,625 flops against 7,529). A keep on a
+       128 bits of its way again, and the bank's             packed copy variable was tried first and
+       five worst setup paths start there                    also merged (LC-8)
+LR-4   The LC-8 assertion compares two registers   minor     The placed bank's floorplan check counts    floorplan check and its
+       loaded from one next state in every cycle,            the copies of each table (64 and 32), and   failing case
+       so it can't fail and no bench run can see             its failing case removes one
+       a merged copy (LC-8)
 =====  ==========================================  ========  ==========================================  ==========================

@@ -90,6 +90,7 @@ Run                     Level  Stage         WNS (ps)            TNS (ps)      H
 ``slice_ports``         slice  global route  -85.0 (pins)        -1,773        -23.6      0          n/a        9,194
 ``slice_ports``         slice  global route  -98.4 (repeaters)   -3,714        -89.3      0          n/a        9,975
 ``slice_ports``         slice  global route  -98.9 (4 tracks)    -2,426        -110.8     0          n/a        9,147
+``bank_lc8``            bank   global route  -44.9               -4,190        -4.0       0          n/a        7,664
 ======================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -150,4 +151,6 @@ read by the flow at global route. The run with both changes went on into
 detailed routing and was stopped after three passes (51,564, 23,906 and
 about 22,000 violations), the pins alone went on to fourteen passes (1,337
 violations, stopped), and the repeaters alone and the four-track layout ran
-to global route at 7 threads.
+to global route at 7 threads. The ``bank_lc8`` row is read by the flow at
+global route, at 4 threads, with the bypass select copies kept through
+synthesis.

@@ -395,6 +395,31 @@ if {$open_scan} {
 }
 
 # ----------------------------------------------------------------------------
+# Register copies
+# ----------------------------------------------------------------------------
+
+# Each 32-bit group of a pending table's bypass data reads its own copy of
+# the table's 16 bypass selects. Synthesis once merged the copies back into
+# one register a select, and no simulation can see that.
+if {$level eq "bank"} {
+    foreach {table planned} {u_pending_key 64 u_pending_state 32} {
+        set copies 0
+        foreach inst [$block getInsts] {
+            if {[string match "$table/g_group*.u_select_copy/*" [$inst getName]]
+                && [[$inst getMaster] isSequential]} {
+                incr copies
+            }
+        }
+        puts "$table select copies $copies"
+        if {$copies != $planned} {
+            miss "$table has $copies bypass select copy flops, planned $planned"
+        } else {
+            pass
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

@@ -75,7 +75,7 @@ cell-mix:
 # Cases that each check must reject
 # ----------------------------------------------------------------------------
 
-CHECKS_CASES := four_state_fail scan_sim_fail flat_timing_fail
+CHECKS_CASES := four_state_fail scan_sim_fail flat_timing_fail flow_checks_fail
 
 checks-cases:
 	@mkdir -p $(CHECKS_BUILD); status=0; \

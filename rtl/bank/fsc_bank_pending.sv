@@ -240,22 +240,32 @@ module fsc_bank_pending #(
 
     // Each 32-bit group of the bypass data has its own copy of the selects.
     // One select drove 128 data bits through a buffer tree into the key
-    // compare and missed setup there. The copies are kept, because
-    // synthesis merges equal registers otherwise.
+    // compare and missed setup there. The copies are register instances
+    // whose hierarchy is kept, because synthesis merges equal registers
+    // otherwise.
     localparam int GROUPS = (WIDTH + 31) / 32;
+
+    logic [3:0][ENTRIES-1:0] select_copy_next;
+
+    always_comb begin
+        for (int w = 0; w < 4; w++) begin
+            select_copy_next[w] = select_next[w];
+        end
+    end
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
         localparam int LOW  = 32 * g;
         localparam int BITS = (WIDTH - LOW < 32) ? WIDTH - LOW : 32;
 
-        logic [ENTRIES-1:0] group_select [4];
+        logic [3:0][ENTRIES-1:0] group_select;
 
-        (* keep *)
-        always_ff @(posedge clk) begin
-            for (int w = 0; w < 4; w++) begin
-                group_select[w] <= select_next[w];
-            end
-        end
+        fsc_place_register #(
+            .WIDTH (4 * ENTRIES)
+        ) u_select_copy (
+            .clk (clk),
+            .d   (select_copy_next),
+            .q   (group_select)
+        );
 
         for (genvar w = 0; w < 4; w++) begin : g_way
             logic [BITS-1:0] group_data;

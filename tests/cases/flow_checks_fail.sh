@@ -26,7 +26,8 @@ if [ $result -ne 1 ]; then
     echo "FAIL check_floorplan.tcl gave $result on the spoiled bank, expected 1"
     status=1
 fi
-for fault in "is R0, planned MY" "pin hd_w\[0\] is on the south edge"; do
+for fault in "is R0, planned MY" "pin hd_w\[0\] is on the south edge" \
+        "u_pending_key has 63 bypass select copy flops, planned 64"; do
     if ! grep -q "$fault" "$work/check_floorplan.log"; then
         echo "FAIL check_floorplan.tcl missed: $fault"
         status=1

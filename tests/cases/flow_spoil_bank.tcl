@@ -28,6 +28,15 @@ set bpin [odb::dbBPin_create $bterm]
 odb::dbBox_create $bpin [[ord::get_db_tech] findLayer M4] 60000 0 60240 24
 $bpin setPlacementStatus PLACED
 
+# One bypass select copy of the key table merged away.
+foreach inst [$block getInsts] {
+    if {[string match "u_pending_key/g_group*.u_select_copy/*" [$inst getName]]
+        && [[$inst getMaster] isSequential]} {
+        odb::dbInst_destroy $inst
+        break
+    }
+}
+
 # Every two-input NAND and inverter turned SLVT.
 set swapped 0
 foreach inst [$block getInsts] {

@@ -154,6 +154,12 @@ database in a build folder of its own.
   written by a sign-off run with `--record` (SIGNOFF OPEN, 25 checks passed).
 - The slice's input hold was studied in four trials of the clock-tree
   stage (`slice_input_hold`). None is in the flow.
+- The bypass select copies of the pending tables are kept through
+  synthesis (`bank_lc8`, design review LR-3). The review of LC-7 and LC-8
+  found that synthesis had merged them, so the bank's worst paths started
+  at one register a select. At global route the bank reads -44.9 ps
+  against the release run's -55.5 ps, with the key compare group at -18.1
+  ps. Its route and sign-off have not run.
 - Spread request pins and an 80 um limit on long wires were run on the
   slice (`slice_ports`). Together they did not converge in detailed
   routing. The spread pins alone read like the release run at global route
@@ -196,8 +202,11 @@ database in a build folder of its own.
   estimated 1.86% on the same estimate, which read 2.60% where sign-off read
   4.23%. No grid that both routes and meets the limit has been found.
 - Bank. With the two ECO rounds (`bank_eco3`), setup misses by 89.4 ps on
-  a pending-key select copy that drives 55 loads through a BUFx24 and a
-  long wire into the key compare, the outputs by 78.1 ps on the tapped fill
+  a bypass select register of the pending key that drives the 128 bits of
+  its way through a BUFx24 and a long wire into the key compare. Synthesis
+  had merged the select's copies (design review LC-8) back into it. The
+  copies are kept since `bank_lc8`, which takes that group from -55.5 to
+  -18.1 ps at global route, but no route has run on them. The outputs by 78.1 ps on the tapped fill
   broadcast and on crossings with one repeater over about 175 um, and 95
   pins miss the slew limit. Both setup figures are worse than the release
   run's (-81.0 and -61.0 ps), because the repair's estimate read about 45
@@ -209,8 +218,10 @@ database in a build folder of its own.
 - Later RTL changes. After the freeze at ce2d12f: a3abfc0 starts the bank's
   assertions after eight cycles of reset (gate simulation), 3225d77 and
   1788e0d copy the pending-key and bypass selects (LC-7, LC-8, bank setup),
-  and edd2a32 assigns those copies element by element for the four-state
-  run's Icarus compile. The assertions stay out of synthesis.
+  edd2a32 assigns those copies element by element for the four-state
+  run's Icarus compile, and the bypass select copies became kept register
+  instances after a review found them merged in the netlist (LR-3,
+  `bank_lc8`). The assertions stay out of synthesis.
 - Mutants. Bank mutants 6 and 102 survive (no specified behaviour tells them
   apart), and slice mutant 12 is equivalent at the ports. The kill of bank
   mutant 17 depends on where the looked-up flow sits in the request train,
