@@ -157,7 +157,7 @@ LR-1   Header word from station 1 in channel 1     serious   Open. The split res
        (LC-1)                                                channel 3 fits the same figures
 LR-2   Both ports at one request a cycle, keys     serious   Open. The workload run prints its rate      ``workload`` (1,997 at the
        uniformly hashed with one miss in 20 and              but does not check it. With the credit      bench mix), a checked run
-       the external table answering in 150 or               returned as before LC-5 the rates are the   at one miss in 20 still to
+       the external table answering in 150 or                returned as before LC-5 the rates are the   at one miss in 20 still to
        200 cycles (interface, section 4.3):                  same, so the loss is in the plan: every     be added
        1,976 to 1,997 requests per 1,000 cycles              lookup of a bank is held while no miss
        at 150 (3 of 6 seeds under 1,990), 1,893              entry is free, hits included

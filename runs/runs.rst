@@ -91,6 +91,15 @@ Run                     Level  Stage         WNS (ps)            TNS (ps)      H
 ``slice_ports``         slice  global route  -98.4 (repeaters)   -3,714        -89.3      0          n/a        9,975
 ``slice_ports``         slice  global route  -98.9 (4 tracks)    -2,426        -110.8     0          n/a        9,147
 ``bank_lc8``            bank   global route  -44.9               -4,190        -4.0       0          n/a        7,664
+``full_run``            bank   global route  -55.5               -4,265        -1.0       0          n/a        7,736
+``full_run``            bank   final         -89.4, outputs      -9,043        +7.1       n/a        0          7,936
+                                             -78.1
+``full_run``            slice  placement     -142.9              -6,949        +12.4      n/a        n/a        8,438
+``full_run``            slice  clock tree    -254.0              -42,295       -79.4      n/a        n/a        9,209
+``full_run``            slice  global route  -191.0              -20,380       -48.1      0          n/a        9,243
+``full_run``            slice  final         -252.8              -72,980       -52.5      n/a        4          9,243
+``slice_edge``          slice  global route  -85.0               -1,200        -108.4     0          n/a        9,141
+``slice_edge``          slice  final         -191.9              -36,291       -117.3     n/a        2          9,141
 ======================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -153,4 +162,8 @@ about 22,000 violations), the pins alone went on to fourteen passes (1,337
 violations, stopped), and the repeaters alone and the four-track layout ran
 to global route at 7 threads. The ``bank_lc8`` row is read by the flow at
 global route, at 4 threads, with the bypass select copies kept through
-synthesis.
+synthesis. The ``full_run`` rows are read by the flow up to global route and
+from the whole sign-off runs of ``make signoff`` at 1f22af6 after that.
+Its bank stages equal those of the release run up to global route. The
+``slice_edge`` rows start from the release run's slice floorplan (4
+threads), the final row from the flow's final report.

@@ -10,25 +10,28 @@ cycles.
 
 ![Routed slice, M3 to M6 of the top level: eight banks in two rows, the channels between them, the west and east regions and the header band across the middle (release run)](runs/slice_layout.png)
 
-This is release 1.0 (712510c, tag `v1.0`). It is **not signed off**. Both
-levels were built from a clean checkout by `make signoff` and signed off
-whole (run record `release_run`), and every miss stands on
-`signoff/pending` with its figure and cause.
+This is release 1.0 (712510c, tag `v1.0`) with the later changes listed
+below. It is **not signed off**. The latest run of `make signoff` from a
+clean checkout built both levels at 1f22af6 (run record `full_run`), and
+every miss stands on `signoff/pending` with its figure and cause.
 
 - `fsc_bank` ends SIGNOFF OPEN with 25 checks passed. Routing, DRC, LVS,
-  IR drop and every function check pass. Setup (-81.0 ps at SS), output
-  setup (-61.0 ps), hold (-2.6 ps at FF) and slew (239 pins) are open.
-- `fsc_slice` ends SIGNOFF OPEN with 21 checks passed. Its function,
-  equivalence, crossing, clock, power and goal checks pass, the clock slew
-  among them. Setup (-205.5 ps at SS, the lookup
-  lanes into bank 3), hold (-103.5 ps at the request inputs), slew (335
-  pins), routing and LVS (128 router violations and 19 shorts at the west
-  edge), DRC (16 markers) and IR drop (4.29% against 2.25%) are open.
+  IR drop, hold and every function check pass. Setup (-89.4 ps at SS),
+  output setup (-78.1 ps) and slew (95 pins) are open.
+- `fsc_slice` ends SIGNOFF FAIL with 20 checks passed. It fails on port
+  skew (46.7 ps against 42 ps at header station 2), and on its DRC pending
+  row, which had nothing left under it (no marker beyond a stock block's
+  rules) and has been removed since. Setup (-252.8 ps at SS, the lookup
+  lanes into bank 3), hold (-52.5 ps at a request input), slew (324 pins),
+  routing and LVS (4 router violations, one short beside bank 2) and IR
+  drop (4.02% against 2.25%) are open.
 - The project's own checks pass, except flat timing: the four-state run,
   the scan shift simulation of all ten chains and the floorplan and
-  cell-mix checks pass on the release databases. Flat timing fails in func
-  at SS (7 setup groups, into banks 3 and 7 -245.6 ps) and FF (2), and in
+  cell-mix checks pass on the run's databases. Flat timing fails in func
+  at SS (9 setup groups, into banks 3 and 7 -307.4 ps) and FF (2), and in
   shift on its clock table.
+- The bank's bypass select copies are kept through synthesis since
+  5e90119 (`bank_lc8`), after that run. No full run has built them yet.
 
 RTL is frozen at ce2d12f, with the later changes listed under Open. The
 figures of the slice rest on the typical-only SRAM views, derated by 10%, so
@@ -37,29 +40,30 @@ they are estimates.
 ## Targets and results
 
 Each measured figure names the run record in `runs/` and the commit that
-gave it. The release run's sign-off figures are in `runs/signoff.csv`, with the bank's rows renewed from `bank_eco3`.
+gave it. The sign-off figures in `runs/signoff.csv` come from the full run
+(`full_run`, 1f22af6), the latest `make signoff` from a clean checkout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained requests per 1,000 cycles | at least 1,990 | 1,997 | sign-off bench `workload`, `release_run`, 712510c |
-| Hit latency, pin to pin | at most 10 cycles | 9 | sign-off bench `latency`, `release_run`, 712510c |
-| Header latency, pin to pin | exactly 2 cycles | 2 | sign-off bench `workload`, `release_run`, 712510c |
-| Bank setup slack at SS, placed | within 5% (-42 ps) | -5.4 ps | `release_run`, d0bb7fd |
-| Slice setup slack at SS, placed | within 5% (-42 ps) | -39.7 ps | `release_run`, 65dd3ce |
-| Bank setup and hold, routed and extracted, SS and FF | 0 ps | -81.0 ps setup at SS (outputs -61.0 ps), -2.6 ps hold at FF, 239 slew misses; with the ECO now in the chain -89.4 ps (outputs -78.1 ps), +7.1 ps hold, 95 slew misses | `release_run`, 712510c; `bank_eco3` |
-| Slice setup and hold, routed and extracted, SS and FF | 0 ps | -205.5 ps setup at SS, -103.5 ps hold at SS (-81.4 ps at FF), 335 slew misses | `release_run`, 712510c |
-| Bank cells (planned 22,000) | synthesized logic at most 66,000 | 46,215 synthesized, 52,732 final | `release_run`, d0bb7fd |
-| Top cells (planned 16,000) | synthesized logic at most 48,000 | 39,076 synthesized, 48,485 final with port buffers, scan, tree and repair | `release_run`, 65dd3ce |
-| SLVT share per level | at most 25% | bank 17.5%, top 6.5% | `release_run`, `make cell-mix` |
+| Sustained requests per 1,000 cycles | at least 1,990 | 1,997 | sign-off bench `workload`, `full_run`, 1f22af6 |
+| Hit latency, pin to pin | at most 10 cycles | 9 | sign-off bench `latency`, `full_run`, 1f22af6 |
+| Header latency, pin to pin | exactly 2 cycles | 2 | sign-off bench `workload`, `full_run`, 1f22af6 |
+| Bank setup slack at SS, placed | within 5% (-42 ps) | -5.4 ps | `full_run`, 1f22af6 |
+| Slice setup slack at SS, placed | within 5% (-42 ps) | -142.9 ps on the bank views with the ECO's input hold buffers (release run -39.7 ps) | `full_run`, 1f22af6 |
+| Bank setup and hold, routed and extracted, SS and FF | 0 ps | -89.4 ps setup at SS (outputs -78.1 ps), +7.1 ps hold, 95 slew misses, with the two ECO rounds (the release run without them: -81.0 ps, -61.0 ps, -2.6 ps, 239) | `full_run`, 1f22af6 |
+| Slice setup and hold, routed and extracted, SS and FF | 0 ps | -252.8 ps setup at SS, -52.5 ps hold at SS (-50.1 ps at FF), 324 slew misses | `full_run`, 1f22af6 |
+| Bank cells (planned 22,000) | synthesized logic at most 66,000 | 46,215 synthesized, 54,848 final | `full_run`, 1f22af6 |
+| Top cells (planned 16,000) | synthesized logic at most 48,000 | 39,076 synthesized, 48,713 final with port buffers, scan, tree and repair | `full_run`, 1f22af6 |
+| SLVT share per level | at most 25% | bank 17.4%, top 6.3% | `full_run`, `make cell-mix` |
 | Channel and region track use | at most 70% | 66.5% worst (west region, south row) on the routed wires | `release_run`, `make cuts-slice`, 65dd3ce |
 | Bank utilization at floorplan | 53% | 52.2% | `runs.rst`, 0f70341 |
-| Die area | bank at most 29,340 um2, slice at most 270,770 um2 | 29,047 um2, 268,088 um2 | sign-off goals, `release_run` |
-| Static IR drop, bank | at most 0.75% | 0.53% VDD, 0.62% VSS | `release_run`, 712510c |
-| Static IR drop, slice | at most 2.25% | 4.29% VDD, 3.93% VSS | `release_run`, 712510c |
-| Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.78% | `release_run`, 712510c |
-| Mutants caught | 85% of 30, 70% of 20 | bank 29 of 30, 19 of 20; slice 29 of 30, 20 of 20 (survivor 12 equivalent at the ports by reasoning) | `release_run`, 712510c |
-| Flat timing, both modes, SS and FF | met | func SS 7 setup misses (into banks 3 and 7 -245.6 ps), func FF 2 (-21.1 ps), hold met between the levels in func; shift fails the clock table only | `release_run`, 712510c |
-| DRC and LVS | clean | bank 0 DRC markers, 0 router violations, LVS pass; slice 16 DRC markers beyond a stock block's rules, 128 router violations, 19 shorts | `release_run`, 712510c |
+| Die area | bank at most 29,340 um2, slice at most 270,770 um2 | 29,047 um2, 268,088 um2 | sign-off goals, `full_run` |
+| Static IR drop, bank | at most 0.75% | 0.53% VDD, 0.62% VSS | `full_run`, 1f22af6 |
+| Static IR drop, slice | at most 2.25% | 4.02% VDD, 3.66% VSS | `full_run`, 1f22af6 |
+| Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.78% | `full_run`, 1f22af6 |
+| Mutants caught | 85% of 30, 70% of 20 | bank 29 of 30, 19 of 20; slice 29 of 30, 20 of 20 (survivor 12 equivalent at the ports by reasoning) | `full_run`, 1f22af6 |
+| Flat timing, both modes, SS and FF | met | func SS 9 setup misses (into banks 3 and 7 -307.4 ps), func FF 2 (-52.2 ps), hold met between the levels in func; shift fails the clock table only | `full_run`, 1f22af6 |
+| DRC and LVS | clean | bank 0 DRC markers, 0 router violations, LVS pass; slice 0 DRC markers beyond a stock block's rules, 4 router violations, 1 short | `full_run`, 1f22af6 |
 
 Both levels are about twice their planned size. The bank keeps
 `REQ_QUEUE_DEPTH` at 8, the least depth that holds the full rate, so the
@@ -141,17 +145,22 @@ them. None of these files but the bus tables and the pictures is committed.
 
 ## After release 1.0
 
-These changes came after the release. No `make signoff` run has built them
-yet, so the figures come from the runs named, each started from a release
-database in a build folder of its own.
+These changes came after the release. The full run (`full_run`, 1f22af6)
+built the bank's ECO into both levels. The later ones come from the runs
+named, each started from a release database in a build folder of its own.
 
 - The bank's ECO is in the chain (`bank_eco3`). Its first round clears
   every wire and routes the bank again, which avoids the DRT-1231 stop, and
   a second round repairs on that route's extraction. Hold now passes
   (+7.1 ps at FF) and the slew misses fall from 239 to 95, but setup reads
   -89.4 ps and output setup -78.1 ps, worse than the release run's -81.0
-  and -61.0 ps. `runs/signoff.csv` carries the bank figures of that run,
-  written by a sign-off run with `--record` (SIGNOFF OPEN, 25 checks passed).
+  and -61.0 ps. The full run gave the same bank figures.
+- The full run of `make signoff` with that bank (`full_run`) took 4 h 36
+  min. The slice routed with 4 violations (128 in the release run), none
+  at the west edge, and its input hold improved to -52.5 ps at one input.
+  The bank's hold buffers on its inputs lengthen the lane crossings, so
+  the slice's setup fell to -252.8 ps and flat timing into banks 3 and 7 to
+  -307.4 ps.
 - The slice's input hold was studied in four trials of the clock-tree
   stage (`slice_input_hold`). None is in the flow.
 - The bypass select copies of the pending tables are kept through
@@ -160,6 +169,10 @@ database in a build folder of its own.
   at one register a select. At global route the bank reads -44.9 ps
   against the release run's -55.5 ps, with the key compare group at -18.1
   ps. Its route and sign-off have not run.
+- A partial placement blockage beside the request and response pins
+  (`slice_edge`) took the release run's slice to 2 router violations, none
+  at the west edge, but cost 15 ps of input hold. The full run routed the
+  west edge clean without it, so it is not in the flow.
 - Spread request pins and an 80 um limit on long wires were run on the
   slice (`slice_ports`). Together they did not converge in detailed
   routing. The spread pins alone read like the release run at global route
@@ -170,15 +183,18 @@ database in a build folder of its own.
 
 ## Open
 
-- Slice setup. The lookup lanes into banks 3 and 7 miss by 205.5 ps at SS
-  in the sign-off run and by 245.6 ps in flat timing, and banks 2 and 6 by
-  about 115 ps. The bus plan (section 5.4) finds the lookup lanes,
+- Slice setup. The lookup lanes into banks 3 and 7 miss by 252.8 ps at SS
+  in the full run's sign-off and by 307.4 ps in flat timing, and banks 2
+  and 6 by 199.4 ps. About 200 ps of each flat figure are hold buffers
+  that the bank's ECO put on its lane inputs, which met hold against the
+  bank's input budgets. The bus plan (section 5.4) finds the lookup lanes,
   configuration, payload and fill broadcast crossings 177 to 296 ps over
   their budgets even with the clock in place, so DR-12 stays open. The
   proposed bank budgets would move the misses into the bank (bus plan,
   section 5.3), so they are not applied.
-- Slice hold. 41 to 53 request inputs miss by up to 103.5 ps at SS and 81.4
-  ps at FF, because their registers take the clock after the reference pin
+- Slice hold. In the full run 1 to 13 request inputs miss by up to 52.5 ps
+  at SS and 50.1 ps at FF (41 to 53 inputs and 103.5 ps in the release
+  run), because their registers take the clock after the reference pin
   that the input delays count from, and the 5% derates act on about 700 ps
   of clock latency that no common path cancels. Buffer chains at the
   register inputs met hold in four trials of the clock-tree stage but cost
@@ -187,17 +203,20 @@ database in a build folder of its own.
   to give (`slice_input_hold`).
 - Repair on the routed wires at the slice. The slice's ECO stage is not in
   the chain, because its route routed every net again with the kept wires
-  in place (717,848 violations a tenth into its first pass). Its 335 slew
+  in place (717,848 violations a tenth into its first pass). Its 324 slew
   misses therefore stay, and `scan_out[8]` still meets logic with no
   buffer. The bank's ECO is in the chain since `bank_eco3`, which clears
   every wire in its first round and so avoids the DRT-1231 stop.
-- Slice routing, LVS and DRC. 111 of the 128 router violations, and the 19
-  shorts, lie in a 20 um square at the west edge beside request port 1
-  (`u_ingress1`). The rest are M6 end-of-line rules between VDD and
-  `hdr_out_data[312]` and `[314]` at the east edge, and the 16 DRC markers
-  stand at both groups.
-- Slice IR drop, 4.29% against 2.25%, at the mouth of channel 1. The grid is
-  that of the sixth run (4.23%). M5 pairs at 2.7 um estimated 1.23% in
+- Slice routing and LVS. The full run's route left 4 violations, M4
+  spacing at the east edges of banks 3 and 7 and an M6 short between
+  `oe_data[1004]` and `pl_e[629]` beside bank 2, which is also the one LVS
+  short. DRC has no marker beyond a stock block's rules. The release run's
+  128 violations and 19 shorts at the west edge did not recur.
+- Slice port skew. 8 of 2,027 port registers, the outputs of header
+  station 2, stand 46.7 ps from the mean at SS, against 42 ps. The release
+  run met it. Not traced.
+- Slice IR drop, 4.02% against 2.25%, at header station 1 and the mouth of
+  channel 1. The grid is that of the sixth run (4.23%). M5 pairs at 2.7 um estimated 1.23% in
   channel 1 but did not route (seventh run), and wider pairs at 5.4 um
   estimated 1.86% on the same estimate, which read 2.60% where sign-off read
   4.23%. No grid that both routes and meets the limit has been found.
@@ -206,14 +225,14 @@ database in a build folder of its own.
   its way through a BUFx24 and a long wire into the key compare. Synthesis
   had merged the select's copies (design review LC-8) back into it. The
   copies are kept since `bank_lc8`, which takes that group from -55.5 to
-  -18.1 ps at global route, but no route has run on them. The outputs by 78.1 ps on the tapped fill
-  broadcast and on crossings with one repeater over about 175 um, and 95
+  -18.1 ps at global route, but no route has run on them. The outputs
+  miss by 78.1 ps on the tapped fill broadcast and on crossings with one repeater over about 175 um, and 95
   pins miss the slew limit. Both setup figures are worse than the release
   run's (-81.0 and -61.0 ps), because the repair's estimate read about 45
   ps better than the new route. The wire estimate reads the bank's global
   route 31 ps optimistic on average (`rc_correlation`, target 20 ps).
 - Flat timing fails in func on the setup misses above, and in shift on its
-  clock table, where every bank stands 78 to 92 ps after the top's scan
+  clock table, where every bank stands 81 to 96 ps after the top's scan
   neighbours at FF while setup and hold pass.
 - Later RTL changes. After the freeze at ce2d12f: a3abfc0 starts the bank's
   assertions after eight cycles of reset (gate simulation), 3225d77 and
