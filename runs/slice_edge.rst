@@ -93,6 +93,12 @@ SS and -92.8 ps at FF on 65 to 73 request inputs, and 347 slew misses. Its
 first attempt was stopped by the kernel's out-of-memory killer during the
 routing check, while the full run's slice sign-off ran beside it.
 The routing and LVS checks were then run again alone on the same layout.
+LVS found no short, and fails only because the pending row for shorts had
+nothing under it. The routing check lists only the two M4 spacing
+violations at bank 3::
+
+  fail pending/shorts: nothing fails under the pending row fsc_slice:lvs:shorts: remove the row
+  fail rules/Metal_Spacing/M4: 2 in .../routing/violations.txt: inst:u_bank3 and oe_data[782] at 554.658 244.596 um, ...
 
 4 Decision
 ==========
