@@ -65,7 +65,10 @@ The detailed route converged to 4 violations in 16 passes (128 in the
 release run), and none lies at the west edge, although the cells there
 stand as dense as before (92 to 100% within 10 um of the edge between 158
 and 170 um). The DRC row is removed and the port skew gets a row of its
-own, since the release run met it. The slice's hold improves from -103.5
+own. In the release run the header station 2 registers stood 35.6 ps before
+the mean of the port registers (q[166] at 588.2 ps against 623.8 ps), and
+the tree built on the new bank views puts them 46.7 ps after it. Where in
+the tree the change arises was not traced. The slice's hold improves from -103.5
 ps on 41 inputs to -52.5 ps on one, and its setup falls from -205.5 to
 -252.8 ps on the same lanes, because the bank's views now carry the ECO's
 hold buffers at the lane inputs (below). The same views take the slice's

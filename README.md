@@ -213,8 +213,9 @@ named, each started from a release database in a build folder of its own.
   short. DRC has no marker beyond a stock block's rules. The release run's
   128 violations and 19 shorts at the west edge did not recur.
 - Slice port skew. 8 of 2,027 port registers, the outputs of header
-  station 2, stand 46.7 ps from the mean at SS, against 42 ps. The release
-  run met it. Not traced.
+  station 2, stand 46.7 ps after the mean at SS, against 42 ps. In the
+  release run the same registers stood 35.6 ps before it. The change came
+  with the bank views of the ECO, and its cause in the tree is not traced.
 - Slice IR drop, 4.02% against 2.25%, at header station 1 and the mouth of
   channel 1. The grid is that of the sixth run (4.23%). M5 pairs at 2.7 um estimated 1.23% in
   channel 1 but did not route (seventh run), and wider pairs at 5.4 um
