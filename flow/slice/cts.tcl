@@ -90,6 +90,97 @@ puts "cts.tcl: $swapped clock gates swapped to ICGx2 in SLVT"
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL \
     -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$insertion
 
+# Registers far from their leaf
+# In the east region, 13.5 um wide and 366 um tall, the builder gave eight
+# registers of header station 2 a leaf buffer 115 um away, and the buffered
+# leaf wire put those port registers 47 ps after the mean at sign-off
+# (full_run). A register more than 20 um from its driver moves to the
+# nearest leaf of the same tree in its region, and buffers left without
+# loads are removed. Clock gates stay where the builder balanced them.
+set units [$block getDbUnitsPerMicron]
+set reach [expr {20 * $units}]
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc tree_key {inst} {
+    while {![regexp {^clkbuf_[0-9]+_[0-9]+(?:_[0-9]+)*_(?:_f_)?(.+)$} [$inst getName] -> key]} {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return ""
+        }
+    }
+    return $key
+}
+proc inst_region {inst} {
+    set group [$inst getGroup]
+    return [expr {$group eq "NULL" ? "west" : [$group getName]}]
+}
+set leaves {}
+set far_loads {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    lassign [inst_center $buffer] bx by
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        lassign [inst_center $inst] x y
+        if {abs($x - $bx) + abs($y - $by) > $reach} {
+            lappend far_loads [list $iterm [tree_key $buffer]]
+        }
+        if {[string match clkbuf_* [$buffer getName]] && ![dict exists $leaves [$buffer getName]]} {
+            dict set leaves [$buffer getName] [list $net $bx $by [inst_region $inst] [tree_key $buffer]]
+        }
+    }
+}
+set moved 0
+foreach far $far_loads {
+    lassign $far iterm source
+    set inst [$iterm getInst]
+    lassign [inst_center $inst] x y
+    set region [inst_region $inst]
+    set best ""
+    set best_distance $reach
+    dict for {name leaf} $leaves {
+        lassign $leaf net bx by leaf_region leaf_key
+        if {$source eq "" || $leaf_region ne $region || $leaf_key ne $source} continue
+        set distance [expr {abs($x - $bx) + abs($y - $by)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+}
+set removed 0
+set unloaded 1
+while {$unloaded} {
+    set unloaded 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set unloaded 1
+    }
+}
+puts "cts.tcl: [llength $far_loads] clock loads over 20 um from their driver, $moved moved to a nearer leaf, $removed buffers removed"
+
 # The east region is 13.5 um wide and 366 um tall, and leaf nets there ran
 # up to 136 um, which gave the fill distribution's row-0 flops 234 ps of
 # clock slew at TT in the sixth run. Clock wires are split at 50 um.
