@@ -100,6 +100,8 @@ Run                     Level  Stage         WNS (ps)            TNS (ps)      H
 ``full_run``            slice  final         -252.8              -72,980       -52.5      n/a        4          9,243
 ``slice_edge``          slice  global route  -85.0               -1,200        -108.4     0          n/a        9,141
 ``slice_edge``          slice  final         -191.9              -36,291       -117.3     n/a        2          9,141
+``slice_leaf``          slice  clock tree    -244.7              -40,358       -79.3      n/a        n/a        n/a
+``slice_reroute``       slice  route repair  n/a                 n/a           n/a        n/a        1          n/a
 ======================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -166,4 +168,9 @@ synthesis. The ``full_run`` rows are read by the flow up to global route and
 from the whole sign-off runs of ``make signoff`` at 1f22af6 after that.
 Its bank stages equal those of the release run up to global route. The
 ``slice_edge`` rows start from the release run's slice floorplan (4
-threads), the final row from the flow's final report.
+threads), the final row from the flow's final report. The
+``slice_leaf`` row is the clock-tree stage's own report, run alone at 4
+threads on the full run's slice placement, with the registers moved to a
+near clock leaf. The
+``slice_reroute`` row is the router's count after the nets in violation of
+the full run's routed slice were routed again (4 threads).

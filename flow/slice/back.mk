@@ -52,12 +52,20 @@ $(SLICE_BUILD)/5_4_eco_route.odb: export ROUTE_RETRIES = 2
 $(SLICE_BUILD)/5_4_eco_route.odb: $(SLICE_BUILD)/5_3_eco.odb $(FSC_ROOT)/flow/slice/route.tcl
 	$(call slice_stage,flow/slice/route.tcl,$@,5_3_eco)
 
+# The nets that the route left in violation lose their wires and are routed
+# again with every other wire in place (slice_reroute: 4 violations and the
+# short beside bank 2 became one M4 spacing violation at bank 3). With no
+# violation left the stage passes the route on unchanged.
+$(SLICE_BUILD)/5_3_route_repair.odb: $(SLICE_BUILD)/5_2_route.odb $(FSC_ROOT)/flow/slice/route_repair.tcl \
+		$(FSC_ROOT)/flow/route_retry.tcl
+	$(call slice_stage,flow/slice/route_repair.tcl,$@,5_2_route)
+
 # The ECO's route of the sixth run's edited nets routed every net again
 # with the kept wires in place (717,848 violations a tenth into its first
-# pass, 18 GB). The fill therefore takes the first route, and the ECO stages
-# stand apart (make eco-slice).
-$(SLICE_BUILD)/5_5_fill.odb: $(SLICE_BUILD)/5_2_route.odb $(FSC_ROOT)/flow/slice/fill.tcl
-	$(call slice_stage,flow/slice/fill.tcl,$@,5_2_route)
+# pass, 18 GB). The fill therefore takes the repaired first route, and the
+# ECO stages stand apart (make eco-slice).
+$(SLICE_BUILD)/5_5_fill.odb: $(SLICE_BUILD)/5_3_route_repair.odb $(FSC_ROOT)/flow/slice/fill.tcl
+	$(call slice_stage,flow/slice/fill.tcl,$@,5_3_route_repair)
 
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/5_5_fill.odb $(FSC_ROOT)/flow/slice/final.tcl
 	$(call slice_stage,flow/slice/final.tcl,$@,5_5_fill)

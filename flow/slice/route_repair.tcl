@@ -1,0 +1,62 @@
+# ============================================================================
+# route_repair.tcl
+# Reroute of the nets that the detailed route left in violation
+# ============================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set build_dir $::env(BUILD_DIR)
+
+read_db $build_dir/$::env(STAGE_IN).odb
+set_thread_count $::env(NUM_CORES)
+source $flow_dir/route_retry.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Nets in violation
+# ----------------------------------------------------------------------------
+
+# The route stops after 16 iterations with a few violations left, each
+# between two nets or between a net and a bank's obstruction. Those nets
+# lose their wires and are routed again from their guides, with every other
+# wire in place.
+set report $build_dir/$::env(STAGE_IN)_drc.rpt
+set stream [open $report]
+set text [read $stream]
+close $stream
+set names {}
+foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names $name 1
+}
+set violations [regexp -all {violation type:} $text]
+puts "route_repair.tcl: $violations violations in $report on [dict size $names] nets"
+
+set cleared 0
+foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "route_repair.tcl: $name from $report is not in the database"
+    }
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "route_repair.tcl: $cleared wires cleared"
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+if {$cleared} {
+    route_with_retries \
+        -output_drc $build_dir/$::env(STAGE_OUT)_drc.rpt -droute_end_iter 16 -verbose 1
+} else {
+    file copy -force $report $build_dir/$::env(STAGE_OUT)_drc.rpt
+}
+
+write_db $build_dir/$::env(STAGE_OUT).odb
