@@ -36,6 +36,7 @@
       "+test=registers",
       "+test=order",
       "+test=evict",
+      "+test=bypass",
       "+test=aging",
       "+test=core_reset",
       "+test=ahb_reset",

@@ -1309,6 +1309,120 @@
     endtask
 
     // ========================================================================
+    // Key bypass of way 0 behind a scan and a fill
+    // ========================================================================
+
+    task automatic run_bypass();
+        watchdog_cycles = cycle + 80000;
+        for (int phase = 0; phase < 63; phase += 21)
+            for (int place = 17; place <= 25; place++)
+                bypass_after_scan(phase, place);
+    endtask
+
+    // A flow filled into way 0 of an empty set S of bank 0 is looked up while
+    // its key word still waits in entry 2 of the key SRAMs' pending-write
+    // buffer, and must hit (plan 4.2, 4.7). A scan that ages ways 0 and 1 of
+    // set 0 puts its key words into entries 0 and 1 just before the fill, as
+    // in evict_scan_then_fill, and lookups of three parked keys keep the
+    // slots read ops. With four miss entries open the bank can issue a
+    // parking lookup in every cycle. The fill's state word forces a drain a
+    // few cycles later, and as a drain takes the lowest entry of each SRAM,
+    // it writes set 0's way 0 word and leaves the flow's. The flow's replay
+    // then holds S for two cycles and its state word forces the next drain,
+    // so the lookup must issue in the one cycle between them. Its place in
+    // the train (21 on the current RTL) is swept, and the sweep is repeated
+    // at three phases of the own slot, 21 cycles apart, because an own slot
+    // that comes due inside the window stops every issue until the buffer is
+    // empty.
+    task automatic bypass_after_scan(int phase, int place);
+        key_t   scanned [4];
+        key_t   parked [3];
+        key_t   flow;
+        int     sets [$];
+        int     s_set;
+        int     x_set;
+        longint open_at;
+
+        core_reset(16);
+        settle_reset();
+        default_table();
+        fill_delay_min = 4;
+        fill_delay_max = 4;
+        time_step      = 4;
+
+        // Sets of bank 0: 0 (scanned first), S, X, three for the parked keys
+        s_set = test_range(8, 120);
+        x_set = test_range(130, 160);
+        sets  = '{0, 1, s_set, x_set};
+        foreach (parked[i]) begin
+            int set;
+            do set = test_range(170, 250); while (set inside {sets});
+            sets.push_back(set);
+            parked[i] = key_in(0, set);
+        end
+        flow = key_in(0, s_set);
+
+        // Set 0 and X full
+        for (int w = 0; w < 4; w++) begin
+            scanned[w] = key_in(0, 0);
+            send(0, scanned[w], 2'd1, random_wstate());
+            send(1, key_in(0, x_set), 2'd1, random_wstate());
+            wait_idle();
+        end
+        for (int w = 0; w < 4; w++)
+            check(model.flows[scanned[w]].way == w, "bypass: set 0 not filled in way order");
+
+        // Five evicts held in the evict-pending table
+        evict_ready_percent = 0;
+        for (int i = 0; i < 5; i++) begin
+            send(i % 2, key_in(0, x_set), 2'd1, random_wstate());
+            wait_sent();
+            wait_open(0, 0);
+        end
+        check(model.owed_evicts_of(0) == 5, "bypass: five evicts of bank 0 expected to wait");
+
+        // Misses whose fills wait in the table
+        fill_delay_min = 20000;
+        fill_delay_max = 20000;
+        foreach (parked[i])
+            send(1, parked[i], 2'd0, 24'd0);
+        send(1, flow, 2'd1, random_wstate());
+        wait_sent();
+        wait_open(4, 4);
+
+        // Aging on; ways 2 and 3 of set 0 looked up again just before the scan
+        set_aging(1, 24);
+        wait_cycles(200 + phase);
+        send(0, scanned[2], 2'd0, 24'd0);
+        send(0, scanned[3], 2'd0, 24'd0);
+        wait_sent();
+        wait_open(4, 4);
+
+        // Parking lookups with the flow among them, evict channel open, the fill of S
+        open_at = cycle + 12;
+        for (int j = 0; j < 44; j++)
+            send(0, j == place ? flow : parked[j % 3], 2'd0, 24'd0, open_at - 8 + j);
+        foreach (pending_fills[i])
+            if (pending_fills[i].record[70:68] == 3'd0 && pending_fills[i].record[67:65] == 3'(miss_entry_of(flow)))
+                pending_fills[i].due = open_at + 4;
+        while (cycle < open_at)
+            @(negedge clk);
+        evict_ready_percent = 100;
+        $display("MEASURE bypass phase %0d place %0d: evict channel opens at cycle %0d", phase, place, open_at);
+        wait_sent();
+        set_aging(0, TIMEOUT_RESET);
+
+        // The parked fills, then every lookup is answered
+        foreach (pending_fills[i])
+            pending_fills[i].due = cycle;
+        wait_idle();
+        check(model.flows[flow].way == 0, $sformatf("bypass: fill of an empty set took way %0d", model.flows[flow].way));
+        default_table();
+        flush();
+        time_step = 0;
+    endtask
+
+    // ========================================================================
     // Aging under a saturating single-bank stream
     // ========================================================================
 
