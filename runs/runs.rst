@@ -102,6 +102,7 @@ Run                     Level  Stage         WNS (ps)            TNS (ps)      H
 ``slice_edge``          slice  final         -191.9              -36,291       -117.3     n/a        2          9,141
 ``slice_leaf``          slice  clock tree    -244.7              -40,358       -79.3      n/a        n/a        n/a
 ``slice_reroute``       slice  route repair  n/a                 n/a           n/a        n/a        1          n/a
+``slice_eco_route``     slice  ECO           -188.7 (estimate)   -11,959       +1.7       n/a        n/a        n/a
 ======================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -173,4 +174,7 @@ threads), the final row from the flow's final report. The
 threads on the full run's slice placement, with the registers moved to a
 near clock leaf. The
 ``slice_reroute`` row is the router's count after the nets in violation of
-the full run's routed slice were routed again (4 threads).
+the full run's routed slice were routed again (4 threads). The
+``slice_eco_route`` row is the slice ECO's own report after its repair, on
+extracted parasitics for the nets it left alone and estimates for the
+edited ones (4 threads, from the full run's routed slice).

@@ -21,7 +21,7 @@ SLICE_GDS     := $(foreach vt,L R SL,$(SLICE_KIT)/gds/asap7sc7p5t_28_$(vt)_22012
 
 cts-slice: $(SLICE_BUILD)/4_1_cts.odb
 route-slice: $(SLICE_BUILD)/5_2_route.odb
-eco-slice: $(SLICE_BUILD)/5_4_eco_route.odb
+eco-slice: $(SLICE_BUILD)/5_5_eco_route.odb
 final-slice: $(SLICE_BUILD)/6_final.odb
 gds-slice: $(SLICE_BUILD)/6_final.gds
 
@@ -43,15 +43,6 @@ $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_1_cts.odb $(FSC_ROOT)/flow/slice/gr
 $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb $(FSC_ROOT)/flow/slice/route.tcl
 	$(call slice_stage,flow/slice/route.tcl,$@,5_1_grt)
 
-# Slew, setup and hold are repaired on the extracted route, and the edited
-# nets are routed again.
-$(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb $(FSC_ROOT)/flow/slice/eco.tcl $(SLICE_TCL)
-	$(call slice_stage,flow/slice/eco.tcl,$@,5_2_route)
-
-$(SLICE_BUILD)/5_4_eco_route.odb: export ROUTE_RETRIES = 2
-$(SLICE_BUILD)/5_4_eco_route.odb: $(SLICE_BUILD)/5_3_eco.odb $(FSC_ROOT)/flow/slice/route.tcl
-	$(call slice_stage,flow/slice/route.tcl,$@,5_3_eco)
-
 # The nets that the route left in violation lose their wires and are routed
 # again with every other wire in place (slice_reroute: 4 violations and the
 # short beside bank 2 became one M4 spacing violation at bank 3). With no
@@ -60,10 +51,21 @@ $(SLICE_BUILD)/5_3_route_repair.odb: $(SLICE_BUILD)/5_2_route.odb $(FSC_ROOT)/fl
 		$(FSC_ROOT)/flow/route_retry.tcl
 	$(call slice_stage,flow/slice/route_repair.tcl,$@,5_2_route)
 
-# The ECO's route of the sixth run's edited nets routed every net again
-# with the kept wires in place (717,848 violations a tenth into its first
-# pass, 18 GB). The fill therefore takes the repaired first route, and the
-# ECO stages stand apart (make eco-slice).
+# Slew, setup and hold are repaired on the route's own extraction, and the
+# edited nets are routed again. The extraction writes parasitics only, since
+# an extracted database routed again from scratch (slice_eco_route).
+$(SLICE_BUILD)/5_3_route_repair_rc.spef: $(SLICE_BUILD)/5_3_route_repair.odb $(FSC_ROOT)/flow/slice/extract.tcl
+	$(call slice_stage,flow/slice/extract.tcl,$@,5_3_route_repair)
+
+$(SLICE_BUILD)/5_4_eco.odb: export ECO_SPEF = $(SLICE_BUILD)/5_3_route_repair_rc.spef
+$(SLICE_BUILD)/5_4_eco.odb: $(SLICE_BUILD)/5_3_route_repair.odb $(SLICE_BUILD)/5_3_route_repair_rc.spef \
+		$(FSC_ROOT)/flow/slice/eco.tcl $(SLICE_TCL)
+	$(call slice_stage,flow/slice/eco.tcl,$@,5_3_route_repair)
+
+$(SLICE_BUILD)/5_5_eco_route.odb: export ROUTE_RETRIES = 2
+$(SLICE_BUILD)/5_5_eco_route.odb: $(SLICE_BUILD)/5_4_eco.odb $(FSC_ROOT)/flow/slice/route.tcl
+	$(call slice_stage,flow/slice/route.tcl,$@,5_4_eco)
+
 $(SLICE_BUILD)/5_5_fill.odb: $(SLICE_BUILD)/5_3_route_repair.odb $(FSC_ROOT)/flow/slice/fill.tcl
 	$(call slice_stage,flow/slice/fill.tcl,$@,5_3_route_repair)
 

@@ -19,14 +19,15 @@ source $flow_dir/slice/fences.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Extraction
+# Parasitics
 # ----------------------------------------------------------------------------
 
-set spef $build_dir/$::env(STAGE_OUT)_in.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-read_spef -corner SS $spef
-read_spef -corner FF $spef
+# The routed wires' parasitics come from a session of their own. Extraction
+# here dropped the router's patches from the database that this stage
+# writes, and its route then stood at 758,043 violations a tenth into the
+# first pass (slice_eco_route).
+read_spef -corner SS $::env(ECO_SPEF)
+read_spef -corner FF $::env(ECO_SPEF)
 puts "eco.tcl: routed, extracted"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
