@@ -15,9 +15,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=registers", "+test=order",
-                 "+test=evict", "+test=bypass", "+test=aging", "+test=core_reset",
-                 "+test=ahb_reset", "+test=sweep_core", "+test=sweep_both",
-                 "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=evict", "+test=aging", "+test=core_reset", "+test=ahb_reset",
+                 "+test=sweep_core", "+test=sweep_both", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/fsc_ref_model.sv",

@@ -36,7 +36,6 @@
       "+test=registers",
       "+test=order",
       "+test=evict",
-      "+test=bypass",
       "+test=aging",
       "+test=core_reset",
       "+test=ahb_reset",

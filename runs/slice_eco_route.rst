@@ -55,3 +55,16 @@ extraction of the ECO stage is therefore the cause, as the bank's flow
 already notes for its own extraction (it drops the router's patches from the
 database in memory). The slice's ECO now reads its parasitics from an
 extraction stage of its own, which writes the SPEF and never the database.
+
+4 Trial with the separate extraction
+====================================
+
+The fourth trial ran the extraction stage, the ECO and its route on the
+route repair's database (``slice_reroute``), at 4 threads. The repair gave
+the figures of the table above. Its route stood at 3,080 violations a
+tenth into the first pass and at 18,217 after it, against 27,953 after the
+full run's first route, so the route works again but still routes most of
+the slice. It was stopped in its second pass to free the machine for the
+next full run's sign-off, so the ECO has no routed or signed-off figure
+and stays outside the chain.
+

@@ -11,7 +11,7 @@ BENCH_MODELS  := tb/models/kit_cells.sv $(wildcard tb/models/fakeram*.sv) $(wild
 BENCH_SOURCES := tb/fsc_ref_model.sv tb/fsc_tb.sv
 BENCH_JOBS    ?= 3
 
-BENCH_RUNS := workload latency registers order evict bypass aging core_reset ahb_reset sweep_core sweep_both random_1 random_2
+BENCH_RUNS := workload latency registers order evict aging core_reset ahb_reset sweep_core sweep_both random_1 random_2
 
 bench_plusargs = $(if $(filter random_%,$(1)),+test=random +seed=$(patsubst random_%,%,$(1)),+test=$(1))
 

@@ -1153,7 +1153,6 @@ module fsc_tb;
             "registers":     run_registers();
             "order":         run_order();
             "evict":         run_evict();
-            "bypass":        run_bypass();
             "aging":         run_aging();
             "core_reset":    run_core_reset();
             "ahb_reset":     run_ahb_reset();

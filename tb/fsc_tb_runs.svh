@@ -854,6 +854,11 @@
         evict_table_wrap();
         for (int place = 9; place <= 11; place++)
             evict_scan_then_fill(place);
+        flush();
+        watchdog_cycles = cycle + 80000;
+        for (int phase = 0; phase < 63; phase += 21)
+            for (int place = 17; place <= 25; place++)
+                bypass_after_scan(phase, place);
     endtask
 
     // Waits until exactly the given numbers of requests and miss entries are open
@@ -1311,13 +1316,6 @@
     // ========================================================================
     // Key bypass of way 0 behind a scan and a fill
     // ========================================================================
-
-    task automatic run_bypass();
-        watchdog_cycles = cycle + 80000;
-        for (int phase = 0; phase < 63; phase += 21)
-            for (int place = 17; place <= 25; place++)
-                bypass_after_scan(phase, place);
-    endtask
 
     // A flow filled into way 0 of an empty set S of bank 0 is looked up while
     // its key word still waits in entry 2 of the key SRAMs' pending-write
