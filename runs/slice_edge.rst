@@ -117,3 +117,31 @@ record measures.
 
 The slice was not rebuilt on the bank with kept select copies
 (``bank_lc8``), and no ``make signoff`` has run with the blockage.
+
+6 In the flow
+=============
+
+The next ``make signoff`` run (6f23311, ``full_run2``) left 122 router
+violations, 113 of them in the band of the pins between 150 and 200 um
+within 50 um of the west edge, and the route repair stage left 33 there.
+Its placement filled the first 10 um to 91, 96, 78 and 69% in the band of
+section 3. The blockage is therefore in the slice's placement stage since
+that run. The stage as committed, run alone on that run's floorplan and
+bank views at 4 threads, put the blockage from 152.3 to 213.9 um and gave
+the densities listed in the following table (158 to 170 um, as above).
+
+============  ===========  ===========
+From edge     full_run2    Blockage
+============  ===========  ===========
+0 to 2 um     91%          80%
+2 to 4 um     96%          39%
+4 to 6 um     78%          50%
+6 to 10 um    69%          45%
+10 to 20 um   70%          91%
+20 to 30 um   17%          92%
+============  ===========  ===========
+
+Setup at placement read -204.8 ps against -199.7 ps (the fill broadcast
+through three banks in both), and TNS -3,388 against -3,848 ps. No route or
+sign-off has run with it since this trial.
+

@@ -39,7 +39,38 @@ source $flow_dir/common/wire_rc.tcl
 # At a density of 0.70 the ingress units packed the west region to 83% at
 # the central channel's mouth and left its ends near 10%, and the global
 # route overflowed there. At 0.55 the peak is 78%.
+# The cells beside the 538 request and response pins filled the first
+# 10 um of the west edge to 92 to 102%, and the router left its violations
+# and shorts there (release run, and 113 of 122 in full_run2). A partial
+# blockage at 40% over that strip held them to 36 to 79% and the route to 2
+# violations, none at the edge (slice_edge). The legalizer takes a partial
+# blockage for a hard one, so it is removed after global placement.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set pin_low  ""
+set pin_high ""
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(req|rsp)[01]_} [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$pin_low eq "" || $y < $pin_low} { set pin_low $y }
+            if {$pin_high eq "" || $y > $pin_high} { set pin_high $y }
+        }
+    }
+}
+if {$pin_low eq ""} {
+    error "place.tcl: no request or response pin on the west edge"
+}
+set core [$block getCoreArea]
+set edge_blockage [odb::dbBlockage_create $block [$core xMin] [expr {$pin_low - 5 * $units}] \
+    [expr {[$core xMin] + 10 * $units}] [expr {$pin_high + 5 * $units}]]
+$edge_blockage setMaxDensity 40
+puts [format "place.tcl: west edge blockage at 40%% from %.1f to %.1f um" \
+    [expr {$pin_low / double($units) - 5}] [expr {$pin_high / double($units) + 5}]]
+
 global_placement -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+odb::dbBlockage_destroy $edge_blockage
 
 # ----------------------------------------------------------------------------
 # Scan chains
