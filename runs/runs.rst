@@ -103,6 +103,14 @@ Run                     Level  Stage         WNS (ps)            TNS (ps)      H
 ``slice_leaf``          slice  clock tree    -244.7              -40,358       -79.3      n/a        n/a        n/a
 ``slice_reroute``       slice  route repair  n/a                 n/a           n/a        n/a        1          n/a
 ``slice_eco_route``     slice  ECO           -188.7 (estimate)   -11,959       +1.7       n/a        n/a        n/a
+``full_run2``           bank   placement     -2.9                -66           +12.4      n/a        n/a        n/a
+``full_run2``           bank   global route  -44.9               -4,190        -4.0       0          n/a        7,664
+``full_run2``           bank   final         -65.4, outputs      -6,347        +6.2       n/a        0          7,862
+                                             -95.6
+``full_run2``           slice  placement     -199.7              -3,848        +12.4      n/a        n/a        8,436
+``full_run2``           slice  clock tree    -307.4              -54,242       -20.0      n/a        n/a        n/a
+``full_run2``           slice  global route  -262.7              -29,672       -10.4      0          n/a        9,229
+``full_run2``           slice  final         -271.7              -92,240       -14.4      n/a        33         9,229
 ======================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -177,4 +185,8 @@ near clock leaf. The
 the full run's routed slice were routed again (4 threads). The
 ``slice_eco_route`` row is the slice ECO's own report after its repair, on
 extracted parasitics for the nets it left alone and estimates for the
-edited ones (4 threads, from the full run's routed slice).
+edited ones (4 threads, from the full run's routed slice). The
+``full_run2`` rows are read by the flow up to global route and from the
+whole sign-off runs of ``make signoff`` at 6f23311 after that, with the
+register setup and its TNS first; the slice's DRC figure is the route
+repair stage's count.

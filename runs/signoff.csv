@@ -2,31 +2,31 @@ name,figure,value
 fsc_bank,bench_header_latency_cycles,2
 fsc_bank,bench_hit_latency_cycles,9
 fsc_bank,bench_requests_per_kcycle,1997
-fsc_bank,cell_area_um2,7936.19
+fsc_bank,cell_area_um2,7861.58
 fsc_bank,core_area_um2,27965.6
 fsc_bank,die_area_um2,29047.3
 fsc_bank,excepted_endpoints,0
 fsc_bank,exceptions,4
-fsc_bank,hold_slack_ns,0.007076
+fsc_bank,hold_slack_ns,0.006202
 fsc_bank,period_ns,0.84
-fsc_bank,power_mw,88.1372
-fsc_bank,setup_slack_ns,-0.089381
-fsc_bank,synth_cells,46215
-fsc_bank,timed_endpoints,35044
-fsc_bank,wire_length_um,757666
+fsc_bank,power_mw,88.4039
+fsc_bank,setup_slack_ns,-0.095586
+fsc_bank,synth_cells,46173
+fsc_bank,timed_endpoints,35428
+fsc_bank,wire_length_um,758345
 fsc_slice,bench_header_latency_cycles,2
 fsc_slice,bench_hit_latency_cycles,9
 fsc_slice,bench_requests_per_kcycle,1997
-fsc_slice,cell_area_um2,9243.33
+fsc_slice,cell_area_um2,9229.14
 fsc_slice,core_area_um2,268088
 fsc_slice,die_area_um2,268088
 fsc_slice,excepted_endpoints,416
 fsc_slice,exceptions,10
-fsc_slice,hold_slack_ns,-0.052495
+fsc_slice,hold_slack_ns,-0.01439
 fsc_slice,max_delays_ns,0.84
 fsc_slice,period_ns,0.84
-fsc_slice,power_mw,745.271
-fsc_slice,setup_slack_ns,-0.252807
+fsc_slice,power_mw,746.822
+fsc_slice,setup_slack_ns,-0.271705
 fsc_slice,synth_cells,39076
 fsc_slice,timed_endpoints,68668
-fsc_slice,wire_length_um,967193
+fsc_slice,wire_length_um,965540
