@@ -855,10 +855,16 @@
         for (int place = 9; place <= 11; place++)
             evict_scan_then_fill(place);
         flush();
+
+        // Key bypass from entry 2 in bank 0, then from entry 3 in bank 2
         watchdog_cycles = cycle + 80000;
         for (int phase = 0; phase < 63; phase += 21)
             for (int place = 17; place <= 25; place++)
-                bypass_after_scan(phase, place);
+                bypass_after_scan(0, 2, phase, place);
+        watchdog_cycles = cycle + 80000;
+        for (int phase = 0; phase < 63; phase += 21)
+            for (int place = 20; place <= 24; place++)
+                bypass_after_scan(2, 3, phase, place);
     endtask
 
     // Waits until exactly the given numbers of requests and miss entries are open
@@ -1317,22 +1323,23 @@
     // Key bypass of way 0 behind a scan and a fill
     // ========================================================================
 
-    // A flow filled into way 0 of an empty set S of bank 0 is looked up while
-    // its key word still waits in entry 2 of the key SRAMs' pending-write
-    // buffer, and must hit (plan 4.2, 4.7). A scan that ages ways 0 and 1 of
-    // set 0 puts its key words into entries 0 and 1 just before the fill, as
-    // in evict_scan_then_fill, and lookups of three parked keys keep the
-    // slots read ops. With four miss entries open the bank can issue a
-    // parking lookup in every cycle. The fill's state word forces a drain a
-    // few cycles later, and as a drain takes the lowest entry of each SRAM,
-    // it writes set 0's way 0 word and leaves the flow's. The flow's replay
-    // then holds S for two cycles and its state word forces the next drain,
-    // so the lookup must issue in the one cycle between them. Its place in
-    // the train (21 on the current RTL) is swept, and the sweep is repeated
-    // at three phases of the own slot, 21 cycles apart, because an own slot
+    // A flow filled into way 0 of an empty set S is looked up while its key
+    // word still waits in the key SRAMs' pending-write buffer, in the given
+    // entry (2 or 3), and must hit (plan 4.2, 4.7). A scan that ages the
+    // ways of set 0 numbered below that entry puts their key words into the
+    // lower entries just before the fill, as in evict_scan_then_fill, and
+    // lookups of three parked keys keep the slots read ops. With four miss
+    // entries open the bank can issue a parking lookup in every cycle. The
+    // fill's state word forces a drain a few cycles later, and as a drain
+    // takes the lowest entry of each SRAM, it writes the scan's words and
+    // leaves the flow's. The flow's replay then holds S for two cycles and
+    // its state word forces the next drain, so the lookup must issue in the
+    // one cycle between them. Its place in the train (21 for entry 2 and 22
+    // for entry 3 on the current RTL) is swept, and the sweep is repeated at
+    // three phases of the own slot, 21 cycles apart, because an own slot
     // that comes due inside the window stops every issue until the buffer is
     // empty.
-    task automatic bypass_after_scan(int phase, int place);
+    task automatic bypass_after_scan(int bank, int entry, int phase, int place);
         key_t   scanned [4];
         key_t   parked [3];
         key_t   flow;
@@ -1348,7 +1355,7 @@
         fill_delay_max = 4;
         time_step      = 4;
 
-        // Sets of bank 0: 0 (scanned first), S, X, three for the parked keys
+        // Sets of the bank: 0 (scanned first), S, X, three for the parked keys
         s_set = test_range(8, 120);
         x_set = test_range(130, 160);
         sets  = '{0, 1, s_set, x_set};
@@ -1356,15 +1363,15 @@
             int set;
             do set = test_range(170, 250); while (set inside {sets});
             sets.push_back(set);
-            parked[i] = key_in(0, set);
+            parked[i] = key_in(bank, set);
         end
-        flow = key_in(0, s_set);
+        flow = key_in(bank, s_set);
 
         // Set 0 and X full
         for (int w = 0; w < 4; w++) begin
-            scanned[w] = key_in(0, 0);
+            scanned[w] = key_in(bank, 0);
             send(0, scanned[w], 2'd1, random_wstate());
-            send(1, key_in(0, x_set), 2'd1, random_wstate());
+            send(1, key_in(bank, x_set), 2'd1, random_wstate());
             wait_idle();
         end
         for (int w = 0; w < 4; w++)
@@ -1373,11 +1380,11 @@
         // Five evicts held in the evict-pending table
         evict_ready_percent = 0;
         for (int i = 0; i < 5; i++) begin
-            send(i % 2, key_in(0, x_set), 2'd1, random_wstate());
+            send(i % 2, key_in(bank, x_set), 2'd1, random_wstate());
             wait_sent();
             wait_open(0, 0);
         end
-        check(model.owed_evicts_of(0) == 5, "bypass: five evicts of bank 0 expected to wait");
+        check(model.owed_evicts_of(bank) == 5, $sformatf("bypass: five evicts of bank %0d expected to wait", bank));
 
         // Misses whose fills wait in the table
         fill_delay_min = 20000;
@@ -1388,11 +1395,11 @@
         wait_sent();
         wait_open(4, 4);
 
-        // Aging on; ways 2 and 3 of set 0 looked up again just before the scan
+        // Aging on; the ways above the scanned ones looked up again just before the scan
         set_aging(1, 24);
         wait_cycles(200 + phase);
-        send(0, scanned[2], 2'd0, 24'd0);
-        send(0, scanned[3], 2'd0, 24'd0);
+        for (int w = entry; w < 4; w++)
+            send(0, scanned[w], 2'd0, 24'd0);
         wait_sent();
         wait_open(4, 4);
 
@@ -1401,12 +1408,13 @@
         for (int j = 0; j < 44; j++)
             send(0, j == place ? flow : parked[j % 3], 2'd0, 24'd0, open_at - 8 + j);
         foreach (pending_fills[i])
-            if (pending_fills[i].record[70:68] == 3'd0 && pending_fills[i].record[67:65] == 3'(miss_entry_of(flow)))
+            if (pending_fills[i].record[70:68] == 3'(bank) && pending_fills[i].record[67:65] == 3'(miss_entry_of(flow)))
                 pending_fills[i].due = open_at + 4;
         while (cycle < open_at)
             @(negedge clk);
         evict_ready_percent = 100;
-        $display("MEASURE bypass phase %0d place %0d: evict channel opens at cycle %0d", phase, place, open_at);
+        $display("MEASURE bypass bank %0d entry %0d phase %0d place %0d: evict channel opens at cycle %0d",
+                 bank, entry, phase, place, open_at);
         wait_sent();
         set_aging(0, TIMEOUT_RESET);
 
