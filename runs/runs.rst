@@ -20,98 +20,99 @@ detailed router's violation count.
 
 The runs are listed in the following table.
 
-======================  =====  ============  ==================  ============  =========  =========  =========  ==============
-Run                     Level  Stage         WNS (ps)            TNS (ps)      Hold (ps)  Overflow   DRC        Cell area
-======================  =====  ============  ==================  ============  =========  =========  =========  ==============
-``synth_first``         both   synthesis     n/a                 n/a           n/a        n/a        n/a        5,570 / 5,747
-``bank_trial_place``    bank   placement     -1,339.3            -2,760,672    -7.0       n/a        n/a        6,830
-``bank_place_repair``   bank   placement     -47.7               -18,708       -7.0       n/a        n/a        7,027
-``bank_outline``        bank   placement     -65.3               -16,746       -7.0       n/a        n/a        about 7,000
-``slice_floorplan``     slice  floorplan     n/a                 n/a           n/a        n/a        n/a        5,747
-``slice_constraints``   slice  placement     -1,066.9 (top)      n/a           n/a        n/a        n/a        8,504
-``slice_groute``        slice  global route  -2,466.5            -5,161,779    -1,405.4   490,093    n/a        8,504
-``slice_regions``       slice  global route  -2,582.5, top       -5,825,933    -1,404.7   5,055      n/a        6,931
-                                             -372.6
-``bank_feedthrough``    bank   placement     -13.7               -498          -7.0       n/a        n/a        6,806
-``bank_feedthrough``    bank   placement     -41.7               -12,854       +12.3      n/a        n/a        6,968
-``bank_backend``        bank   clock tree    -114.3              -7,134        -61.5      n/a        n/a        7,156
-``bank_backend``        bank   repair        -10.1               -373          +4.6       n/a        n/a        7,449
-``bank_backend``        bank   global route  -322.3              -60,508       -78.4      0          n/a        7,450
-``bank_backend``        bank   final         -442.1              -98,407       -74.9      n/a        32,969     7,450
-``slice_bands``         slice  global route  -368.9 (top)        -46,253       -7.6       0          n/a        8,008
-``slice_scan_repair``   slice  placement     -183.2 (top)        -44,659       -7.6       n/a        n/a        9,274
-``top_timing``          slice  placement     +0.3 (top), -518.9  -169,700      n/a        n/a        n/a        8,114
-``slice_place_rtl``     slice  placement     -6.3 (top)          -25.5         -7.7       n/a        n/a        8,683
-``slice_cts``           slice  clock tree    -293.7              -107,934      -17.3      n/a        n/a        10,402
-``slice_route``         slice  global route  -1,443.1            -314,707      -141.8     15,691     n/a        10,462
-``bank_route``          bank   placement     -30.6               -13,628       +12.2      163        n/a        6,931
-``bank_route``          bank   global route  -131.2              -29,866       -18.3      0          n/a        7,556
-``bank_route``          bank   final         -172.8              -64,645       -19.2      n/a        2          7,556
-``slice_tracks``        slice  global route  -461.3              -172,977      -37.1      13,509     n/a        9,804
-``slice_mouth``         slice  global route  -424.3              -72,293       -35.3      7,294      n/a        9,409
-``slice_mouth``         slice  global route  -256.4              -51,713       -25.6      0          n/a        9,219
-``slice_signoff``       slice  final         -236.1              -49,362       -37.4      n/a        203        9,219
-``slice_signoff``       slice  global route  -298.0              -45,110       -19.0      0          n/a        9,251
-``slice_signoff``       slice  final         -277.7              -39,802       -35.4      n/a        2          9,251
-``bank_eco``            bank   final         -162.0, registers   -26,290       -0.35      n/a        2          8,147
-                                             -120.4
-``slice_repair``        slice  placement     -65.5               -169          +11.7      n/a        n/a        8,403
-``slice_repair``        slice  global route  -185.3              -11,139       -18.3      1,849      n/a        9,214
-``slice_repair``        slice  final         -181.4              -18,459       -31.5      n/a        141        9,214
-``bank_closure``        bank   placement     -5.2                -248          +12.4      n/a        n/a        n/a
-``bank_closure``        bank   global route  -23.7               -2,805        +0.8       0          n/a        n/a
-``bank_closure``        bank   final         -59.3, outputs      -5,650        -3.6       n/a        0          7,730
-                                             -52.3
-``slice_balance``       slice  placement     -112.6              -838          +11.4      n/a        n/a        n/a
-``slice_balance``       slice  clock tree    -306.2              -38,736       -20.3      n/a        n/a        n/a
-``slice_balance``       slice  global route  -261.7              -26,275       -20.6      673        n/a        9,347
-``slice_balance``       slice  route         n/a                 n/a           n/a        n/a        45,892     n/a
-``slice_balance``       slice  placement     -90.7               -1,621        +11.8      n/a        n/a        n/a
-``slice_balance``       slice  clock tree    -199.5              -17,529       -29.4      n/a        n/a        n/a
-``slice_balance``       slice  global route  -180.0              -5,744        -18.3      0          n/a        9,304
-``release_run``         bank   placement     -5.4                -236          +12.4      n/a        n/a        7,187
-``release_run``         bank   global route  -55.5               -4,265        -1.0       0          n/a        7,736
-``release_run``         bank   final         -81.0, outputs      -6,152        -2.6       n/a        0          7,736
-                                             -61.0
-``release_run``         slice  placement     -39.7               -1,451        +12.4      n/a        n/a        8,436
-``release_run``         slice  clock tree    -143.2              -8,968        -97.2      n/a        n/a        9,186
-``release_run``         slice  global route  -86.9               -1,810        -89.1      0          n/a        9,219
-``release_run``         slice  final         -205.5              -46,320       -103.5     n/a        128        9,219
-``bank_eco3``           bank   ECO round 1   -94.9, outputs      -9,260        +4.2       n/a        0          7,888
-                                             -81.3
-``bank_eco3``           bank   ECO round 2   -89.4, outputs      -9,043        +7.1       n/a        0          7,936
-                                             -78.1
-``slice_input_hold``    slice  clock tree    -122.2              -8,396        -79.1      n/a        n/a        9,161
-``slice_input_hold``    slice  clock tree    -210.4 (trial 1)    -16,672       -36.5      n/a        n/a        9,190
-``slice_input_hold``    slice  clock tree    -291.4 (trial 2)    -17,849       -37.1      n/a        n/a        9,303
-``slice_input_hold``    slice  clock tree    -350.6 (trial 3)    -14,057       +7.6       n/a        n/a        9,305
-``slice_input_hold``    slice  clock tree    -502.1 (trial 4)    -15,666       +7.6       n/a        n/a        9,304
-``slice_ports``         slice  global route  -130.7 (both)       -5,872        -69.4      0          n/a        9,918
-``slice_ports``         slice  global route  -85.0 (pins)        -1,773        -23.6      0          n/a        9,194
-``slice_ports``         slice  global route  -98.4 (repeaters)   -3,714        -89.3      0          n/a        9,975
-``slice_ports``         slice  global route  -98.9 (4 tracks)    -2,426        -110.8     0          n/a        9,147
-``bank_lc8``            bank   global route  -44.9               -4,190        -4.0       0          n/a        7,664
-``full_run``            bank   global route  -55.5               -4,265        -1.0       0          n/a        7,736
-``full_run``            bank   final         -89.4, outputs      -9,043        +7.1       n/a        0          7,936
-                                             -78.1
-``full_run``            slice  placement     -142.9              -6,949        +12.4      n/a        n/a        8,438
-``full_run``            slice  clock tree    -254.0              -42,295       -79.4      n/a        n/a        9,209
-``full_run``            slice  global route  -191.0              -20,380       -48.1      0          n/a        9,243
-``full_run``            slice  final         -252.8              -72,980       -52.5      n/a        4          9,243
-``slice_edge``          slice  global route  -85.0               -1,200        -108.4     0          n/a        9,141
-``slice_edge``          slice  final         -191.9              -36,291       -117.3     n/a        2          9,141
-``slice_leaf``          slice  clock tree    -244.7              -40,358       -79.3      n/a        n/a        n/a
-``slice_reroute``       slice  route repair  n/a                 n/a           n/a        n/a        1          n/a
-``slice_eco_route``     slice  ECO           -188.7 (estimate)   -11,959       +1.7       n/a        n/a        n/a
-``full_run2``           bank   placement     -2.9                -66           +12.4      n/a        n/a        n/a
-``full_run2``           bank   global route  -44.9               -4,190        -4.0       0          n/a        7,664
-``full_run2``           bank   final         -65.4, outputs      -6,347        +6.2       n/a        0          7,862
-                                             -95.6
-``full_run2``           slice  placement     -199.7              -3,848        +12.4      n/a        n/a        8,436
-``full_run2``           slice  clock tree    -307.4              -54,242       -20.0      n/a        n/a        n/a
-``full_run2``           slice  global route  -262.7              -29,672       -10.4      0          n/a        9,229
-``full_run2``           slice  final         -271.7              -92,240       -14.4      n/a        33         9,229
-======================  =====  ============  ==================  ============  =========  =========  =========  ==============
+========================  =====  ============  ==================  ============  =========  =========  =========  ==============
+Run                       Level  Stage         WNS (ps)            TNS (ps)      Hold (ps)  Overflow   DRC        Cell area
+========================  =====  ============  ==================  ============  =========  =========  =========  ==============
+``synth_first``           both   synthesis     n/a                 n/a           n/a        n/a        n/a        5,570 / 5,747
+``bank_trial_place``      bank   placement     -1,339.3            -2,760,672    -7.0       n/a        n/a        6,830
+``bank_place_repair``     bank   placement     -47.7               -18,708       -7.0       n/a        n/a        7,027
+``bank_outline``          bank   placement     -65.3               -16,746       -7.0       n/a        n/a        about 7,000
+``slice_floorplan``       slice  floorplan     n/a                 n/a           n/a        n/a        n/a        5,747
+``slice_constraints``     slice  placement     -1,066.9 (top)      n/a           n/a        n/a        n/a        8,504
+``slice_groute``          slice  global route  -2,466.5            -5,161,779    -1,405.4   490,093    n/a        8,504
+``slice_regions``         slice  global route  -2,582.5, top       -5,825,933    -1,404.7   5,055      n/a        6,931
+                                               -372.6
+``bank_feedthrough``      bank   placement     -13.7               -498          -7.0       n/a        n/a        6,806
+``bank_feedthrough``      bank   placement     -41.7               -12,854       +12.3      n/a        n/a        6,968
+``bank_backend``          bank   clock tree    -114.3              -7,134        -61.5      n/a        n/a        7,156
+``bank_backend``          bank   repair        -10.1               -373          +4.6       n/a        n/a        7,449
+``bank_backend``          bank   global route  -322.3              -60,508       -78.4      0          n/a        7,450
+``bank_backend``          bank   final         -442.1              -98,407       -74.9      n/a        32,969     7,450
+``slice_bands``           slice  global route  -368.9 (top)        -46,253       -7.6       0          n/a        8,008
+``slice_scan_repair``     slice  placement     -183.2 (top)        -44,659       -7.6       n/a        n/a        9,274
+``top_timing``            slice  placement     +0.3 (top), -518.9  -169,700      n/a        n/a        n/a        8,114
+``slice_place_rtl``       slice  placement     -6.3 (top)          -25.5         -7.7       n/a        n/a        8,683
+``slice_cts``             slice  clock tree    -293.7              -107,934      -17.3      n/a        n/a        10,402
+``slice_route``           slice  global route  -1,443.1            -314,707      -141.8     15,691     n/a        10,462
+``bank_route``            bank   placement     -30.6               -13,628       +12.2      163        n/a        6,931
+``bank_route``            bank   global route  -131.2              -29,866       -18.3      0          n/a        7,556
+``bank_route``            bank   final         -172.8              -64,645       -19.2      n/a        2          7,556
+``slice_tracks``          slice  global route  -461.3              -172,977      -37.1      13,509     n/a        9,804
+``slice_mouth``           slice  global route  -424.3              -72,293       -35.3      7,294      n/a        9,409
+``slice_mouth``           slice  global route  -256.4              -51,713       -25.6      0          n/a        9,219
+``slice_signoff``         slice  final         -236.1              -49,362       -37.4      n/a        203        9,219
+``slice_signoff``         slice  global route  -298.0              -45,110       -19.0      0          n/a        9,251
+``slice_signoff``         slice  final         -277.7              -39,802       -35.4      n/a        2          9,251
+``bank_eco``              bank   final         -162.0, registers   -26,290       -0.35      n/a        2          8,147
+                                               -120.4
+``slice_repair``          slice  placement     -65.5               -169          +11.7      n/a        n/a        8,403
+``slice_repair``          slice  global route  -185.3              -11,139       -18.3      1,849      n/a        9,214
+``slice_repair``          slice  final         -181.4              -18,459       -31.5      n/a        141        9,214
+``bank_closure``          bank   placement     -5.2                -248          +12.4      n/a        n/a        n/a
+``bank_closure``          bank   global route  -23.7               -2,805        +0.8       0          n/a        n/a
+``bank_closure``          bank   final         -59.3, outputs      -5,650        -3.6       n/a        0          7,730
+                                               -52.3
+``slice_balance``         slice  placement     -112.6              -838          +11.4      n/a        n/a        n/a
+``slice_balance``         slice  clock tree    -306.2              -38,736       -20.3      n/a        n/a        n/a
+``slice_balance``         slice  global route  -261.7              -26,275       -20.6      673        n/a        9,347
+``slice_balance``         slice  route         n/a                 n/a           n/a        n/a        45,892     n/a
+``slice_balance``         slice  placement     -90.7               -1,621        +11.8      n/a        n/a        n/a
+``slice_balance``         slice  clock tree    -199.5              -17,529       -29.4      n/a        n/a        n/a
+``slice_balance``         slice  global route  -180.0              -5,744        -18.3      0          n/a        9,304
+``release_run``           bank   placement     -5.4                -236          +12.4      n/a        n/a        7,187
+``release_run``           bank   global route  -55.5               -4,265        -1.0       0          n/a        7,736
+``release_run``           bank   final         -81.0, outputs      -6,152        -2.6       n/a        0          7,736
+                                               -61.0
+``release_run``           slice  placement     -39.7               -1,451        +12.4      n/a        n/a        8,436
+``release_run``           slice  clock tree    -143.2              -8,968        -97.2      n/a        n/a        9,186
+``release_run``           slice  global route  -86.9               -1,810        -89.1      0          n/a        9,219
+``release_run``           slice  final         -205.5              -46,320       -103.5     n/a        128        9,219
+``bank_eco3``             bank   ECO round 1   -94.9, outputs      -9,260        +4.2       n/a        0          7,888
+                                               -81.3
+``bank_eco3``             bank   ECO round 2   -89.4, outputs      -9,043        +7.1       n/a        0          7,936
+                                               -78.1
+``slice_input_hold``      slice  clock tree    -122.2              -8,396        -79.1      n/a        n/a        9,161
+``slice_input_hold``      slice  clock tree    -210.4 (trial 1)    -16,672       -36.5      n/a        n/a        9,190
+``slice_input_hold``      slice  clock tree    -291.4 (trial 2)    -17,849       -37.1      n/a        n/a        9,303
+``slice_input_hold``      slice  clock tree    -350.6 (trial 3)    -14,057       +7.6       n/a        n/a        9,305
+``slice_input_hold``      slice  clock tree    -502.1 (trial 4)    -15,666       +7.6       n/a        n/a        9,304
+``slice_ports``           slice  global route  -130.7 (both)       -5,872        -69.4      0          n/a        9,918
+``slice_ports``           slice  global route  -85.0 (pins)        -1,773        -23.6      0          n/a        9,194
+``slice_ports``           slice  global route  -98.4 (repeaters)   -3,714        -89.3      0          n/a        9,975
+``slice_ports``           slice  global route  -98.9 (4 tracks)    -2,426        -110.8     0          n/a        9,147
+``bank_lc8``              bank   global route  -44.9               -4,190        -4.0       0          n/a        7,664
+``full_run``              bank   global route  -55.5               -4,265        -1.0       0          n/a        7,736
+``full_run``              bank   final         -89.4, outputs      -9,043        +7.1       n/a        0          7,936
+                                               -78.1
+``full_run``              slice  placement     -142.9              -6,949        +12.4      n/a        n/a        8,438
+``full_run``              slice  clock tree    -254.0              -42,295       -79.4      n/a        n/a        9,209
+``full_run``              slice  global route  -191.0              -20,380       -48.1      0          n/a        9,243
+``full_run``              slice  final         -252.8              -72,980       -52.5      n/a        4          9,243
+``slice_edge``            slice  global route  -85.0               -1,200        -108.4     0          n/a        9,141
+``slice_edge``            slice  final         -191.9              -36,291       -117.3     n/a        2          9,141
+``slice_leaf``            slice  clock tree    -244.7              -40,358       -79.3      n/a        n/a        n/a
+``slice_reroute``         slice  route repair  n/a                 n/a           n/a        n/a        1          n/a
+``slice_eco_route``       slice  ECO           -188.7 (estimate)   -11,959       +1.7       n/a        n/a        n/a
+``full_run2``             bank   placement     -2.9                -66           +12.4      n/a        n/a        n/a
+``full_run2``             bank   global route  -44.9               -4,190        -4.0       0          n/a        7,664
+``full_run2``             bank   final         -65.4, outputs      -6,347        +6.2       n/a        0          7,862
+                                               -95.6
+``full_run2``             slice  placement     -199.7              -3,848        +12.4      n/a        n/a        8,436
+``full_run2``             slice  clock tree    -307.4              -54,242       -20.0      n/a        n/a        n/a
+``full_run2``             slice  global route  -262.7              -29,672       -10.4      0          n/a        9,229
+``full_run2``             slice  final         -271.7              -92,240       -14.4      n/a        33         9,229
+``slice_clock_estimate``  slice  ECO           -269.1 (estimate)   -21,241       +2.0       n/a        2,445      n/a
+========================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
 fill and decap. The second ``bank_feedthrough`` row adds a buffer at every
@@ -190,3 +191,9 @@ edited ones (4 threads, from the full run's routed slice). The
 whole sign-off runs of ``make signoff`` at 6f23311 after that, with the
 register setup and its TNS first; the slice's DRC figure is the route
 repair stage's count.
+
+The ``slice_clock_estimate`` row is the slice ECO's own report after the
+port register buffers and its repair (3 threads, from full_run2's route
+repair database), and its DRC figure is the router's count after the
+second pass of the retried route, which stopped at a pin without access
+point.

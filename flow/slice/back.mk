@@ -51,9 +51,11 @@ $(SLICE_BUILD)/5_3_route_repair.odb: $(SLICE_BUILD)/5_2_route.odb $(FSC_ROOT)/fl
 		$(FSC_ROOT)/flow/route_retry.tcl
 	$(call slice_stage,flow/slice/route_repair.tcl,$@,5_2_route)
 
-# Slew, setup and hold are repaired on the route's own extraction, and the
-# edited nets are routed again. The extraction writes parasitics only, since
-# an extracted database routed again from scratch (slice_eco_route).
+# Early port register clocks, slew, setup and hold are repaired on the
+# route's own extraction, and the edited nets are routed again. The
+# extraction writes parasitics only, since an extracted database routed
+# again from scratch (slice_eco_route). The route stops on pins without
+# access point at its third pass (slice_clock_estimate).
 $(SLICE_BUILD)/5_3_route_repair_rc.spef: $(SLICE_BUILD)/5_3_route_repair.odb $(FSC_ROOT)/flow/slice/extract.tcl
 	$(call slice_stage,flow/slice/extract.tcl,$@,5_3_route_repair)
 

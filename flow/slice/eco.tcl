@@ -57,6 +57,103 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.05
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Port register clocks
+# ----------------------------------------------------------------------------
+
+# Against extraction, the placement estimate that the tree was balanced on
+# reads the header stations and the fill distribution 20 to 30 ps later
+# than the west units (slice_clock_estimate), so once routed those port
+# registers come early against the mean of all registers, which the port
+# budgets count from. A leaf net that clocks a port register more than 36
+# ps before that mean (the limit is 42) gets one more tree buffer beside its
+# driver, so that all its loads move together. Moving only the early loads
+# to a buffer of their own made the lighter leaf faster, and the loads left
+# on it came early in their place. Arrivals are late ones at SS, so they are
+# divided by the late derate to compare with the middle of the early and
+# late arrival.
+proc functional_ports {ports} {
+    set kept {}
+    foreach port $ports {
+        if {![regexp {^(clk|hclk|rst_n|scan_en|test_mode|scan_in.*|scan_out.*)$} [get_full_name $port]]} {
+            lappend kept $port
+        }
+    }
+    return $kept
+}
+
+proc late_clock {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    return [expr {$arrival eq "" ? "" : $arrival / 1.05}]
+}
+
+proc register_clock_mean {} {
+    set values {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [late_clock $pin]
+        if {$arrival ne ""} {
+            lappend values $arrival
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc port_register_clocks {} {
+    set registers [dict create]
+    foreach cell [all_registers -cells -clock clk] {
+        dict set registers [get_full_name $cell] 1
+    }
+    set pins [concat \
+        [get_fanout -from [functional_ports [all_inputs]] -endpoints_only -flat] \
+        [get_fanin -to [functional_ports [all_outputs]] -startpoints_only -flat]]
+    set clocks [dict create]
+    foreach pin $pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || ![dict exists $registers [get_full_name $cell]]} continue
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$clock_pin eq ""} continue
+        set arrival [late_clock $clock_pin]
+        if {$arrival eq ""} continue
+        dict set clocks [get_full_name $clock_pin] $arrival
+    }
+    return $clocks
+}
+
+proc report_port_clocks {title} {
+    set mean [register_clock_mean]
+    set clocks [port_register_clocks]
+    set values [dict values $clocks]
+    puts [format "eco.tcl: %s, register mean %.1f ps, %d port registers at %+.1f to %+.1f ps" $title \
+        $mean [llength $values] [expr {[tcl::mathfunc::min {*}$values] - $mean}] \
+        [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+    return [list $mean $clocks]
+}
+
+lassign [report_port_clocks "clock at SS"] register_mean port_clocks
+set early_leaves [dict create]
+dict for {pin arrival} $port_clocks {
+    if {$arrival > $register_mean - 36.0} continue
+    dict set early_leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+}
+set port_buffers 0
+foreach leaf [dict keys $early_leaves] {
+    set net [get_nets $leaf]
+    set driver [sta::sta_to_db_inst [[lindex [get_pins -of_objects $net -filter "direction == output"] 0] instance]]
+    lassign [$driver getLocation] x y
+    set units [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name clkport_$port_buffers -net_name clkport_${port_buffers}_net
+    incr port_buffers
+}
+puts "eco.tcl: $port_buffers leaf nets with early port registers buffered"
+lassign [report_port_clocks "clock at SS with the port buffers"] register_mean port_clocks
+dict for {pin arrival} $port_clocks {
+    if {$arrival < $register_mean - 36.0} {
+        puts [format "eco.tcl:   still early: %s %+.1f ps" $pin [expr {$arrival - $register_mean}]]
+    }
+}
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_transition 320 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
