@@ -52,10 +52,19 @@ puts "route_repair.tcl: $cleared wires cleared"
 # Route
 # ----------------------------------------------------------------------------
 
-if {$cleared} {
-    route_with_retries \
-        -output_drc $build_dir/$::env(STAGE_OUT)_drc.rpt -droute_end_iter 16 -verbose 1
-} else {
+# The reroute can stop at a pin without access point (DRT-1231) on a cell
+# that it was to keep (in full_run3 a scan enable pin, in its first pass),
+# and the ECO's retries met a new such pin each time (slice_clock_estimate).
+# After one retry the route is passed on as it came, since the cleared nets
+# are whole only in the stage's input.
+if {$cleared && [catch {route_with_retries \
+        -output_drc $build_dir/$::env(STAGE_OUT)_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
+    puts "route_repair.tcl: reroute failed ($message), the route is kept with its $violations violations"
+    file copy -force $report $build_dir/$::env(STAGE_OUT)_drc.rpt
+    file copy -force $build_dir/$::env(STAGE_IN).odb $build_dir/$::env(STAGE_OUT).odb
+    exit
+}
+if {!$cleared} {
     file copy -force $report $build_dir/$::env(STAGE_OUT)_drc.rpt
 }
 
