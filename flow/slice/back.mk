@@ -48,7 +48,7 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb $(FSC_ROOT)/flow/slice/
 # short beside bank 2 became one M4 spacing violation at bank 3). With no
 # violation left, or when the reroute stops at a pin without access point,
 # the stage passes the route on unchanged.
-$(SLICE_BUILD)/5_3_route_repair.odb: export ROUTE_RETRIES = 1
+$(SLICE_BUILD)/5_3_route_repair.odb: export ROUTE_RETRIES = 0
 $(SLICE_BUILD)/5_3_route_repair.odb: $(SLICE_BUILD)/5_2_route.odb $(FSC_ROOT)/flow/slice/route_repair.tcl \
 		$(FSC_ROOT)/flow/route_retry.tcl
 	$(call slice_stage,flow/slice/route_repair.tcl,$@,5_2_route)

@@ -53,10 +53,11 @@ puts "route_repair.tcl: $cleared wires cleared"
 # ----------------------------------------------------------------------------
 
 # The reroute can stop at a pin without access point (DRT-1231) on a cell
-# that it was to keep (in full_run3 a scan enable pin, in its first pass),
-# and the ECO's retries met a new such pin each time (slice_clock_estimate).
-# After one retry the route is passed on as it came, since the cleared nets
-# are whole only in the stage's input.
+# that it was to keep. In full_run3 it stopped on a scan enable pin in its
+# first pass, and its retry, with the wires of that cell and its neighbours
+# cleared too, stood at 115 violations after that pass and 55 well into the
+# next, against the route's 3. The route is then passed on as it came,
+# since the cleared nets are whole only in the stage's input.
 if {$cleared && [catch {route_with_retries \
         -output_drc $build_dir/$::env(STAGE_OUT)_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
     puts "route_repair.tcl: reroute failed ($message), the route is kept with its $violations violations"
