@@ -112,6 +112,12 @@ Run                       Level  Stage         WNS (ps)            TNS (ps)     
 ``full_run2``             slice  global route  -262.7              -29,672       -10.4      0          n/a        9,229
 ``full_run2``             slice  final         -271.7              -92,240       -14.4      n/a        33         9,229
 ``slice_clock_estimate``  slice  ECO           -269.1 (estimate)   -21,241       +2.0       n/a        2,445      n/a
+``full_run3``             bank   final         -65.4, outputs      -6,347        +6.2       n/a        0          7,862
+                                               -95.6
+``full_run3``             slice  placement     -204.8              -3,388        +12.2      n/a        n/a        8,451
+``full_run3``             slice  clock tree    -282.0              -33,665       -18.1      n/a        n/a        n/a
+``full_run3``             slice  global route  -259.3              -13,945       -16.4      0          n/a        n/a
+``full_run3``             slice  final         -259.7              -54,830       -17.1      n/a        3          9,160
 ========================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -197,3 +203,8 @@ port register buffers and its repair (3 threads, from full_run2's route
 repair database), and its DRC figure is the router's count after the
 second pass of the retried route, which stopped at a pin without access
 point.
+
+The ``full_run3`` rows are read by the flow up to global route and from the
+whole sign-off runs of ``make signoff`` at b14cf82 after that, with the
+register setup and its TNS first. Its bank equals that of ``full_run2``
+stage by stage, so only its final row is listed.

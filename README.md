@@ -12,29 +12,24 @@ cycles.
 
 This is release 1.0 (712510c, tag `v1.0`) with the later changes listed
 below. It is **not signed off**. The latest run of `make signoff` from a
-clean checkout built both levels at 6f23311 (run record `full_run2`), and
+clean checkout built both levels at b14cf82 (run record `full_run3`), and
 every miss stands on `signoff/pending` with its figure and cause.
 
-- `fsc_bank` ends SIGNOFF OPEN with 25 checks passed. Routing, DRC, LVS,
-  IR drop, hold and every function check pass. Setup (-65.4 ps at SS),
-  output setup (-95.6 ps) and slew (184 pins) are open.
-- `fsc_slice` ends SIGNOFF FAIL with 20 checks passed. It fails on DRC
-  (2 M4 spacing markers at the west edge beside request port 1, whose
-  pending row had been removed after the previous run). Setup (-271.7 ps
-  at SS, the lookup lanes into bank 3), hold (-14.4 ps at FF at a request
-  input), slew (351 pins), port skew (42.8 ps against 42 ps), routing and
-  LVS (33 router violations and 4 shorts, all at the same west edge) and
-  IR drop (4.03% against 2.25%) are open.
+- `fsc_bank` ends SIGNOFF OPEN with 25 checks passed, as in `full_run2`.
+  Routing, DRC, LVS, IR drop, hold and every function check pass. Setup
+  (-65.4 ps at SS), output setup (-95.6 ps) and slew (184 pins) are open.
+- `fsc_slice` ends SIGNOFF FAIL with 20 checks passed, only because the
+  pending rows of DRC, LVS shorts and port skew no longer matched a miss.
+  Those rows are removed, and those checks pass. Setup (-259.7 ps at SS,
+  the fill broadcast into bank 0), hold (-17.1 ps at FF at request inputs),
+  slew (361 pins), routing (3 M4 spacing violations at the pins of banks 3
+  and 7) and IR drop (3.88% against 2.25%) are open.
 - The project's own checks pass, except flat timing: the four-state run,
   the scan shift simulation of all ten chains and the floorplan and
   cell-mix checks pass on the run's databases. Flat timing fails in func
-  at SS (9 setup groups, into banks 3 and 7 -334.9 ps) and FF (3), and on
-  its clock table in both modes.
-- Since that run the slice's placement keeps a partial blockage beside the
-  request and response pins (`slice_edge`), the slice ECO reads its own
-  extraction (`slice_eco_route`, still outside the chain), and the `evict`
-  bench run ends with a sweep of the key buffer's bypass. No full run has
-  built them yet.
+  at SS (9 setup groups, into bank 0 -293.2 ps) and FF (3), and on its
+  clock table in shift. Its clock table in func now passes.
+- Since that run only documents and run records have changed.
 
 RTL is frozen at ce2d12f, with the later changes listed under Open. The
 figures of the slice rest on the typical-only SRAM views, derated by 10%, so
@@ -44,29 +39,29 @@ they are estimates.
 
 Each measured figure names the run record in `runs/` and the commit that
 gave it. The sign-off figures in `runs/signoff.csv` come from the latest
-`make signoff` from a clean checkout (`full_run2`, 6f23311).
+`make signoff` from a clean checkout (`full_run3`, b14cf82).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained requests per 1,000 cycles | at least 1,990 | 1,997 | sign-off bench `workload`, `full_run2`, 6f23311 |
-| Hit latency, pin to pin | at most 10 cycles | 9 | sign-off bench `latency`, `full_run2`, 6f23311 |
-| Header latency, pin to pin | exactly 2 cycles | 2 | sign-off bench `workload`, `full_run2`, 6f23311 |
-| Bank setup slack at SS, placed | within 5% (-42 ps) | -2.9 ps | `full_run2`, 6f23311 |
-| Slice setup slack at SS, placed | within 5% (-42 ps) | -199.7 ps on the bank views, the fill broadcast through three banks' tapped feedthroughs (release run -39.7 ps) | `full_run2`, 6f23311 |
-| Bank setup and hold, routed and extracted, SS and FF | 0 ps | -65.4 ps setup at SS (outputs -95.6 ps), +6.2 ps hold, 184 slew misses | `full_run2`, 6f23311 |
-| Slice setup and hold, routed and extracted, SS and FF | 0 ps | -271.7 ps setup at SS, -14.4 ps hold at FF (-1.4 ps at SS), 351 slew misses | `full_run2`, 6f23311 |
-| Bank cells (planned 22,000) | synthesized logic at most 66,000 | 46,173 synthesized, 54,790 final | `full_run2`, 6f23311 |
-| Top cells (planned 16,000) | synthesized logic at most 48,000 | 39,076 synthesized, 48,633 final with port buffers, scan, tree and repair | `full_run2`, 6f23311 |
-| SLVT share per level | at most 25% | bank 17.5%, top 6.2% | `full_run2`, `make cell-mix` |
+| Sustained requests per 1,000 cycles | at least 1,990 | 1,997 | sign-off bench `workload`, `full_run3`, b14cf82 |
+| Hit latency, pin to pin | at most 10 cycles | 9 | sign-off bench `latency`, `full_run3`, b14cf82 |
+| Header latency, pin to pin | exactly 2 cycles | 2 | sign-off bench `workload`, `full_run3`, b14cf82 |
+| Bank setup slack at SS, placed | within 5% (-42 ps) | -2.9 ps | `full_run3`, b14cf82 |
+| Slice setup slack at SS, placed | within 5% (-42 ps) | -204.8 ps on the bank views, the fill broadcast through three banks' tapped feedthroughs (release run -39.7 ps) | `full_run3`, b14cf82 |
+| Bank setup and hold, routed and extracted, SS and FF | 0 ps | -65.4 ps setup at SS (outputs -95.6 ps), +6.2 ps hold, 184 slew misses | `full_run3`, b14cf82 |
+| Slice setup and hold, routed and extracted, SS and FF | 0 ps | -259.7 ps setup at SS, -17.1 ps hold at FF (+2.7 ps at SS), 361 slew misses | `full_run3`, b14cf82 |
+| Bank cells (planned 22,000) | synthesized logic at most 66,000 | 46,173 synthesized, 54,790 final | `full_run3`, b14cf82 |
+| Top cells (planned 16,000) | synthesized logic at most 48,000 | 39,076 synthesized, 48,300 final with port buffers, scan, tree and repair | `full_run3`, b14cf82 |
+| SLVT share per level | at most 25% | bank 17.5%, top 5.7% | `full_run3`, `make cell-mix` |
 | Channel and region track use | at most 70% | 66.5% worst (west region, south row) on the routed wires | `release_run`, `make cuts-slice`, 65dd3ce |
 | Bank utilization at floorplan | 53% | 52.2% | `runs.rst`, 0f70341 |
-| Die area | bank at most 29,340 um2, slice at most 270,770 um2 | 29,047 um2, 268,088 um2 | sign-off goals, `full_run2` |
-| Static IR drop, bank | at most 0.75% | 0.54% VDD, 0.64% VSS | `full_run2`, 6f23311 |
-| Static IR drop, slice | at most 2.25% | 4.03% VDD, 3.57% VSS | `full_run2`, 6f23311 |
-| Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.78% | `full_run2`, 6f23311 |
-| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30, 19 of 20; slice 28 of 30, 20 of 20 (survivor 12 equivalent at the ports by reasoning, survivor 24 open). Bank survivor 8 is caught since by the `evict` run (CI at d9dd5e5) | `full_run2`, 6f23311 |
-| Flat timing, both modes, SS and FF | met | func SS 9 setup misses (into banks 3 and 7 -334.9 ps), func FF 3 (-92.6 ps), hold met between the levels; the clock table misses at banks 3 and 7 in func and at every bank in shift | `full_run2`, 6f23311 |
-| DRC and LVS | clean | bank 0 DRC markers, 0 router violations, LVS pass; slice 2 DRC markers, 33 router violations and 4 shorts, all at the west edge beside request port 1 | `full_run2`, 6f23311 |
+| Die area | bank at most 29,340 um2, slice at most 270,770 um2 | 29,047 um2, 268,088 um2 | sign-off goals, `full_run3` |
+| Static IR drop, bank | at most 0.75% | 0.54% VDD, 0.64% VSS | `full_run3`, b14cf82 |
+| Static IR drop, slice | at most 2.25% | 3.88% VDD, 3.65% VSS | `full_run3`, b14cf82 |
+| Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.78% | `full_run3`, b14cf82 |
+| Mutants caught | 85% of 30, 70% of 20 | bank 29 of 30, 19 of 20; slice 29 of 30, 20 of 20 (survivor 12 equivalent at the ports by reasoning) | `full_run3`, b14cf82 |
+| Flat timing, both modes, SS and FF | met | func SS 9 setup misses (into bank 0 -293.2 ps, banks 3 and 7 -276.3 ps), func FF 3 (-62.4 ps), hold met between the levels; the clock table is within 30 ps in func and misses at every bank in shift (74 to 150 ps) | `full_run3`, b14cf82 |
+| DRC and LVS | clean | bank 0 DRC markers, 0 router violations, LVS pass; slice 0 DRC markers, LVS pass, 3 router violations (M4 spacing at the pins of banks 3 and 7) | `full_run3`, b14cf82 |
 
 Both levels are about twice their planned size. The bank keeps
 `REQ_QUEUE_DEPTH` at 8, the least depth that holds the full rate, so the
@@ -97,7 +92,7 @@ package `rumur`).
 | `make cuts-slice` | track use of the routed slice across the bus plan's cuts |
 | `make four-state`, `make scan-sim-bank`, `make scan-sim-slice`, `make flat-timing` | the project's own sign-off scripts |
 | `make cell-mix` | SLVT share and utilization of each level's final (else placed) database |
-| `make signoff` | both levels to GDS from a clean checkout, the full `signoff run` of each level and every own check, with the results in `build/signoff_runs/steps` (6 hours 10 minutes at 8 threads in `full_run2`, with the slice's route repair) |
+| `make signoff` | both levels to GDS from a clean checkout, the full `signoff run` of each level and every own check, with the results in `build/signoff_runs/steps` (6 hours 10 minutes at 8 threads in `full_run2`; in `full_run3` the slice reached its route after 3 h 58 min and its sign-off took 50 min) |
 | `make picture` | the layout pictures in `runs/`, from each level's final GDS |
 
 The test command of CI is `make ci`.
@@ -109,10 +104,10 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
 
 | Script | What it checks | Last result |
 |---|---|---|
-| `scripts/four_state.sh` | Icarus run of the slice RTL: no control output unknown from each reset's live cycle | pass (`full_run2`, 6f23311) |
-| `scripts/scan_sim.py` | every chain traced in the netlist and shifted in Verilator with the kit's cell models | pass on the databases of `full_run2`: bank 7,625 flops; slice 10 chains (14,583 and 78 top flops, 7,625 a bank) |
-| `scripts/flat_timing.tcl` | both levels' netlists and parasitics, each bank copy, func and shift at SS and FF, and the clock at each bank's port registers against the top's (30 ps at most) | fail on the databases of `full_run2`: func SS 9 setup misses, func FF 3; the clock table misses at banks 3 and 7 in func (40.4 ps at SS) and at every bank in shift (62 to 129 ps); hold met between the levels |
-| `scripts/check_floorplan.tcl`, `scripts/flow_cell_mix.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share | bank pass in CI; cell mix pass on the databases of `full_run2` |
+| `scripts/four_state.sh` | Icarus run of the slice RTL: no control output unknown from each reset's live cycle | pass (`full_run3`, b14cf82) |
+| `scripts/scan_sim.py` | every chain traced in the netlist and shifted in Verilator with the kit's cell models | pass on the databases of `full_run3`: bank 7,625 flops; slice 10 chains (14,583 and 78 top flops, 7,625 a bank) |
+| `scripts/flat_timing.tcl` | both levels' netlists and parasitics, each bank copy, func and shift at SS and FF, and the clock at each bank's port registers against the top's (30 ps at most) | fail on the databases of `full_run3`: func SS 9 setup misses, func FF 3; the clock table passes in func (22.3 ps at most) and misses at every bank in shift (74 to 150 ps); hold met between the levels |
+| `scripts/check_floorplan.tcl`, `scripts/flow_cell_mix.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share | bank pass in CI; cell mix pass on the databases of `full_run3` |
 
 ## Documents
 
@@ -124,7 +119,7 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
 - `doc/design_review.rst`: the review findings and later changes, with their fixes and tests.
 - `doc/model.rst`: the protocol models and what they found.
 - `tb/mutants.rst`: the mutants that the testbench caught late or does not catch, with the reasons.
-- `runs/`: the run table, the records of the runs that decided something, the sign-off figures (`signoff.csv`: the slice's from the release run, the bank's from `bank_eco3`) and the layout pictures.
+- `runs/`: the run table, the records of the runs that decided something, the sign-off figures (`signoff.csv`, from `full_run3`) and the layout pictures.
 
 ## Release 1.0
 
@@ -149,8 +144,9 @@ them. None of these files but the bus tables and the pictures is committed.
 ## After release 1.0
 
 These changes came after the release. The full run (`full_run`, 1f22af6)
-built the bank's ECO into both levels, and `full_run2` (6f23311) the kept
-select copies, the leaf reattachment and the route repair stage. The other
+built the bank's ECO into both levels, `full_run2` (6f23311) the kept
+select copies, the leaf reattachment and the route repair stage, and
+`full_run3` (b14cf82) the west-edge placement blockage. The other
 figures come from the runs named, each started from an earlier database in
 a build folder of its own.
 
@@ -185,9 +181,25 @@ a build folder of its own.
   (`slice_edge`) took the release run's slice to 2 router violations, none
   at the west edge, but cost 15 ps of input hold. `full_run` routed the
   west edge clean without it, but `full_run2` left 113 of its 122
-  violations there, so it is in the placement stage since 97cf059.
+  violations there, so it is in the placement stage since 97cf059. In
+  `full_run3` the slice routed with 3 violations, none at the edge, and
+  its sign-off found no short and no DRC marker.
 - The slice ECO reads an extraction of its own (`slice_eco_route`), which
   cured its route's conflicts everywhere, but it stays outside the chain.
+- The slice ECO gives each clock leaf net with a port register more than
+  36 ps before the mean one more tree buffer (`slice_clock_estimate`). The
+  placement estimate reads the slice's clock arrivals 81 ps late on
+  average, and up to 31 ps more late at the header stations and the fill
+  distribution than at the west units, so those port registers come early
+  once routed. On `full_run2`'s route the buffers took the earliest port
+  register from -43.9 to -36.5 ps on the ECO's measure, but the ECO's route
+  stopped twice at pins without access point, so it stays outside the
+  chain. In `full_run3` the port skew passed without it (31.9 ps).
+- The route repair stage passes the route on unchanged when its reroute
+  stops at a pin without access point (b14cf82), as it did in `full_run3`.
+- A second bypass sweep at the end of `evict`, in bank 2 with the flow's
+  key word in entry 3, catches slice mutant 24 (testbench mutants
+  document). The sign-off mutant run of `full_run3` confirms it.
 - The bank mutant that inverts a select copy bit of group 3 is caught by a
   sweep at the end of the `evict` run (testbench mutants document).
 - Spread request pins and an 80 um limit on long wires were run on the
@@ -200,39 +212,38 @@ a build folder of its own.
 
 ## Open
 
-- Slice setup. The lookup lanes into banks 3 and 7 miss by 271.7 ps at SS
-  in the sign-off of `full_run2` and by 334.9 ps in flat timing, and bank 0
-  by 260.5 ps. The top's repeaters take about 690 ps of the lane crossing
+- Slice setup. The fill broadcast into bank 0 misses by 259.7 ps at SS in
+  the sign-off of `full_run3`, with the lookup lanes into banks 3 and 7
+  close behind, and flat timing misses into bank 0 by 293.2 ps and into
+  banks 3 and 7 by 276.3 ps. The top's repeaters take about 690 ps of the lane crossing
   to bank 3, and the bank's input and hold buffers about 250 ps more, which
   met hold against the bank's input budgets. The bus plan (section 5.4)
   finds the lookup lanes, configuration, payload and fill broadcast
   crossings 177 to 296 ps over their budgets even with the clock in place,
   so DR-12 stays open. The proposed bank budgets would move the misses
   into the bank (bus plan, section 5.3), so they are not applied.
-- Slice hold. In `full_run2` 1 to 4 request inputs miss by up to 14.4 ps
-  at FF (52.5 ps in `full_run`), because their registers take the clock
-  after the reference pin that the input delays count from. Buffer chains
-  at the register inputs met hold in four trials of the clock-tree stage
-  but cost up to 350 ps of setup (`slice_input_hold`).
-- Repair on the routed wires at the slice. The slice's ECO had rerouted
-  every net because it extracted inside its own session, which drops the
-  router's patches from the database it writes (`slice_eco_route`). It now
-  reads an extraction stage of its own, and its repair reads -188.7 ps
-  setup, +1.7 ps hold and no slew miss on its estimate, but its route
-  still routes most of the slice (18,217 violations after the first pass)
-  and was stopped, so it stays outside the chain. The 351 slew misses
-  stay, and `scan_out[8]` still meets logic with no buffer.
-- Slice routing, DRC and LVS. The route of `full_run2` left 122
-  violations, 113 of them at the west edge beside request port 1, and the
-  route repair stage 33, all there, with 4 LVS shorts and 2 DRC markers.
-  The partial placement blockage of `slice_edge`, which routed that band
-  with no violation in its trial, is in the placement stage since, and no
-  route has run with it in the flow.
-- Slice port skew. The leaf reattachment (`slice_leaf`) put the header
-  station 2 registers back within the limit, and the fill distribution's
-  input registers now stand 42.8 ps before the mean, against 42 ps.
-- Slice IR drop, 4.03% against 2.25%, at the mouth of channel 1 and at
-  header station 1. M5 pairs at 2.7 um estimated 1.23% in channel 1 but
+- Slice hold. In `full_run3` up to 34 request inputs miss by up to 17.1
+  ps at FF (4 inputs and 14.4 ps in `full_run2`), because their registers
+  take the clock after the reference pin that the input delays count from.
+  Buffer chains at the register inputs met hold in four trials of the
+  clock-tree stage but cost up to 350 ps of setup (`slice_input_hold`).
+  The slice ECO repairs them on its estimate (+2.0 ps) but is outside the
+  chain.
+- Repair on the routed wires at the slice. The slice's ECO reads its own
+  extraction stage, and its repair reads setup -269.1 ps, hold +2.0 ps and
+  no slew miss on its estimate on `full_run2`'s route. Its route reached
+  1,228 violations after two passes and then stopped at a scan enable pin
+  without access point at the third, twice, with a new pin each time
+  (`slice_clock_estimate`). The router's pin access alone finds an access
+  point for every pin. The 361 slew misses stay, and `scan_out[8]` still
+  meets logic with no buffer.
+- Slice routing. The route of `full_run3` left 3 M4 spacing violations
+  between top nets and the obstruction at the pins of banks 3 and 7. The
+  route repair stage's reroute stopped at a scan enable pin without access
+  point, in its first pass and again after a retry, so the route is passed
+  on as it came.
+- Slice IR drop, 3.88% against 2.25% in `full_run3`, at the mouth of
+  channel 1. M5 pairs at 2.7 um estimated 1.23% in channel 1 but
   did not route (seventh run), and wider pairs at 5.4 um estimated 1.86%
   on the same estimate, which read 2.60% where sign-off read 4.23%. No grid
   that both routes and meets the limit has been found.
@@ -243,9 +254,9 @@ a build folder of its own.
   slew limit, both worse than in `full_run`. The wire estimate reads the
   bank's global route 31 ps optimistic on average (`rc_correlation`,
   target 20 ps).
-- Flat timing fails in func on the setup misses above and on the clock
-  table at banks 3 and 7 (the top's registers 40 ps after the banks' at
-  SS), and in shift on its clock table at every bank.
+- Flat timing fails in func on the setup misses above, and in shift on
+  its clock table at every bank (74 to 150 ps). The func clock table passes
+  in `full_run3` (22.3 ps at bank 7, 40 ps in `full_run2`).
 - Later RTL changes. After the freeze at ce2d12f: a3abfc0 starts the bank's
   assertions after eight cycles of reset (gate simulation), 3225d77 and
   1788e0d copy the pending-key and bypass selects (LC-7, LC-8, bank setup),
@@ -254,11 +265,10 @@ a build folder of its own.
   instances after a review found them merged in the netlist (LR-3,
   `bank_lc8`). The assertions stay out of synthesis.
 - Mutants. Bank mutants 6 and 102 survive (no specified behaviour tells them
-  apart), and slice mutant 12 is equivalent at the ports. Slice mutant 24,
-  a select copy bit of bank 2 (group 0, way 0, entry 3), survives in
-  `full_run2` and has no test yet. Bank mutant 8, a select copy bit of
-  group 3, is caught by the bypass sweep at the end of `evict` since
-  d9dd5e5. The kills of bank mutants 8 and 17 depend on where the
+  apart), and slice mutant 12 is equivalent at the ports. Bank mutant 8
+  and slice mutant 24, select copy bits, are caught by the bypass sweeps
+  at the end of `evict`. The kills of bank mutants 8 and 17 and of slice
+  mutant 24 depend on where the
   looked-up flow sits in the request train, so a change to the bank's
   pipeline can lose them without failing a run. The testbench mutants
   document gives the reasons.
