@@ -57,12 +57,14 @@ puts "route_repair.tcl: $cleared wires cleared"
 # first pass, and its retry, with the wires of that cell and its neighbours
 # cleared too, stood at 115 violations after that pass and 55 well into the
 # next, against the route's 3. The route is then passed on as it came,
-# since the cleared nets are whole only in the stage's input.
+# since the cleared nets are whole only in the stage's input. The copy keeps
+# its input's date, so it is dated anew, or make runs the stage again.
 if {$cleared && [catch {route_with_retries \
         -output_drc $build_dir/$::env(STAGE_OUT)_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
     puts "route_repair.tcl: reroute failed ($message), the route is kept with its $violations violations"
     file copy -force $report $build_dir/$::env(STAGE_OUT)_drc.rpt
     file copy -force $build_dir/$::env(STAGE_IN).odb $build_dir/$::env(STAGE_OUT).odb
+    file mtime $build_dir/$::env(STAGE_OUT).odb [clock seconds]
     exit
 }
 if {!$cleared} {
