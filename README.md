@@ -8,7 +8,7 @@ external flow table over the miss, fill and evict channels on the east edge.
 The 512-bit header bus of the pipelines crosses the slice in exactly two
 cycles.
 
-![Routed slice, M3 to M6 of the top level: eight banks in two rows, the channels between them, the west and east regions and the header band across the middle (release run)](runs/slice_layout.png)
+![Routed slice, M3 to M6 of the top level: eight banks in two rows, the channels between them, the west and east regions and the header band across the middle (`full_run3`, drawn by `make picture` from its final GDS)](runs/slice_layout.png)
 
 This is release 1.0 (712510c, tag `v1.0`) with the later changes listed
 below. It is **not signed off**. The latest run of `make signoff` from a
