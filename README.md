@@ -29,7 +29,9 @@ every miss stands on `signoff/pending` with its figure and cause.
   cell-mix checks pass on the run's databases. Flat timing fails in func
   at SS (9 setup groups, into bank 0 -293.2 ps) and FF (3), and on its
   clock table in shift. Its clock table in func now passes.
-- Since that run only documents and run records have changed.
+- Since that run the route repair stage dates the route it passes on anew
+  (389bce8), so that a later make does not run it again, and documents,
+  run records and the slice's layout picture have changed.
 
 RTL is frozen at ce2d12f, with the later changes listed under Open. The
 figures of the slice rest on the typical-only SRAM views, derated by 10%, so
