@@ -43,6 +43,29 @@ proc clear_stopped_cells {output} {
     return $cleared
 }
 
+# Wires of the scan enable nets. Every stop at a pin without access point
+# (DRT-1231) so far named a scan enable pin: at the first pass of a
+# reroute of 2 nets and at the third pass of the ECO's route. That pin has
+# a shape on M2 across the scan flop, and at full_run3's stop the kept
+# scan enable wire lands a via on that shape, not on the pin's access
+# point, 3 nm from the edge of a first-pass routing window. The router
+# stops when a kept wire touches a pin inside a window that holds none of
+# the pin's access points (its source); which window did so was not
+# traced. Before a route that keeps wires, the scan enable nets lose
+# theirs and are routed again from their guides (slice_eco_chain).
+proc clear_scan_enable_wires {} {
+    set cleared 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm SE] getNet]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    puts "route_retry.tcl: $cleared scan enable nets cleared"
+    return $cleared
+}
+
 # Runs detailed_route with the given arguments and retries as above.
 proc route_with_retries {args} {
     set retries [expr {[info exists ::env(ROUTE_RETRIES)] ? $::env(ROUTE_RETRIES) : 0}]

@@ -54,10 +54,9 @@ $(SLICE_BUILD)/5_3_route_repair.odb: $(SLICE_BUILD)/5_2_route.odb $(FSC_ROOT)/fl
 	$(call slice_stage,flow/slice/route_repair.tcl,$@,5_2_route)
 
 # Early port register clocks, slew, setup and hold are repaired on the
-# route's own extraction, and the edited nets are routed again. The
-# extraction writes parasitics only, since an extracted database routed
-# again from scratch (slice_eco_route). The route stops on pins without
-# access point at its third pass (slice_clock_estimate).
+# route's own extraction, and the edited nets and the scan enable nets are
+# routed again (slice_eco_chain). The extraction writes parasitics only,
+# since an extracted database routed again from scratch (slice_eco_route).
 $(SLICE_BUILD)/5_3_route_repair_rc.spef: $(SLICE_BUILD)/5_3_route_repair.odb $(FSC_ROOT)/flow/slice/extract.tcl
 	$(call slice_stage,flow/slice/extract.tcl,$@,5_3_route_repair)
 
@@ -70,8 +69,8 @@ $(SLICE_BUILD)/5_5_eco_route.odb: export ROUTE_RETRIES = 2
 $(SLICE_BUILD)/5_5_eco_route.odb: $(SLICE_BUILD)/5_4_eco.odb $(FSC_ROOT)/flow/slice/route.tcl
 	$(call slice_stage,flow/slice/route.tcl,$@,5_4_eco)
 
-$(SLICE_BUILD)/5_5_fill.odb: $(SLICE_BUILD)/5_3_route_repair.odb $(FSC_ROOT)/flow/slice/fill.tcl
-	$(call slice_stage,flow/slice/fill.tcl,$@,5_3_route_repair)
+$(SLICE_BUILD)/5_5_fill.odb: $(SLICE_BUILD)/5_5_eco_route.odb $(FSC_ROOT)/flow/slice/fill.tcl
+	$(call slice_stage,flow/slice/fill.tcl,$@,5_5_eco_route)
 
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/5_5_fill.odb $(FSC_ROOT)/flow/slice/final.tcl
 	$(call slice_stage,flow/slice/final.tcl,$@,5_5_fill)

@@ -169,6 +169,76 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $delay_cells
 
+# ----------------------------------------------------------------------------
+# Hold by cell input
+# ----------------------------------------------------------------------------
+
+# Hold at the request input registers. The input delays count from the
+# register nearest the mean clock arrival, with no common clock path, so
+# the derates leave a window only tens of picoseconds wide between setup
+# at SS and hold at FF on those paths. The stock hold repair puts its
+# delay on a net whose other loads have no setup slack, or not at all. On
+# each path that misses hold, this step delays one cell input: the one
+# with the most setup slack through it, so that the delay reaches only the
+# paths through that input, and only where that slack leaves room for the
+# buffer at SS. Buffers take about twice as long at SS as at FF, where the
+# hold cells take about four times as long, so buffers are used: one
+# BUFx2 on the worst input path gained 11.8 ps of hold at FF for 27.3 ps of
+# setup at SS (slice_input_hold).
+proc delay_input_pin {pin cell name} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [$inst getLocation] x y
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name $name -net_name ${name}_net
+}
+
+proc repair_hold_by_pins {margin setup_room cell max_per_end label} {
+    set inserted 0
+    set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max $margin]
+    set end_pins {}
+    foreach end $ends {
+        lappend end_pins [$end pin]
+    }
+    set left 0
+    foreach end_pin $end_pins {
+        set name [get_full_name $end_pin]
+        for {set step 0} {$step < $max_per_end} {incr step} {
+            set end [lindex [find_timing_paths -path_delay min -to $end_pin \
+                -group_path_count 1 -endpoint_path_count 1] 0]
+            if {$end eq "" || [sta::time_sta_ui [$end slack]] >= $margin} break
+            set best ""
+            set best_slack $setup_room
+            foreach pin [[$end path] pins] {
+                if {[get_property $pin direction] ne "input" || [$pin is_top_level_port]} continue
+                if {[get_full_name $pin] eq $name} continue
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && $slack > $best_slack} {
+                    set best $pin
+                    set best_slack $slack
+                }
+            }
+            if {$best eq ""} break
+            delay_input_pin $best $cell ${label}_$inserted
+            incr inserted
+        }
+        set end [lindex [find_timing_paths -path_delay min -to $end_pin \
+            -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$end ne "" && [sta::time_sta_ui [$end slack]] < $margin} {
+            incr left
+        }
+    }
+    puts "eco.tcl: $label: [llength $end_pins] ends under $margin ps, $inserted buffers, $left left"
+    return $inserted
+}
+
+repair_hold_by_pins 8 35 BUFx2_ASAP7_75t_R 4 pin_hold
+set_case_analysis 1 [get_ports scan_en]
+repair_hold_by_pins 8 35 BUFx2_ASAP7_75t_R 4 pin_hold_shift
+set_case_analysis 0 [get_ports scan_en]
+
 puts "eco.tcl: repaired, edited nets estimated"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -220,5 +290,10 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco.tcl: $edited_cells cells new, resized or moved, $edited_nets nets to route again"
+
+# The scan enable nets are routed again too, since a kept scan enable wire
+# stopped the route at the third pass (route_retry.tcl).
+source $flow_dir/route_retry.tcl
+clear_scan_enable_wires
 
 write_db $build_dir/$::env(STAGE_OUT).odb

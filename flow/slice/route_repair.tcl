@@ -48,6 +48,13 @@ foreach name [dict keys $names] {
 }
 puts "route_repair.tcl: $cleared wires cleared"
 
+# With wires to route again, the scan enable nets lose theirs too, since a
+# kept scan enable wire stopped the reroute in its first pass in full_run3
+# (route_retry.tcl).
+if {$cleared} {
+    clear_scan_enable_wires
+}
+
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
