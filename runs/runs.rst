@@ -118,6 +118,9 @@ Run                       Level  Stage         WNS (ps)            TNS (ps)     
 ``full_run3``             slice  clock tree    -282.0              -33,665       -18.1      n/a        n/a        n/a
 ``full_run3``             slice  global route  -259.3              -13,945       -16.4      0          n/a        n/a
 ``full_run3``             slice  final         -259.7              -54,830       -17.1      n/a        3          9,160
+``slice_eco_chain``       slice  ECO           -247.8 (estimate)   -12,871       +2.9       n/a        3          n/a
+``shift_gate_clock``      slice  final         n/a                 n/a           n/a        n/a        n/a        n/a
+``full_run4``             slice  final         -247.6              -61,350       +1.1       n/a        1          9,342
 ========================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -208,3 +211,15 @@ The ``full_run3`` rows are read by the flow up to global route and from the
 whole sign-off runs of ``make signoff`` at b14cf82 after that, with the
 register setup and its TNS first. Its bank equals that of ``full_run2``
 stage by stage, so only its final row is listed.
+
+The ``slice_eco_chain`` row is the slice ECO's own report after its
+repair (2 threads, from full_run3's routed slice), and its DRC figure is
+the router's count after the ECO's route with the scan enable wires
+cleared (7 threads). The ``shift_gate_clock`` row is a timing probe of
+full_run3's databases, without a figure of this table.
+
+The ``full_run4`` row is from the sign-off run of ``make signoff`` resumed
+in full_run3's clone at 1816b43, which rebuilt the slice from its route
+repair on; its hold is the worst of all corners and modes (func at FF),
+and its DRC figure is the ECO route's count. Its bank and its slice stages
+up to the detailed route are full_run3's.

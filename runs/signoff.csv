@@ -17,16 +17,16 @@ fsc_bank,wire_length_um,758345
 fsc_slice,bench_header_latency_cycles,2
 fsc_slice,bench_hit_latency_cycles,9
 fsc_slice,bench_requests_per_kcycle,1997
-fsc_slice,cell_area_um2,9160.22
+fsc_slice,cell_area_um2,9342.46
 fsc_slice,core_area_um2,268088
 fsc_slice,die_area_um2,268088
 fsc_slice,excepted_endpoints,416
 fsc_slice,exceptions,10
-fsc_slice,hold_slack_ns,-0.017134
+fsc_slice,hold_slack_ns,0.001103
 fsc_slice,max_delays_ns,0.84
 fsc_slice,period_ns,0.84
-fsc_slice,power_mw,745.798
-fsc_slice,setup_slack_ns,-0.259711
+fsc_slice,power_mw,748.301
+fsc_slice,setup_slack_ns,-0.247601
 fsc_slice,synth_cells,39076
 fsc_slice,timed_endpoints,68668
-fsc_slice,wire_length_um,970760
+fsc_slice,wire_length_um,978000

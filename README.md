@@ -8,30 +8,31 @@ external flow table over the miss, fill and evict channels on the east edge.
 The 512-bit header bus of the pipelines crosses the slice in exactly two
 cycles.
 
-![Routed slice, M3 to M6 of the top level: eight banks in two rows, the channels between them, the west and east regions and the header band across the middle (`full_run3`, drawn by `make picture` from its final GDS)](runs/slice_layout.png)
+![Routed slice, M3 to M6 of the top level: eight banks in two rows, the channels between them, the west and east regions and the header band across the middle (`full_run4`, drawn by `make picture` from its final GDS)](runs/slice_layout.png)
 
 This is release 1.0 (712510c, tag `v1.0`) with the later changes listed
 below. It is **not signed off**. The latest run of `make signoff` from a
-clean checkout built both levels at b14cf82 (run record `full_run3`), and
-every miss stands on `signoff/pending` with its figure and cause.
+clean checkout built both levels at b14cf82 (run record `full_run3`). The
+latest run of `make signoff`, `full_run4`, resumed in that run's clone at
+1816b43 and rebuilt the slice from its route repair on, with the slice's
+ECO in the chain; every miss stands on `signoff/pending` with its figure
+and cause.
 
-- `fsc_bank` ends SIGNOFF OPEN with 25 checks passed, as in `full_run2`.
-  Routing, DRC, LVS, IR drop, hold and every function check pass. Setup
-  (-65.4 ps at SS), output setup (-95.6 ps) and slew (184 pins) are open.
-- `fsc_slice` ends SIGNOFF FAIL with 20 checks passed, only because the
-  pending rows of DRC, LVS shorts and port skew no longer matched a miss.
-  Those rows are removed, and those checks pass. Setup (-259.7 ps at SS,
-  the fill broadcast into bank 0), hold (-17.1 ps at FF at request inputs),
-  slew (361 pins), routing (3 M4 spacing violations at the pins of banks 3
-  and 7) and IR drop (3.88% against 2.25%) are open.
+- `fsc_bank` ends SIGNOFF OPEN with 25 checks passed, on `full_run3`'s
+  databases. Routing, DRC, LVS, IR drop, hold and every function check
+  pass. Setup (-65.4 ps at SS), output setup (-95.6 ps) and slew (184
+  pins) are open.
+- `fsc_slice` ends SIGNOFF OPEN with 23 checks passed. Hold now passes in
+  both modes at every corner (+1.1 ps at FF), and DRC, LVS and port skew
+  pass. Setup (-247.6 ps at SS, the fill broadcast into bank 0), slew (140
+  pins) and the unbuffered `scan_out[8]`, routing (1 M4 spacing violation
+  at a pin of bank 7) and IR drop (4.26% against 2.25%) are open.
 - The project's own checks pass, except flat timing: the four-state run,
   the scan shift simulation of all ten chains and the floorplan and
   cell-mix checks pass on the run's databases. Flat timing fails in func
-  at SS (9 setup groups, into bank 0 -293.2 ps) and FF (3), and on its
-  clock table in shift. Its clock table in func now passes.
-- Since that run the route repair stage dates the route it passes on anew
-  (389bce8), so that a later make does not run it again, and documents,
-  run records and the slice's layout picture have changed.
+  at SS (8 setup groups, into bank 0 -279.9 ps) and FF (2), and passes in
+  shift at SS and FF. Its clock table is within 26.5 ps in both modes.
+- Since that run only documents and run records have changed.
 
 RTL is frozen at ce2d12f, with the later changes listed under Open. The
 figures of the slice rest on the typical-only SRAM views, derated by 10%, so
@@ -41,29 +42,31 @@ they are estimates.
 
 Each measured figure names the run record in `runs/` and the commit that
 gave it. The sign-off figures in `runs/signoff.csv` come from the latest
-`make signoff` from a clean checkout (`full_run3`, b14cf82).
+`make signoff` (`full_run4`, 1816b43), which resumed `full_run3`'s clean
+build (b14cf82) from the slice's route repair on; the bank's figures and
+the slice's up to its detailed route are `full_run3`'s.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained requests per 1,000 cycles | at least 1,990 | 1,997 | sign-off bench `workload`, `full_run3`, b14cf82 |
-| Hit latency, pin to pin | at most 10 cycles | 9 | sign-off bench `latency`, `full_run3`, b14cf82 |
-| Header latency, pin to pin | exactly 2 cycles | 2 | sign-off bench `workload`, `full_run3`, b14cf82 |
+| Sustained requests per 1,000 cycles | at least 1,990 | 1,997 | sign-off bench `workload`, `full_run4`, 1816b43 |
+| Hit latency, pin to pin | at most 10 cycles | 9 | sign-off bench `latency`, `full_run4`, 1816b43 |
+| Header latency, pin to pin | exactly 2 cycles | 2 | sign-off bench `workload`, `full_run4`, 1816b43 |
 | Bank setup slack at SS, placed | within 5% (-42 ps) | -2.9 ps | `full_run3`, b14cf82 |
 | Slice setup slack at SS, placed | within 5% (-42 ps) | -204.8 ps on the bank views, the fill broadcast through three banks' tapped feedthroughs (release run -39.7 ps) | `full_run3`, b14cf82 |
-| Bank setup and hold, routed and extracted, SS and FF | 0 ps | -65.4 ps setup at SS (outputs -95.6 ps), +6.2 ps hold, 184 slew misses | `full_run3`, b14cf82 |
-| Slice setup and hold, routed and extracted, SS and FF | 0 ps | -259.7 ps setup at SS, -17.1 ps hold at FF (+2.7 ps at SS), 361 slew misses | `full_run3`, b14cf82 |
+| Bank setup and hold, routed and extracted, SS and FF | 0 ps | -65.4 ps setup at SS (outputs -95.6 ps), +6.2 ps hold, 184 slew misses | `full_run4` on `full_run3`'s bank, b14cf82 |
+| Slice setup and hold, routed and extracted, SS and FF | 0 ps | -247.6 ps setup at SS (FF -19.9 ps), +1.1 ps hold at FF, 140 slew misses | `full_run4`, 1816b43 |
 | Bank cells (planned 22,000) | synthesized logic at most 66,000 | 46,173 synthesized, 54,790 final | `full_run3`, b14cf82 |
-| Top cells (planned 16,000) | synthesized logic at most 48,000 | 39,076 synthesized, 48,300 final with port buffers, scan, tree and repair | `full_run3`, b14cf82 |
-| SLVT share per level | at most 25% | bank 17.5%, top 5.7% | `full_run3`, `make cell-mix` |
+| Top cells (planned 16,000) | synthesized logic at most 48,000 | 39,076 synthesized, 49,113 final with port buffers, scan, tree and repair (48,300 in `full_run3`) | `full_run4`, 1816b43 |
+| SLVT share per level | at most 25% | bank 17.5%, top 6.4% | `full_run4`, `make cell-mix` |
 | Channel and region track use | at most 70% | 66.5% worst (west region, south row) on the routed wires | `release_run`, `make cuts-slice`, 65dd3ce |
 | Bank utilization at floorplan | 53% | 52.2% | `runs.rst`, 0f70341 |
 | Die area | bank at most 29,340 um2, slice at most 270,770 um2 | 29,047 um2, 268,088 um2 | sign-off goals, `full_run3` |
 | Static IR drop, bank | at most 0.75% | 0.54% VDD, 0.64% VSS | `full_run3`, b14cf82 |
-| Static IR drop, slice | at most 2.25% | 3.88% VDD, 3.65% VSS | `full_run3`, b14cf82 |
+| Static IR drop, slice | at most 2.25% | 4.26% VDD, 3.90% VSS | `full_run4`, 1816b43 |
 | Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.78% | `full_run3`, b14cf82 |
-| Mutants caught | 85% of 30, 70% of 20 | bank 29 of 30, 19 of 20; slice 29 of 30, 20 of 20 (survivor 12 equivalent at the ports by reasoning) | `full_run3`, b14cf82 |
-| Flat timing, both modes, SS and FF | met | func SS 9 setup misses (into bank 0 -293.2 ps, banks 3 and 7 -276.3 ps), func FF 3 (-62.4 ps), hold met between the levels; the clock table is within 30 ps in func and misses at every bank in shift (74 to 150 ps) | `full_run3`, b14cf82 |
-| DRC and LVS | clean | bank 0 DRC markers, 0 router violations, LVS pass; slice 0 DRC markers, LVS pass, 3 router violations (M4 spacing at the pins of banks 3 and 7) | `full_run3`, b14cf82 |
+| Mutants caught | 85% of 30, 70% of 20 | bank 29 of 30, 19 of 20; slice 29 of 30, 20 of 20 (survivor 12 equivalent at the ports by reasoning) | `full_run4`, 1816b43 |
+| Flat timing, both modes, SS and FF | met | func SS 8 setup misses (into bank 0 -279.9 ps, banks 3 and 7 -269.1 ps), func FF 2 (-54.9 ps), hold met between the levels; shift passes at SS and FF; the clock table is within 26.5 ps in both modes | `full_run4`, 1816b43 |
+| DRC and LVS | clean | bank 0 DRC markers, 0 router violations, LVS pass; slice 0 DRC markers, LVS pass, 1 router violation (M4 spacing at a pin of bank 7) | `full_run4`, 1816b43 |
 
 Both levels are about twice their planned size. The bank keeps
 `REQ_QUEUE_DEPTH` at 8, the least depth that holds the full rate, so the
@@ -88,7 +91,7 @@ package `rumur`).
 | `make gds-bank`, `make views-bank-final` | the bank's back-end stages, GDS and timing views |
 | `make eco-bank`, `make eco-route-bank` | the bank's two repair rounds on the routed wires and their routes, part of the chain since `bank_eco3` |
 | `make cts-slice`, `make route-slice`, `make gds-slice` | the slice's clock tree, routing and GDS stages |
-| `make eco-slice` | the slice's extraction, its repair on the routed wires and the route of the edited nets, outside the chain |
+| `make eco-slice` | the slice's extraction, its repair on the routed wires and the route of the edited and scan enable nets, in the chain since a12c641 |
 | `make handoff` | the hand-off views of both levels and their manifest, from the final databases, in `build/handoff` |
 | `make bus-report` | the bus tables of `doc/bus_stations.rst` (generated), with per-bus flat timing |
 | `make cuts-slice` | track use of the routed slice across the bus plan's cuts |
@@ -106,10 +109,10 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
 
 | Script | What it checks | Last result |
 |---|---|---|
-| `scripts/four_state.sh` | Icarus run of the slice RTL: no control output unknown from each reset's live cycle | pass (`full_run3`, b14cf82) |
-| `scripts/scan_sim.py` | every chain traced in the netlist and shifted in Verilator with the kit's cell models | pass on the databases of `full_run3`: bank 7,625 flops; slice 10 chains (14,583 and 78 top flops, 7,625 a bank) |
-| `scripts/flat_timing.tcl` | both levels' netlists and parasitics, each bank copy, func and shift at SS and FF, and the clock at each bank's port registers against the top's (30 ps at most) | fail on the databases of `full_run3`: func SS 9 setup misses, func FF 3; the clock table passes in func (22.3 ps at most) and misses at every bank in shift (74 to 150 ps); hold met between the levels |
-| `scripts/check_floorplan.tcl`, `scripts/flow_cell_mix.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share | bank pass in CI; cell mix pass on the databases of `full_run3` |
+| `scripts/four_state.sh` | Icarus run of the slice RTL: no control output unknown from each reset's live cycle | pass (`full_run4`, 1816b43) |
+| `scripts/scan_sim.py` | every chain traced in the netlist and shifted in Verilator with the kit's cell models | pass on the databases of `full_run4`: bank 7,625 flops; slice 10 chains |
+| `scripts/flat_timing.tcl` | both levels' netlists and parasitics, each bank copy, func and shift at SS and FF, and the clock at each bank's port registers against the top's (30 ps at most) | fail on the databases of `full_run4`: func SS 8 setup misses, func FF 2; shift passes at SS and FF; the clock table is within 26.5 ps in both modes; hold met between the levels |
+| `scripts/check_floorplan.tcl`, `scripts/flow_cell_mix.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share | bank pass in CI; cell mix pass on the databases of `full_run4` |
 
 ## Documents
 
@@ -121,7 +124,7 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
 - `doc/design_review.rst`: the review findings and later changes, with their fixes and tests.
 - `doc/model.rst`: the protocol models and what they found.
 - `tb/mutants.rst`: the mutants that the testbench caught late or does not catch, with the reasons.
-- `runs/`: the run table, the records of the runs that decided something, the sign-off figures (`signoff.csv`, from `full_run3`) and the layout pictures.
+- `runs/`: the run table, the records of the runs that decided something, the sign-off figures (`signoff.csv`, from `full_run4`) and the layout pictures.
 
 ## Release 1.0
 
@@ -147,8 +150,9 @@ them. None of these files but the bus tables and the pictures is committed.
 
 These changes came after the release. The full run (`full_run`, 1f22af6)
 built the bank's ECO into both levels, `full_run2` (6f23311) the kept
-select copies, the leaf reattachment and the route repair stage, and
-`full_run3` (b14cf82) the west-edge placement blockage. The other
+select copies, the leaf reattachment and the route repair stage,
+`full_run3` (b14cf82) the west-edge placement blockage, and `full_run4`
+(1816b43, resumed in `full_run3`'s clone) the slice's ECO. The other
 figures come from the runs named, each started from an earlier database in
 a build folder of its own.
 
@@ -187,7 +191,7 @@ a build folder of its own.
   `full_run3` the slice routed with 3 violations, none at the edge, and
   its sign-off found no short and no DRC marker.
 - The slice ECO reads an extraction of its own (`slice_eco_route`), which
-  cured its route's conflicts everywhere, but it stays outside the chain.
+  cured its route's conflicts everywhere.
 - The slice ECO gives each clock leaf net with a port register more than
   36 ps before the mean one more tree buffer (`slice_clock_estimate`). The
   placement estimate reads the slice's clock arrivals 81 ps late on
@@ -195,10 +199,27 @@ a build folder of its own.
   distribution than at the west units, so those port registers come early
   once routed. On `full_run2`'s route the buffers took the earliest port
   register from -43.9 to -36.5 ps on the ECO's measure, but the ECO's route
-  stopped twice at pins without access point, so it stays outside the
-  chain. In `full_run3` the port skew passed without it (31.9 ps).
+  stopped twice at pins without access point. In `full_run3` the port
+  skew passed without it (31.9 ps), and in `full_run4` the step found no
+  leaf that early and added no buffer (port skew 41.3 ps).
 - The route repair stage passes the route on unchanged when its reroute
   stops at a pin without access point (b14cf82), as it did in `full_run3`.
+- The slice's ECO is in the chain (`slice_eco_chain`). Every stop at a pin
+  without access point had named a scan enable pin, whose M2 shape the
+  kept scan enable wire lands on away from its access point, so the route
+  repair and the ECO now clear all 232 scan enable nets before their
+  routes, which then ran with no stop. The route repair took `full_run3`'s
+  3 violations to 1. A new ECO step delays the cell input with the most
+  setup slack on each path that misses hold. In `full_run4` hold passes
+  (+1.1 ps at FF, was -17.1 ps), the slew misses fall from 361 to 140 and
+  setup from -259.7 to -247.6 ps, while TNS grows from -54.8 to -61.4 ns
+  and IR drop from 3.88% to 4.26%.
+- In shift mode the flat timing check passes the clock through the clock
+  gates as in func mode (`shift_gate_clock`). The constraints' generated
+  clock on the gate outputs started at 0 ps in the check's timer, about
+  550 ps early, where sign-off's timer traces it through the gate, so the
+  shift clock table had missed at every bank. Shift now passes at SS and
+  FF on `full_run4`.
 - A second bypass sweep at the end of `evict`, in bank 2 with the flow's
   key word in entry 3, catches slice mutant 24 (testbench mutants
   document). The sign-off mutant run of `full_run3` confirms it.
@@ -214,41 +235,44 @@ a build folder of its own.
 
 ## Open
 
-- Slice setup. The fill broadcast into bank 0 misses by 259.7 ps at SS in
-  the sign-off of `full_run3`, with the lookup lanes into banks 3 and 7
-  close behind, and flat timing misses into bank 0 by 293.2 ps and into
-  banks 3 and 7 by 276.3 ps. The top's repeaters take about 690 ps of the lane crossing
-  to bank 3, and the bank's input and hold buffers about 250 ps more, which
-  met hold against the bank's input budgets. The bus plan (section 5.4)
-  finds the lookup lanes, configuration, payload and fill broadcast
-  crossings 177 to 296 ps over their budgets even with the clock in place,
-  so DR-12 stays open. The proposed bank budgets would move the misses
-  into the bank (bus plan, section 5.3), so they are not applied.
-- Slice hold. In `full_run3` up to 34 request inputs miss by up to 17.1
-  ps at FF (4 inputs and 14.4 ps in `full_run2`), because their registers
-  take the clock after the reference pin that the input delays count from.
-  Buffer chains at the register inputs met hold in four trials of the
-  clock-tree stage but cost up to 350 ps of setup (`slice_input_hold`).
-  The slice ECO repairs them on its estimate (+2.0 ps) but is outside the
-  chain.
-- Repair on the routed wires at the slice. The slice's ECO reads its own
-  extraction stage, and its repair reads setup -269.1 ps, hold +2.0 ps and
-  no slew miss on its estimate on `full_run2`'s route. Its route reached
-  1,228 violations after two passes and then stopped at a scan enable pin
-  without access point at the third, twice, with a new pin each time
-  (`slice_clock_estimate`). The router's pin access alone finds an access
-  point for every pin. The 361 slew misses stay, and `scan_out[8]` still
-  meets logic with no buffer.
-- Slice routing. The route of `full_run3` left 3 M4 spacing violations
-  between top nets and the obstruction at the pins of banks 3 and 7. The
-  route repair stage's reroute stopped at a scan enable pin without access
-  point, in its first pass and again after a retry, so the route is passed
-  on as it came.
-- Slice IR drop, 3.88% against 2.25% in `full_run3`, at the mouth of
-  channel 1. M5 pairs at 2.7 um estimated 1.23% in channel 1 but
-  did not route (seventh run), and wider pairs at 5.4 um estimated 1.86%
-  on the same estimate, which read 2.60% where sign-off read 4.23%. No grid
-  that both routes and meets the limit has been found.
+- Slice setup. The fill broadcast into bank 0 misses by 247.6 ps at SS in
+  the sign-off of `full_run4`, with the configuration row into bank 7 and
+  the lookup lanes into bank 3 close behind, and flat timing misses into
+  bank 0 by 279.9 ps and into banks 3 and 7 by 269.1 ps. The top's
+  repeaters take about 690 ps of the lane crossing to bank 3, and the
+  bank's input and hold buffers about 250 ps more, which met hold against
+  the bank's input budgets. The bus plan (section 5.4) finds the lookup
+  lanes, configuration, payload and fill broadcast crossings 177 to 296 ps
+  over their budgets even with the clock in place, so DR-12 stays open.
+  The proposed bank budgets would move the misses into the bank (bus plan,
+  section 5.3), so they are not applied. The ECO's setup repair read TNS
+  -12.9 ns on its estimate, but sign-off reads -61.4 ns after its route
+  (-54.8 ns in `full_run3`); that loss was not traced.
+- Slice slew and ports. 140 pins miss the slew limit at SS after the ECO
+  (361 before), worst 522.7 ps at `wire3837/A`; a second repair round on
+  the ECO's own route was not tried. `scan_out[8]` still meets logic with
+  no buffer.
+- Slice port skew passes by 0.7 ps at SS in `full_run4` (41.3 ps against
+  42), at a header station 2 register whose clock came 10.6 ps earlier
+  than in `full_run3`; why was not read.
+- Slice routing. The route repair of `full_run4` left 1 M4 spacing
+  violation between the top's wire of `oe_data[140]` and the obstruction
+  of bank 7 at its M6 pin on the bank's west edge, which every route of
+  the slice has left.
+- Slice IR drop, 4.26% against 2.25% in `full_run4` (3.88% in
+  `full_run3`), at the mouth of channel 1. M5 pairs at 2.7 um estimated
+  1.23% in channel 1 but did not route (seventh run), and wider pairs at
+  5.4 um estimated 1.86% on the same estimate, which read 2.60% where
+  sign-off read 4.23%. No grid that both routes and meets the limit has
+  been found.
+- Gated registers in shift mode (`shift_gate_clock`). The flow's timer,
+  unlike sign-off's, starts the slice's shift-mode gate clock at 0 ps at
+  the gate and leaves 5,672 of the bank's 7,634 registers unclocked in
+  shift mode, so the flow's own shift-mode steps (the bank's scan hold
+  repair) see only registers without a clock gate. Dropping the case on
+  `test_mode` and the generated clock fixes both on that timer, but the
+  constraints are an input of every stage from placement on, so the change
+  waits for a run of both levels from there.
 - Bank. With the select copies kept, register setup misses by 65.4 ps on
   the `oe_ready` input to the evict data enables (-89.4 ps in `full_run`).
   The outputs miss by 95.6 ps on the tapped fill broadcast and on
@@ -256,9 +280,10 @@ a build folder of its own.
   slew limit, both worse than in `full_run`. The wire estimate reads the
   bank's global route 31 ps optimistic on average (`rc_correlation`,
   target 20 ps).
-- Flat timing fails in func on the setup misses above, and in shift on
-  its clock table at every bank (74 to 150 ps). The func clock table passes
-  in `full_run3` (22.3 ps at bank 7, 40 ps in `full_run2`).
+- Flat timing fails in func on the setup misses above (8 groups at SS, 2
+  at FF in `full_run4`); into banks 2 and 6 it reads about 100 ps worse
+  than in `full_run3`, for a cause not read. Shift passes at SS and FF, and
+  the clock table is within 26.5 ps in both modes.
 - Later RTL changes. After the freeze at ce2d12f: a3abfc0 starts the bank's
   assertions after eight cycles of reset (gate simulation), 3225d77 and
   1788e0d copy the pending-key and bypass selects (LC-7, LC-8, bank setup),
