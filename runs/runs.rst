@@ -121,6 +121,7 @@ Run                       Level  Stage         WNS (ps)            TNS (ps)     
 ``slice_eco_chain``       slice  ECO           -247.8 (estimate)   -12,871       +2.9       n/a        3          n/a
 ``shift_gate_clock``      slice  final         n/a                 n/a           n/a        n/a        n/a        n/a
 ``full_run4``             slice  final         -247.6              -61,350       +1.1       n/a        1          9,342
+``slice_eco_round2``      slice  ECO           -279.7              -65,494       +7.3       n/a        15         n/a
 ========================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -223,3 +224,7 @@ in full_run3's clone at 1816b43, which rebuilt the slice from its route
 repair on; its hold is the worst of all corners and modes (func at FF),
 and its DRC figure is the ECO route's count. Its bank and its slice stages
 up to the detailed route are full_run3's.
+
+The ``slice_eco_round2`` row is the flow's own timing of a second ECO
+round's route on its own extraction, one SPEF for SS and FF (8 threads,
+from full_run4's ECO route), not a sign-off figure.

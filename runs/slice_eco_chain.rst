@@ -124,8 +124,8 @@ point, and the local cause was not read.
 6 Not done
 ==========
 
-- A second repair round on the ECO's own route, for the slew misses that
-  its route left, was not tried.
+- A second repair round on the ECO's own route was run after full_run4
+  and made setup, slew and routing worse once routed (slice_eco_round2).
 - The setup repair's loss from estimate to route was not traced.
 - The remaining violation at bank 7's pin is on a wire to an M6 pin at
   the bank's west edge; its fix in the bank's pin access or obstruction

@@ -249,9 +249,11 @@ a build folder of its own.
   -12.9 ns on its estimate, but sign-off reads -61.4 ns after its route
   (-54.8 ns in `full_run3`); that loss was not traced.
 - Slice slew and ports. 140 pins miss the slew limit at SS after the ECO
-  (361 before), worst 522.7 ps at `wire3837/A`; a second repair round on
-  the ECO's own route was not tried. `scan_out[8]` still meets logic with
-  no buffer.
+  (361 before), worst 522.7 ps at `wire3837/A`. A second ECO round on the
+  ECO's own route made setup, TNS, slew and routing worse once routed
+  (`slice_eco_round2`), so it is not in the chain; the ECO's estimate of
+  the nets it edits reads TNS about 50 ns better than their route.
+  `scan_out[8]` still meets logic with no buffer.
 - Slice port skew passes by 0.7 ps at SS in `full_run4` (41.3 ps against
   42), at a header station 2 register whose clock came 10.6 ps earlier
   than in `full_run3`; why was not read.
