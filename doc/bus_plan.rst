@@ -129,11 +129,13 @@ same way in their own directions. The inputs that the row ends leave unused
 are tied to 0 at the top.
 
 Each feedthrough leaves the bank on the track and layer on which it enters.
-In the bank of its ECO the header and both chains stand on M6 over the SRAM
-wall, from 88.2 to 174.9 um in the bank's frame, and the response links, the
-shift buses, the fill broadcast, the configuration and the payload on M4 and
-M6 in the logic band, from 17.2 to 53.6 um. The own records leave the west
-edge above them, up to 88.1 um. The pins of each bus and their tracks are
+The header and most of both chains stand on M6 over the SRAM wall, up to
+174.9 um in the bank's frame. The logic band holds the rest on M4 and M6,
+from the central channel up: the payload, configuration and fill broadcast
+(2.2 to 14.4 um), where the slice's copies of their registers stand at
+channel 2's mouth, then 200 chain crossings moved off the wall's foot, the
+response links and shift buses (29.1 to 53.6 um), and the own records (53.7
+to 88.1 um). The pins of each bus and their tracks are
 listed in the document "Mykonos-FSC slice: buses as built", section 3.
 
 4 Track supply and demand

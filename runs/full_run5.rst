@@ -60,5 +60,11 @@ the wires, not the cells, are the likelier cause. The router's report,
 which would place the violations, is written only at the end of the stage,
 so this was not confirmed.
 
+The global route that the detailed route started from had ended with 4,017
+gcell edges of overflow, beside and in channel 2, which was missed at the
+time. The copies' wires climbed about 45 um of channel 2 to their pins
+beside the evict station's. The ``slice_foot`` record gives the cause and
+the new pin plan.
+
 The run was stopped during the detailed route's thirteenth pass, so it
 gave no sign-off figure for the slice.

@@ -125,11 +125,15 @@ Run                       Level  Stage         WNS (ps)            TNS (ps)     
 ``slice_copies``          slice  global route  -249.6 (layers)     -9,658        -18.1      0          n/a        n/a
 ``slice_copies``          slice  placement     -55.7               -3,175        n/a        n/a        n/a        8,891
 ``slice_copies``          slice  clock tree    -64.0               -3,167        -121.6     n/a        n/a        9,622
-``slice_copies``          slice  global route  -176.1              -7,978        -66.7      0          n/a        9,681
+``slice_copies``          slice  global route  -176.1              -7,978        -66.7      4,017      n/a        9,681
 ``full_run5``             slice  route         n/a                 n/a           n/a        n/a        3,810      n/a
 ``bank_budgets``          bank   global route  -26.9               -1,811        +0.1       0          n/a        n/a
 ``bank_budgets``          bank   final         -59.3, outputs      -11,969       +4.1       n/a        0          n/a
                                                -52.9
+``slice_foot``            slice  global route  n/a (aligned)       n/a           n/a        32,376     n/a        n/a
+``slice_foot``            slice  placement     -75.3               -8,486        n/a        n/a        n/a        8,873
+``slice_foot``            slice  clock tree    -47.8               -2,827        -105.8     n/a        n/a        9,557
+``slice_foot``            slice  global route  -29.7               -131          -82.5      0          n/a        9,602
 ========================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -248,6 +252,15 @@ The ``bank_budgets`` rows build the bank from synthesis with the new ready
 and tapped budgets (8 threads on 6 cores). The global-route row is the
 flow's report, the final row the trial's sign-off run, with the flow's
 final TNS.
+
+The ``slice_copies`` global-route row gave no overflow until the
+``slice_foot`` record, which found 4,017 gcell edges in the stage's log.
+
+The ``slice_foot`` rows are the flow's own reports at 8 threads. The first
+is the global route alone after the channel cells were aligned with their
+pins, a change that was dropped. The others run the slice from its
+floorplan with the copy pins at the foot of the bank's logic band, on the
+``bank_budgets`` trial's views with the abstract's pins moved.
 
 The ``full_run5`` row is the router's count after the twelfth pass of the
 slice's detailed route in ``make signoff`` at a383b8a, which was stopped

@@ -88,6 +88,8 @@ request inputs of both ingress units (-171.4 and -161.7 ps) and the evict
 port (-133.2 ps). Hold reads -66.7 ps at SS on a request input
 (``full_run3``: -16.4 ps at FF). The
 stage took 44 min against 10.1, 9.6 min of it in the first global route.
+That route ended with 4,017 gcell edges of overflow beside and in channel
+2, which this record first missed (``slice_foot``).
 
 4 What remains
 ==============

@@ -113,13 +113,20 @@ set own_miss  [concat [list [list om_valid ""] [list om_ready ""]] [bus_slots om
 set own_evict [concat [list [list oe_valid ""] [list oe_ready ""]] [bus_slots oe_data "" 188]]
 set logic_groups [concat \
     $own_miss $own_evict \
-    [bus_slots pl_w pl_e 100] \
-    [bus_slots cf_w cf_e 33] \
-    [list [list fb_w_valid fb_e_valid]] [bus_slots fb_w_data fb_e_data 71] \
     [bus_slots ed_w ed_e 4 3 4] \
     [bus_slots fc_w fc_e 4 3 4] \
     [bus_slots rc_w rc_e 8 8 6] \
     [bus_slots rl_w rl_e 400 400 300]]
+
+# The payload, configuration and fill pins take the foot of the band, next
+# to the central channel, where the slice's copies of those registers stand
+# in channel 2. Higher in the band, the copies' wires climbed about 45 um of
+# the 10.5 um channel beside the evict station's, and the slice's global
+# route overflowed 4,017 gcell edges there (slice_foot).
+set foot_groups [concat \
+    [list [list fb_w_valid fb_e_valid]] [bus_slots fb_w_data fb_e_data 71] \
+    [bus_slots cf_w cf_e 33] \
+    [bus_slots pl_w pl_e 100]]
 
 # ----------------------------------------------------------------------------
 # West and east edges
@@ -156,24 +163,29 @@ set band_slots [lsort -integer -decreasing -index 1 [concat \
 # router moved a quarter of the wall's crossings into the band, most of them
 # from its lower third, where the pin channels' nets turn down into the
 # band. The lowest wall slots stay empty, and their crossings take the free
-# slots at the foot of the band. The logic groups keep their slots.
+# band slots below the other logic groups, above the foot groups.
 set wall_freed 200
 set wall_count [llength $wall_slots]
 set pass_count [llength $pass_groups]
 set logic_count [llength $logic_groups]
+set foot_count [llength $foot_groups]
 set spill [expr {max(0, $pass_count - $wall_count)}]
-if {$spill + $logic_count + $wall_freed > [llength $band_slots]} {
-    error "pins.tcl: [expr {$spill + $logic_count + $wall_freed}] band slots wanted,\
+if {$spill + $logic_count + $wall_freed + $foot_count > [llength $band_slots]} {
+    error "pins.tcl: [expr {$spill + $logic_count + $wall_freed + $foot_count}] band slots wanted,\
         [llength $band_slots] free"
 }
 set pass_slots [concat \
     [lrange $wall_slots 0 [expr {$wall_count - $wall_freed - 1}]] \
     [lrange $band_slots [expr {$spill + $logic_count}] [expr {$spill + $logic_count + $wall_freed - 1}]] \
     [lrange $band_slots 0 [expr {$spill - 1}]]]
-set logic_slots [lrange $band_slots $spill [expr {$spill + $logic_count - 1}]]
+set logic_slots [concat \
+    [lrange $band_slots $spill [expr {$spill + $logic_count - 1}]] \
+    [lrange $band_slots end-[expr {$foot_count - 1}] end]]
+set logic_groups [concat $logic_groups $foot_groups]
+set logic_count [llength $logic_groups]
 puts "pins.tcl: [expr {$pass_count + $logic_count}] west and east slots of\
     [expr {$wall_count + [llength $band_slots]}] ([expr {$wall_count - $wall_freed}] over the wall,\
-    $wall_freed crossings moved to the foot of the band)"
+    $wall_freed crossings moved into the band)"
 
 proc place_edge_pin {name layer_name x y} {
     set width [expr {double([[$::tech findLayer $layer_name] getWidth]) / $::units}]
