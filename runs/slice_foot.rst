@@ -97,6 +97,38 @@ repair are a request key input into the ingress target register (-29.7 ps)
 and a response of bank 3 into the crossbar (-28.9 ps). Its worst hold
 (-82.5 ps at SS) is again on a request input.
 
+The trial's detailed route (8 threads) counted the router violations after
+each pass as listed below, beside ``full_run5`` (the ``slice_copies``
+global route) and ``full_run3`` (no copies).
+
+=====  ==============  ==============  ==============
+Pass   This trial      ``full_run5``   ``full_run3``
+=====  ==============  ==============  ==============
+0      28,586          46,993          32,948
+1      7,569           14,800          8,625
+2      6,417           12,196          7,669
+3      656             6,329           414
+4      206             5,361           103
+5      103             5,174           47
+6      98              4,927           42
+8      89              4,649           5
+11     12              3,810           3
+16     3               stopped         n/a
+=====  ==============  ==============  ==============
+
+The route ended after 17 passes with 3 violations, at the west edges of
+banks 0 and 1 (two M2 and M4 spacings at bank 0's foot, one M6 short at
+bank 1), which the route repair stage is there to clear. It took 1 h 57 min
+(``full_run3``: 1 h 7 min, 3 violations left) and laid 1,043,578 um of wire
+(970,760 um). The first pass took 25 min against 42 in ``full_run5``.
+
+The bank was built from its pins stage with the new plan (4 threads, from
+the ``bank_budgets`` trial's databases). Its global route read -39.0 ps
+and TNS -1.98 ns after repair, with no overflow, against -26.9 ps and
+-1.81 ns for the ``bank_budgets`` trial at 8 threads. Its detailed route
+counted 35,111, 11,806, 10,140, 1,981 and 1,040 violations after the first
+five passes, against 33,984, 11,032, 9,493, 1,221 and 442.
+
 4 Not checked
 =============
 

@@ -32,7 +32,11 @@ and cause.
   cell-mix checks pass on the run's databases. Flat timing fails in func
   at SS (8 setup groups, into bank 0 -279.9 ps) and FF (2), and passes in
   shift at SS and FF. Its clock table is within 26.5 ps in both modes.
-- Since that run only documents and run records have changed.
+- Since that run the payload, configuration and fill registers have
+  copies in channel 2, the slice's global routes assign layers by
+  resistance, the bank's ready and tapped budgets changed and the bank's
+  copy pins moved to the foot of its logic band. No `make signoff` has
+  built them all yet.
 
 RTL is frozen at ce2d12f, with the later changes listed under Open. The
 figures of the slice rest on the typical-only SRAM views, derated by 10%, so
@@ -232,6 +236,14 @@ a build folder of its own.
   bank's ready and tapped budgets follow (3c8ac6b, `bank_budgets`). The
   areas file that sets the bank outline now holds only the end regions
   (a383b8a), so units moved between channels leave the bank alone.
+- The bank's payload, configuration and fill pins stand at the foot of
+  its logic band, next to the central channel, where the slice's copies
+  stand at channel 2's mouth (`slice_foot`). With the pins in the middle
+  of the band, the copies' wires climbed channel 2 beside the evict
+  station's and the slice's global route overflowed 4,017 gcell edges
+  there, which is why `full_run5` did not converge. A slice trial with the
+  new pins routed globally with no overflow at -29.7 ps and -0.13 ns after
+  repair, and its detailed route ended with 3 violations.
 - A second bypass sweep at the end of `evict`, in bank 2 with the flow's
   key word in entry 3, catches slice mutant 24 (testbench mutants
   document). The sign-off mutant run of `full_run3` confirms it.
@@ -250,29 +262,17 @@ a build folder of its own.
 - Slice setup. The fill broadcast into bank 0 misses by 247.6 ps at SS in
   the sign-off of `full_run4`, with the configuration row into bank 7 and
   the lookup lanes into bank 3 close behind, and flat timing misses into
-  bank 0 by 279.9 ps and into banks 3 and 7 by 269.1 ps. Since 396094e the
-  tapped broadcasts have copies in channel 2 (LC-9) and the slice's global
-  route assigns layers by resistance. From synthesis to global route on
-  `full_run3`'s bank views they took the slice from -259.3 to -176.1 ps and
-  from -13.9 to -8.0 ns, with no path into a bank among the misses
-  (`slice_copies`). The worst are now the payload copy's input (-176.1 ps,
-  through the ingress unit's 181-bit head select and about 350 um of wire)
-  and the request inputs (-171.4 ps), whose registers the west clock tree
-  spreads over about 140 ps, so the hold cells that one register needs
-  cost another's setup. No run has yet taken the change through routing
-  and sign-off (see `full_run5` below). The ECO's setup repair read TNS
-  -12.9 ns on its estimate, but sign-off reads -61.4 ns after its route
-  (-54.8 ns in `full_run3`); that loss was not traced.
-- Slice routing with the copies. `full_run5` (a383b8a) took the slice
-  from those global routes into detailed routing, where the router stood
-  at 47,000 violations after its first pass and 3,810 after its twelfth
-  (`full_run3`: 32,900 and then 5 after the ninth), and the run was
-  stopped there. A detailed route of `full_run3`'s design with layer
-  assignment by resistance alone ended its first two passes within 10% of
-  `full_run3`'s, so the router pays for the copies in channel 2, whose
-  310 flops and their wires stand in 10.53 um between the central channel
-  and the pins of columns 1 and 2. Where its violations stand was not read,
-  because the router writes them only at the end of the stage.
+  bank 0 by 279.9 ps and into banks 3 and 7 by 269.1 ps. With the copies
+  of LC-9, layer assignment by resistance and the copy pins at the foot of
+  the bank's band, a slice trial on the `bank_budgets` views (pins moved in
+  the abstract, arcs not rebuilt) read -29.7 ps and -0.13 ns after the
+  global route's repair, on a request key input and a bank 3 response, and
+  its detailed route ended with 3 violations at bank edges (`slice_foot`).
+  Its hold read -82.5 ps at SS on a request input, whose registers the
+  west clock tree spreads over about 140 ps (`slice_copies`). No run has
+  taken these changes through the ECO and sign-off. The ECO's setup repair
+  read TNS -12.9 ns on its estimate in `full_run4`, but sign-off read
+  -61.4 ns after its route; that loss was not traced.
 - Slice slew and ports. 140 pins miss the slew limit at SS after the ECO
   (361 before), worst 522.7 ps at `wire3837/A`. A second ECO round on the
   ECO's own route made setup, TNS, slew and routing worse once routed
@@ -304,7 +304,13 @@ a build folder of its own.
   old budgets, which a later run of that check alone passed. Its tapped crossings still take up to about 267 ps
   against 225. No full run has used it yet. The wire estimate reads the
   bank's global route 31 ps optimistic on average (`rc_correlation`,
-  target 20 ps).
+  target 20 ps). The register misses start at one compare fan-out whose
+  route extracts at 51 ohm/um where the estimate takes about 28, and the
+  output misses at feedthroughs with one buffer at each pin
+  (`bank_crossings`). A fitted estimate with slew margins, later
+  `selected_state` leaves and mid-bank repeaters read -20.8 ps and -0.23
+  ns at global route, but the repeaters stand on the band's most crowded
+  spot and the route did not converge, so none of it is in the flow.
 - Flat timing fails in func on the setup misses above (8 groups at SS, 2
   at FF in `full_run4`); into banks 2 and 6 it reads about 100 ps worse
   than in `full_run3`, for a cause not read. Shift passes at SS and FF, and
