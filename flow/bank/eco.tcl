@@ -75,7 +75,7 @@ global_route -start_incremental
 set setup_margin 10
 set hold_margin  8
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 
 # Functional and shift hold in one pass. With scan_en and test_mode free,
@@ -117,8 +117,9 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # Only the nets of new, resized or moved cells and of rewired pins lose
-# their wires. Every other net keeps its detailed route.
-global_route -end_incremental
+# their wires. Every other net keeps its detailed route. The new guides
+# assign layers by resistance, as the bank's global route does.
+global_route -end_incremental -resistance_aware
 
 set edited_cells 0
 set edited_nets [dict create]

@@ -91,7 +91,10 @@ report_tns -digits 1
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 source $flow_dir/bank/feedthrough.tcl
-repair_design
+
+# The slew margin covers routed trees that extract slower than their Steiner
+# estimate, such as the key compare's fanout under the SRAM wall.
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 

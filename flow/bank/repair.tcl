@@ -26,7 +26,7 @@ report_tns -digits 1
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100 -verbose

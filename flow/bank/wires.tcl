@@ -21,8 +21,13 @@ set_layer_rc -layer M6 -resistance 0.01188 -capacitance 0.2146
 # Placement estimate
 # ----------------------------------------------------------------------------
 
-# The bank's long wires are the edge-to-edge buses, whose pins stand on M4
-# and M6, so the estimate uses the layers they route on: M4 and M6 across,
-# M3 and M5 up. Short wires hardly change, since their delay is the driver's.
-set_wire_rc -signal -layers {M3 M4 M5 M6}
-set_wire_rc -clock -layer M5
+# Figures per um of Steiner length, fitted on the routed bank's extraction
+# (wire RC estimates against extraction, section 3), so they carry detours
+# and vias. Vertical wires extract at about 51 ohm/um, nearly twice an
+# average of the M3 and M5 layer values. With that average the repair saw
+# the long trees of the key compare as fast, and their loads reached 450 ps
+# of slew once routed (read_key[74] into u_lookup, -59.3 ps at SS).
+set_wire_rc -signal -h_resistance 2.086E-02 -h_capacitance 0.2248 \
+                    -v_resistance 5.117E-02 -v_capacitance 0.1934
+set_wire_rc -clock  -h_resistance 4.331E-02 -h_capacitance 0.2139 \
+                    -v_resistance 4.239E-02 -v_capacitance 0.1611
