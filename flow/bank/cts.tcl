@@ -169,6 +169,48 @@ foreach entry $sram_clocks {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Late clock for the selected state
+# ----------------------------------------------------------------------------
+
+# The lookup's selected state registers take the SRAM read, the key compare
+# and the way select in one cycle, and their tree reached them 28 ps before
+# the read_key registers and 41 ps before the SRAMs, while their own paths
+# onward keep more than 150 ps. Each leaf that clocks them therefore feeds
+# them through one more buffer, about 15 ps later.
+set late_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set late_groups [dict create]
+foreach inst [$block getInsts] {
+    if {![string match {u_lookup/selected_state*} [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    dict lappend late_groups [[$clock_pin getNet] getName] $clock_pin
+}
+set index 0
+dict for {net_name pins} $late_groups {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $late_master clkbuf_late_$index]
+    set late_net [odb::dbNet_create $block net_clkbuf_late_$index]
+    $late_net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm Y] connect $late_net
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $late_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+global_connect
+puts "cts.tcl: $index late leaves for the selected state registers"
+
+# ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
 
