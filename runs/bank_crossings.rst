@@ -54,8 +54,10 @@ extraction, because the delay is the wire's and grows with its square.
 2 Changes
 =========
 
-The changes tried are listed in the following table. None of them is in
-the flow, because no trial has yet routed with them (section 3).
+The changes tried are listed in the following table. The fitted estimate,
+the slew margins, the ECO's guides and the late ``selected_state`` leaves
+are in the flow (trial C in section 3). The mid-bank repeaters and the
+SLVT crossings are not, because no trial routed with them.
 
 =================================================  ================
 Change                                             Script
@@ -126,13 +128,34 @@ because it would not have finished in the time set for the trial. After
 its sixth pass 1,219 of its 1,583 violations stood at x 70 to 90 um and y
 10 to 40 um, and 262 more at x 80 to 90 um and y 70 to 80 um.
 
+Trial C took the fitted estimate, the slew margins, the ECO's guides and
+the late leaves without the repeaters and the SLVT crossings, on the bank
+with its copy pins at the foot of the band (``slice_foot``), from that
+bank's scan-stitched database at 6 threads. The bank with the foot pins
+alone, at 4 threads, is beside it. Both figures are the flow's own report.
+
+==============================================  =============  =============
+Item, global route at SS                        Foot pins      Trial C
+==============================================  =============  =============
+Worst setup slack (ps)                          -39.0          -12.1
+Total negative slack (ns)                       -1.98          -0.52
+Hold, worst at SS and FF (ps)                   -2.4           -13.2
+Overflow                                        0              0
+==============================================  =============  =============
+
+Trial C's detailed route counted 34,194, 11,045, 9,311 and 1,126
+violations after its first four passes, against the baseline's 33,984,
+11,032, 9,493 and 1,221. It was still running when this record was
+written, so its end, the ECO rounds and sign-off were not read.
+
 4 Not run or open
 =================
 
 - Trial B's detailed route was still converging when the run was stopped
-  (section 3 gives its last count). So no routed, extracted or signed-off
-  figure exists for these changes, and the ECO rounds, fill, final views
-  and sign-off were not run on them.
+  (section 3 gives its last count), and trial C's was followed only to its
+  fourth pass. So no routed, extracted or signed-off figure exists for
+  these changes, and the ECO rounds, fill, final views and sign-off were
+  not run on them.
 - The middle of the band (x 70 to 90 um, y 10 to 40 um) held 142 of the
   baseline route's 273 violations after its fifth pass as well, so the
   mid-bank repeaters stand on the bank's most crowded spot. Moving them

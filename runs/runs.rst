@@ -131,6 +131,7 @@ Run                       Level  Stage         WNS (ps)            TNS (ps)     
 ``bank_budgets``          bank   final         -59.3, outputs      -11,969       +4.1       n/a        0          n/a
                                                -52.9
 ``bank_crossings``        bank   global route  -20.8               -231          -13.3      0          n/a        8,106
+``bank_crossings``        bank   global route  -12.1               -518          -13.2      0          n/a        n/a
 ``slice_foot``            slice  global route  n/a (aligned)       n/a           n/a        32,376     n/a        n/a
 ``slice_foot``            slice  placement     -75.3               -8,486        n/a        n/a        n/a        8,873
 ``slice_foot``            slice  clock tree    -47.8               -2,827        -105.8     n/a        n/a        9,557
@@ -254,10 +255,12 @@ and tapped budgets (8 threads on 6 cores). The global-route row is the
 flow's report, the final row the trial's sign-off run, with the flow's
 final TNS.
 
-The ``bank_crossings`` row is trial B of that record, the flow's report at
-6 threads, with mid-bank feedthrough repeaters, the fitted wire estimate,
-slew margins and late ``selected_state`` leaves. Its detailed route did not
-converge in the time set and was stopped.
+The first ``bank_crossings`` row is trial B of that record, the flow's
+report at 6 threads, with mid-bank feedthrough repeaters, the fitted wire
+estimate, slew margins and late ``selected_state`` leaves. Its detailed
+route did not converge in the time set and was stopped. The second is
+trial C, the same without the repeaters and SLVT crossings, on the bank
+with the foot pins.
 
 The ``slice_copies`` global-route row gave no overflow until the
 ``slice_foot`` record, which found 4,017 gcell edges in the stage's log.

@@ -127,7 +127,11 @@ the ``bank_budgets`` trial's databases). Its global route read -39.0 ps
 and TNS -1.98 ns after repair, with no overflow, against -26.9 ps and
 -1.81 ns for the ``bank_budgets`` trial at 8 threads. Its detailed route
 counted 35,111, 11,806, 10,140, 1,981 and 1,040 violations after the first
-five passes, against 33,984, 11,032, 9,493, 1,221 and 442.
+five passes, against 33,984, 11,032, 9,493, 1,221 and 442, and ended with
+none after 28 passes. Its ECO on the route's extraction took the bank from -48.8 ps and
+-12.24 ns to -44.3 ps and -7.62 ns (``bank_budgets``: -63.1 ps and -12.11
+ns to -52.8 ps and -7.72 ns). Its ECO route was stopped in its sixth pass
+(375 violations), so the bank's final figures were not read.
 
 4 Not checked
 =============

@@ -310,7 +310,11 @@ a build folder of its own.
   (`bank_crossings`). A fitted estimate with slew margins, later
   `selected_state` leaves and mid-bank repeaters read -20.8 ps and -0.23
   ns at global route, but the repeaters stand on the band's most crowded
-  spot and the route did not converge, so none of it is in the flow.
+  spot and the route did not converge. The estimate, the margins and the
+  late leaves without the repeaters, on the bank with the foot pins, read
+  -12.1 ps and -0.52 ns at global route and routed like the baseline for
+  four passes, so they are in the flow (0d74c48, dc454fd). Their ECO and
+  sign-off figures were not read.
 - Flat timing fails in func on the setup misses above (8 groups at SS, 2
   at FF in `full_run4`); into banks 2 and 6 it reads about 100 ps worse
   than in `full_run3`, for a cause not read. Shift passes at SS and FF, and
