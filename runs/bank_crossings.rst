@@ -145,17 +145,21 @@ Overflow                                        0              0
 
 Trial C's detailed route counted 34,194, 11,045, 9,311 and 1,126
 violations after its first four passes, against the baseline's 33,984,
-11,032, 9,493 and 1,221. It was still running when this record was
-written, so its end, the ECO rounds and sign-off were not read.
+11,032, 9,493 and 1,221, and ended with none after 13 passes (baseline 22)
+in 56 minutes. On the route's extraction it read -46.5 ps and -9.88 ns
+(foot pins alone -48.8 ps and -12.24 ns, baseline -63.1 ps and -12.11 ns),
+so the global route still read it about 34 ps optimistic. The first ECO
+took it to -43.0 ps and -7.61 ns on its own estimate (foot pins alone
+-44.3 ps and -7.62 ns). The ECO route, the second ECO round and sign-off
+were not run.
 
 4 Not run or open
 =================
 
 - Trial B's detailed route was still converging when the run was stopped
-  (section 3 gives its last count), and trial C's was followed only to its
-  fourth pass. So no routed, extracted or signed-off figure exists for
-  these changes, and the ECO rounds, fill, final views and sign-off were
-  not run on them.
+  (section 3 gives its last count). Trial C routed and ran its first ECO,
+  but its ECO route, second round, fill, final views and sign-off were not
+  run, so no signed-off figure exists for these changes.
 - The middle of the band (x 70 to 90 um, y 10 to 40 um) held 142 of the
   baseline route's 273 violations after its fifth pass as well, so the
   mid-bank repeaters stand on the bank's most crowded spot. Moving them

@@ -312,9 +312,11 @@ a build folder of its own.
   ns at global route, but the repeaters stand on the band's most crowded
   spot and the route did not converge. The estimate, the margins and the
   late leaves without the repeaters, on the bank with the foot pins, read
-  -12.1 ps and -0.52 ns at global route and routed like the baseline for
-  four passes, so they are in the flow (0d74c48, dc454fd). Their ECO and
-  sign-off figures were not read.
+  -12.1 ps and -0.52 ns at global route and routed to no violation in 13
+  passes, so they are in the flow (0d74c48, dc454fd). On the route's
+  extraction that bank read -46.5 ps (foot pins alone -48.8 ps), so the
+  global route still reads the bank about 34 ps optimistic, and its first
+  ECO reached -43.0 ps on its own estimate. Its sign-off was not run.
 - Flat timing fails in func on the setup misses above (8 groups at SS, 2
   at FF in `full_run4`); into banks 2 and 6 it reads about 100 ps worse
   than in `full_run3`, for a cause not read. Shift passes at SS and FF, and
