@@ -137,6 +137,14 @@ LC-9   The payload, configuration and fill         serious   The payload registe
                                                              an instance of the kept register module,
                                                              and the slice's floorplan check counts its
                                                              flops
+LC-10  With ``CTRL.age_en`` 1, 1 to 2% of          serious   The own slot comes 64 cycles after the      ``latency``, ``aging``,
+       isolated hits took 11 to 13 cycles. The               last scan that took effect, and no          ``workload``, ``random``
+       own slot fell every 64 cycles, often right            free-slot scan starts in its last three
+       behind a free-slot scan whose key-buffer              cycles. A lookup of a free-slot scan's set
+       room held every op for one or two cycles,             cancels the scan instead of waiting for
+       and a lookup of the set that a scan had               it, and the evict compare sees records in
+       just read waited for its resolve stage                staging, so a lookup no longer waits for
+       (three cycles)                                        them
 =====  ==========================================  ========  ==========================================  ==========================
 
 5 Review of the later changes
@@ -167,6 +175,8 @@ shift) found no difference at the pins or the tapped bank inputs. LC-9
 held in every case. The review found that the bus report would stop on the
 outputs that the copies leave unread, and a sentence of the specification
 that gave the payload a copy in every row, and both were corrected.
+
+LC-10 has had no review of its own.
 
 The faults found in all the later changes are listed in the following
 table.

@@ -307,8 +307,8 @@ A key word holds the valid bit in bit 127, the insertion age (time base bits
 The SRAMs have one port. In each cycle the bank either reads one set in all
 eight SRAMs (a read op) or drains the pending-write buffer, in which case each
 SRAM can take one write at its own set. The read ops, in priority order, are
-the scanner's own slot (one in every 64 cycles), a replay, a fill, a lookup and
-a scan in a free slot. A cycle without a read op drains.
+the scanner's own slot (after 64 cycles without a scan), a replay, a fill, a
+lookup and a scan in a free slot. A cycle without a read op drains.
 
 The op of each cycle is chosen in the cycle before and held in registers, so
 the SRAM address and enables come from registers through a two-level select.
@@ -322,7 +322,11 @@ lacks a resource still takes its SRAM slot, so that cycle drains nothing.
 
 An op is held at issue while its set equals that of a read op in cycle 4 or
 5. Each op therefore sees every effect of every earlier op of its set, and
-the pending writes need only be compared at issue. An op is also held until it
+the pending writes need only be compared at issue. A scan in a free slot is
+the exception, because it gives way to lookups. It is cancelled by a lookup
+of its set that issues while the scan is in cycle 4 or 5, or that waits at
+the queue head or in a lane register while the scan is in cycle 5. A
+cancelled scan takes no effect, and the scanner reads the set again. An op is also held until it
 has every resource it may use: a response credit for its port (lookup and
 replay), room in the pending-write buffer for its largest write count (one for
 a lookup or replay, two for a fill, four for a scan), a free miss entry and two
@@ -400,8 +404,11 @@ lookup of a key in the table parks in a ``WAIT_EVICT`` entry.
 
 The aging scanner walks the 256 sets. A scan reads a set and evicts every
 valid way that is not held by a ``FILLED`` entry and whose idle time exceeds
-``TIMEOUT``, writing its key word with valid 0. With its own slot in every 64
-cycles, a pass takes at most 16,384 cycles while the evict path accepts.
+``TIMEOUT``, writing its key word with valid 0. The own slot comes 64 cycles
+after the issue of the last scan that took effect, and no scan starts in a
+free slot in the last three of those cycles, so that none holds room in the
+pending-write buffer when the own slot comes. A pass therefore takes at most
+16,384 cycles while the evict path accepts.
 
 4.7 Pending writes
 ------------------

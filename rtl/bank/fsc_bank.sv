@@ -199,19 +199,27 @@ module fsc_bank #(
     logic [7:0]     scan_set;
     logic           scan_force;
     logic           scan_force_next;
+    logic           scan_early;
     logic           issue_scan;
+    logic           issue_scan_forced;
+    logic           scan_commit_free;
+    logic           scan_cancel;
 
     fsc_bank_scan u_scan (
-        .clk             (clk),
-        .rst             (reset),
-        .init_busy       (init_busy),
-        .init_set        (init_set),
-        .ready           (ready),
-        .age_enable      (age_enable),
-        .scan_issue      (issue_scan),
-        .scan_set        (scan_set),
-        .scan_force      (scan_force),
-        .scan_force_next (scan_force_next)
+        .clk               (clk),
+        .rst               (reset),
+        .init_busy         (init_busy),
+        .init_set          (init_set),
+        .ready             (ready),
+        .age_enable        (age_enable),
+        .scan_issue        (issue_scan),
+        .scan_issue_forced (issue_scan_forced),
+        .scan_commit_free  (scan_commit_free),
+        .scan_cancel       (scan_cancel),
+        .scan_set          (scan_set),
+        .scan_early        (scan_early),
+        .scan_force        (scan_force),
+        .scan_force_next   (scan_force_next)
     );
 
     logic           fill_valid;
@@ -254,12 +262,14 @@ module fsc_bank #(
     logic           read_replay;
     logic           read_fill;
     logic           read_scan;
+    logic           read_scan_free;
     logic [7:0]     read_set;
     logic           resolve_valid;
     logic           resolve_lookup;
     logic           resolve_replay;
     logic           resolve_fill;
     logic           resolve_scan;
+    logic           resolve_scan_free;
     logic [7:0]     resolve_set;
 
     logic [2:0]     key_avail;
@@ -291,6 +301,7 @@ module fsc_bank #(
     // its own cycle. A lane request that fails the check still reads the
     // SRAMs, and that slot is lost for drains.
     logic           own_scan;
+    logic           own_scan_forced;
     logic           own_replay;
     logic           own_lane;
     logic           own_lane_scan;
@@ -307,6 +318,7 @@ module fsc_bank #(
     logic           issue_lane0;
     logic           issue_lane1;
     logic           issue_lookup;
+    logic           issue_scan_free;
     logic           issue;
     logic           sram_read;
     logic [7:0]     read_address;
@@ -316,9 +328,11 @@ module fsc_bank #(
     logic [2:0]     issue_state_need;
     logic [2:0]     issue_evict_need;
 
-    // Set of a read op in cycle 4 or 5, or of evicts still being staged
+    // Set of a read op in cycle 4 or 5. A scan in a free slot does not count,
+    // because a lookup of its set cancels it instead, and evicts in staging do
+    // not, because the evict compare sees them.
     function automatic logic set_busy(input logic [7:0] set);
-        set_busy = (read_valid && read_set == set) || (resolve_valid && resolve_set == set) || (staging_busy && staging_set == set);
+        set_busy = (read_valid && !read_scan_free && read_set == set) || (resolve_valid && !resolve_scan_free && resolve_set == set);
     endfunction
 
     assign lane0_set    = lane0_data[127:120];
@@ -337,6 +351,8 @@ module fsc_bank #(
     // Issue
     assign issue_lookup = own_head || issue_lane0 || issue_lane1;
     assign issue_scan   = own_scan || (own_lane && own_lane_scan && !lane_present);
+    assign issue_scan_forced = own_scan && own_scan_forced;
+    assign issue_scan_free   = issue_scan && !own_scan_forced;
     assign issue        = issue_lookup || issue_scan || own_replay || own_fill;
     assign sram_read    = own_scan || own_replay || own_fill || own_head || (own_lane && (lane_present || own_lane_scan));
     assign read_address = (own_lane && lane_present) ? (lane0_valid ? lane0_set : lane1_set) : own_set;
@@ -360,6 +376,12 @@ module fsc_bank #(
     // counts as staging.
     function automatic logic next_busy(input logic [7:0] set);
         next_busy = (sram_read && read_address == set) || (read_valid && read_set == set) || (staging_busy && staging_set == set) || ((resolve_fill || resolve_scan) && resolve_set == set);
+    endfunction
+
+    // The same for the lookup at the queue head, leaving out scans in free
+    // slots and evicts in staging, as for the lanes
+    function automatic logic next_busy_lookup(input logic [7:0] set);
+        next_busy_lookup = (sram_read && !issue_scan_free && read_address == set) || (read_valid && !read_scan_free && read_set == set) || ((resolve_fill || (resolve_scan && !resolve_scan_free)) && resolve_set == set);
     endfunction
 
     logic           next_way_busy;
@@ -412,7 +434,7 @@ module fsc_bank #(
     assign replay_ok = replay_valid && !own_replay && credit_ok[replay_port] && state_ok && !next_busy(replay_set);
     assign fill_ok   = fill_valid && !next_way_busy && key_avail != '0 && state_ok && evict_avail != '0 && !next_busy(fill_set);
     assign scan_ok   = ready && age_enable && !next_way_busy && key_avail == 3'd4 && evict_avail >= 4'd4 && !next_busy(scan_set);
-    assign scan_free = scan_ok && key_empty && write_key_mask == '0 && state_empty && state_mask == '0;
+    assign scan_free = scan_ok && scan_early && key_empty && write_key_mask == '0 && state_empty && state_mask == '0;
 
     // A forced scan short of key-buffer room stops other issues so that
     // drains free the room.
@@ -433,7 +455,7 @@ module fsc_bank #(
         end
     end
 
-    assign head_ok = lookup_ok[head_tag[8]] && !next_busy(head_tag[7:0]);
+    assign head_ok = lookup_ok[head_tag[8]] && !next_busy_lookup(head_tag[7:0]);
     assign lane_ok = !head_exists && (lookup_ok[0] || lookup_ok[1]);
 
     // Forced scan, replay, fill, lookup, then scan in a free slot
@@ -459,21 +481,23 @@ module fsc_bank #(
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            own_scan      <= 1'b0;
-            own_replay    <= 1'b0;
-            own_fill      <= 1'b0;
-            own_head      <= 1'b0;
-            own_lane      <= 1'b0;
-            own_lane_scan <= 1'b0;
-            own_lane_go   <= '0;
+            own_scan        <= 1'b0;
+            own_scan_forced <= 1'b0;
+            own_replay      <= 1'b0;
+            own_fill        <= 1'b0;
+            own_head        <= 1'b0;
+            own_lane        <= 1'b0;
+            own_lane_scan   <= 1'b0;
+            own_lane_go     <= '0;
         end else begin
-            own_scan      <= choose_scan || choose_free_scan;
-            own_replay    <= choose_replay;
-            own_fill      <= choose_fill;
-            own_head      <= choose_head;
-            own_lane      <= choose_lane;
-            own_lane_scan <= choose_lane && scan_free;
-            own_lane_go   <= lookup_ok;
+            own_scan        <= choose_scan || choose_free_scan;
+            own_scan_forced <= choose_scan;
+            own_replay      <= choose_replay;
+            own_fill        <= choose_fill;
+            own_head        <= choose_head;
+            own_lane        <= choose_lane;
+            own_lane_scan   <= choose_lane && scan_free;
+            own_lane_go     <= lookup_ok;
         end
     end
 
@@ -551,15 +575,17 @@ module fsc_bank #(
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            read_lookup <= 1'b0;
-            read_replay <= 1'b0;
-            read_fill   <= 1'b0;
-            read_scan   <= 1'b0;
+            read_lookup    <= 1'b0;
+            read_replay    <= 1'b0;
+            read_fill      <= 1'b0;
+            read_scan      <= 1'b0;
+            read_scan_free <= 1'b0;
         end else begin
-            read_lookup <= issue_lookup;
-            read_replay <= own_replay;
-            read_fill   <= own_fill;
-            read_scan   <= issue_scan;
+            read_lookup    <= issue_lookup;
+            read_replay    <= own_replay;
+            read_fill      <= own_fill;
+            read_scan      <= issue_scan;
+            read_scan_free <= issue_scan_free;
         end
     end
 
@@ -578,6 +604,28 @@ module fsc_bank #(
 
     assign read_valid = read_lookup || read_replay || read_fill || read_scan;
 
+    // Scan cancel
+    // A scan in a free slot gives way to a lookup of its set in cycle 4 or 5,
+    // or to a lookup of its set that can issue in the next cycle, so that the
+    // lookup is not held for it. The scan takes no effect, and the scanner
+    // reads the set again later. A scan in the own slot is never cancelled.
+    logic           lookup_slot;
+    logic [7:0]     rest_set;
+    logic           cancel_read;
+    logic           cancel_resolve;
+    logic           scan_commit;
+
+    assign lookup_slot    = own_head || (own_lane && lane_present);
+    assign rest_set       = own_head ? queue_second[7:0] : queue_head[127:120];
+    assign cancel_read    = read_scan_free && lookup_slot && read_address == read_set;
+    assign cancel_resolve = resolve_scan_free && ((lookup_slot && read_address == resolve_set) ||
+                                                  (lane0_valid && lane0_set == resolve_set) ||
+                                                  (lane1_valid && lane1_set == resolve_set) ||
+                                                  (queue_rest && rest_set == resolve_set));
+    assign scan_cancel      = cancel_read || cancel_resolve;
+    assign scan_commit      = resolve_scan && !cancel_resolve;
+    assign scan_commit_free = resolve_scan_free && !cancel_resolve;
+
     logic [3:0]     bypass_key_valid;
     logic [127:0]   bypass_key_data   [4];
     logic [3:0]     bypass_state_valid;
@@ -587,6 +635,7 @@ module fsc_bank #(
     logic [2:0]     miss_match_entry;
     logic           evict_match;
     logic [2:0]     evict_match_index;
+    logic           evict_match_staged;
     logic [2:0]     evict_done_index;
 
     logic           hit;
@@ -646,18 +695,21 @@ module fsc_bank #(
     logic [2:0]     resolve_miss_entry;
     logic           resolve_evict_match;
     logic [2:0]     resolve_evict_index;
+    logic           resolve_evict_staged;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            resolve_lookup <= 1'b0;
-            resolve_replay <= 1'b0;
-            resolve_fill   <= 1'b0;
-            resolve_scan   <= 1'b0;
+            resolve_lookup    <= 1'b0;
+            resolve_replay    <= 1'b0;
+            resolve_fill      <= 1'b0;
+            resolve_scan      <= 1'b0;
+            resolve_scan_free <= 1'b0;
         end else begin
-            resolve_lookup <= read_lookup;
-            resolve_replay <= read_replay;
-            resolve_fill   <= read_fill;
-            resolve_scan   <= read_scan;
+            resolve_lookup    <= read_lookup;
+            resolve_replay    <= read_replay;
+            resolve_fill      <= read_fill;
+            resolve_scan      <= read_scan && !cancel_read;
+            resolve_scan_free <= read_scan_free && !cancel_read;
         end
     end
 
@@ -676,8 +728,9 @@ module fsc_bank #(
         resolve_now          <= now;
         resolve_miss_match   <= miss_match;
         resolve_miss_entry   <= miss_match_entry;
-        resolve_evict_match  <= evict_match && !(evict_done && evict_done_index == evict_match_index);
+        resolve_evict_match  <= evict_match && (evict_match_staged || !(evict_done && evict_done_index == evict_match_index));
         resolve_evict_index  <= evict_match_index;
+        resolve_evict_staged <= evict_match_staged;
     end
 
     assign resolve_valid = resolve_lookup || resolve_replay || resolve_fill || resolve_scan;
@@ -694,7 +747,7 @@ module fsc_bank #(
     assign outcome_park    = resolve_lookup && resolve_miss_match;
     assign outcome_hit     = resolve_lookup && !resolve_miss_match && hit;
     assign outcome_miss    = resolve_lookup && !resolve_miss_match && !hit;
-    assign outcome_wait    = outcome_miss && resolve_evict_match && evict_still_live;
+    assign outcome_wait    = outcome_miss && resolve_evict_match && (evict_still_live || resolve_evict_staged);
     assign outcome_fill    = resolve_fill && victim_found;
     assign outcome_respond = outcome_hit || resolve_replay;
     assign fill_done       = outcome_fill;
@@ -724,10 +777,10 @@ module fsc_bank #(
     logic [3:0]     push_ways;
 
     assign victim_mask       = 4'b0001 << victim_way;
-    assign write_key_mask    = outcome_fill ? victim_mask : resolve_scan ? aged_ways : 4'b0000;
+    assign write_key_mask    = outcome_fill ? victim_mask : scan_commit ? aged_ways : 4'b0000;
     assign write_state_valid = outcome_hit || resolve_replay || outcome_fill;
     assign write_state_way   = outcome_hit ? hit_way : resolve_replay ? resolve_way : victim_way;
-    assign push_ways         = (outcome_fill && victim_valid) ? victim_mask : resolve_scan ? aged_ways : 4'b0000;
+    assign push_ways         = (outcome_fill && victim_valid) ? victim_mask : scan_commit ? aged_ways : 4'b0000;
 
     assign state_mask = write_state_valid ? 4'b0001 << write_state_way : 4'b0000;
 
@@ -834,9 +887,10 @@ module fsc_bank #(
         .compare_key   (read_key),
         .match_found   (evict_match),
         .match_index   (evict_match_index),
+        .match_staged  (evict_match_staged),
         .release_count (resolve_evict_need),
         .stage_ways    (push_ways),
-        .stage_aged    (resolve_scan),
+        .stage_aged    (scan_commit),
         .stage_set     (resolve_set),
         .way_key       (way_key),
         .way_state     (way_state),

@@ -17,6 +17,7 @@ module fsc_bank_evict (
     input  logic [119:0] compare_key,
     output logic         match_found,
     output logic [2:0]   match_index,
+    output logic         match_staged,
 
     // Resolve stage, one record per set bit, pushed one per cycle
     input  logic [2:0]   release_count,
@@ -55,22 +56,45 @@ module fsc_bank_evict (
     // Key compare
     // ------------------------------------------------------------------------
 
+    logic [3:0]   staging_ways;
+    logic         table_found;
+    logic [2:0]   table_index;
+    logic [2:0]   staged_index;
+
     always_comb begin
-        match_found = 1'b0;
-        match_index = '0;
+        table_found = 1'b0;
+        table_index = '0;
         for (int i = 0; i < 8; i++) begin
             if (valid[i] && entry_key[i] == compare_key) begin
-                match_found = 1'b1;
-                match_index = match_index | 3'(i);
+                table_found = 1'b1;
+                table_index = table_index | 3'(i);
             end
         end
     end
+
+    // A record still in staging matches too, at the entry that it will take,
+    // so a lookup of its set need not wait for the staging to end.
+    always_comb begin
+        logic [2:0] position;
+        position     = tail[2:0];
+        match_staged = 1'b0;
+        staged_index = '0;
+        for (int w = 0; w < 4; w++) begin
+            if (staging_ways[w] && way_key[w] == compare_key) begin
+                match_staged = 1'b1;
+                staged_index = position;
+            end
+            position = position + 3'(staging_ways[w]);
+        end
+    end
+
+    assign match_found = table_found || match_staged;
+    assign match_index = match_staged ? staged_index : table_index;
 
     // ------------------------------------------------------------------------
     // Staging of the records of one fill or scan
     // ------------------------------------------------------------------------
 
-    logic [3:0]   staging_ways;
     logic         staging_aged;
     logic [3:0]   push_pick;
     logic         push;

@@ -15,7 +15,11 @@ module fsc_bank_scan (
     // Scanner
     input  logic       age_enable,
     input  logic       scan_issue,
+    input  logic       scan_issue_forced,
+    input  logic       scan_commit_free,
+    input  logic       scan_cancel,
     output logic [7:0] scan_set,
+    output logic       scan_early,
     output logic       scan_force,
     output logic       scan_force_next
 );
@@ -39,8 +43,13 @@ module fsc_bank_scan (
         end
     end
 
-    // One forced slot in every 64 cycles
+    // Own slot after 64 cycles without a scan
+    // The count gives the cycles since the issue of the last scan that took
+    // effect, so a scan that a lookup cancels does not put the own slot off.
+    // Scans in free slots stop three cycles short of the own slot, so that
+    // none is in flight, holding key-buffer room, when the own slot comes.
     assign scan_force_next = age_enable && !scan_issue && (scan_force || (ready && slot_count == 6'd63));
+    assign scan_early      = slot_count < 6'd61;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -50,8 +59,14 @@ module fsc_bank_scan (
         end else begin
             if (scan_issue) begin
                 scan_set <= scan_set + 1'b1;
+            end else if (scan_cancel) begin
+                scan_set <= scan_set - 1'b1;
             end
-            if (ready) begin
+            if (scan_issue_forced) begin
+                slot_count <= 6'd1;
+            end else if (scan_commit_free) begin
+                slot_count <= 6'd3;
+            end else if (ready && slot_count != 6'd63) begin
                 slot_count <= slot_count + 1'b1;
             end
             scan_force <= scan_force_next;
