@@ -71,8 +71,12 @@ set_clock_uncertainty -hold  $hold_uncertainty_ps  [get_clocks clk]
 
 if {$mode eq "shift"} {
     # Shift mode: every scan flop takes SI and every clock gate is open.
+    # test_mode feeds only the clock gates' SE pins and is left free: held
+    # at 1 by case analysis, it stops every rising edge at the gates in
+    # OpenSTA and leaves the registers behind them unclocked. Left free, clk
+    # passes the gates as in func mode and the gates' SE and enable checks
+    # are timed at the shift period.
     set_case_analysis 1 [get_ports scan_en]
-    set_case_analysis 1 [get_ports test_mode]
 } else {
     # Functional mode: scan_en and test_mode are tied low by the tester, so
     # no scan mux or clock-gate override is timed at 840 ps. The shift

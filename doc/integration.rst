@@ -208,7 +208,10 @@ The functional constraints are read with the driving cell taken off
 ``clk`` and ``hclk``, so that the chip's own tree drives them and no 25 ps
 cell delay is counted into every arc of the clock pin. The resolved SDC
 files keep the project's driving cell on the clock ports, as the sign-off
-run read them.
+run read them. The shift constraints of both levels hold ``scan_en`` at 1
+and leave ``test_mode`` free. Held at 1 by case analysis, ``test_mode``
+stops every clock edge at the clock gates in OpenSTA, and the registers
+behind them would go unclocked.
 
 Read back from the delivered files alone, the slice gives a worst setup
 slack of -205.5 ps and a worst hold slack of -103.5 ps at SS in functional

@@ -16,9 +16,8 @@ set_propagated_clock [all_clocks]
 source $flow_dir/bank/wires.tcl
 set_thread_count $::env(NUM_CORES)
 
-# With test_mode held at 1, OpenSTA passes no edge through the clock gates
-# and the gated flops go untimed. Both test controls are left free here, so
-# every flop-to-SI path is seen at the shift period.
+# scan_en is left free as well, so the flop-to-D paths are repaired at the
+# shift period together with the flop-to-SI paths.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 puts "scan_hold.tcl: before repair"
