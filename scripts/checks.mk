@@ -55,7 +55,7 @@ $(FLAT_RUNS): flat-%:
 	    scripts/flat_timing.tcl > $$log 2>&1; \
 	result=$$?; \
 	grep -E '^(MISS|flat_timing.tcl:)' $$log; \
-	sed -n '/^== Paths between/,/^$$/p; /^== Clock arrival/,/^$$/p' $$log; \
+	sed -n '/^== Paths between/,/^$$/p; /^== Clock arrival/,/^$$/p; /^== Path classes/,/^$$/p; /^== Whole slice/,/^$$/p' $$log; \
 	if [ $$result -eq 0 ] && tail -1 $$log | grep -q '^FLAT TIMING PASS'; then echo "PASS flat timing $$mode $$corner"; \
 	else echo "FAIL flat timing $$mode $$corner (exit $$result), log $$log"; exit 1; fi
 

@@ -4,8 +4,9 @@
 # ============================================================================
 
 # FLAT_MODE=func|shift FLAT_CORNER=SS|FF sta -exit -threads 2 scripts/flat_timing.tcl
-# Prints FLAT TIMING PASS or FAIL last. A missing file, an unread input or a
-# path group without paths is a failure.
+# Prints FLAT TIMING PASS or FAIL last. A missing file, an unread input, a
+# path group without paths or any endpoint of the slice with negative setup
+# or hold slack is a failure.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 cd $root
@@ -21,6 +22,46 @@ proc stop {message} {
     puts "flat_timing.tcl: $message"
     puts "FLAT TIMING FAIL"
     exit 1
+}
+
+# Kind of a path's start or end
+proc pin_kind {pin port_kind} {
+    if {[$pin is_top_level_port]} {
+        return $port_kind
+    }
+    set name [get_full_name [$pin instance]]
+    if {[info exists ::kind_of($name)]} {
+        return $::kind_of($name)
+    }
+    return other
+}
+
+# Counts at the class limit
+proc bounded {count} {
+    if {$count >= $::class_limit} {
+        return "$count+"
+    }
+    return $count
+}
+
+# Path ends do not outlive the next search, so a worst path is found again
+# by the names of its pins.
+proc report_path {check start end slack} {
+    set objects {}
+    foreach name [list $start $end] {
+        set object [get_pins -quiet $name]
+        if {$object eq ""} {
+            set object [get_ports -quiet $name]
+        }
+        lappend objects $object
+    }
+    lassign $objects start_object end_object
+    if {$start_object eq "" || $end_object eq ""} {
+        puts "$start to $end, [format %.1f [expr {$slack / 1e-12}]] ps (pins not found again for the report)"
+        return
+    }
+    report_checks -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
+        -from $start_object -to $end_object -digits 1
 }
 
 set mode   [setting FLAT_MODE func]
@@ -39,6 +80,7 @@ set sdc_file      constraints/fsc_slice.sdc
 # Inputs
 # ----------------------------------------------------------------------------
 
+# Kit libraries
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries {}
 set cell_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
@@ -55,6 +97,7 @@ foreach sram {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
     lappend libraries $library_dir/$sram.lib
 }
 
+# Missing files
 set missing {}
 foreach file [concat $libraries [list $slice_netlist $slice_spef $bank_netlist $bank_spef $sdc_file]] {
     if {![file readable $file]} {
@@ -83,6 +126,7 @@ if {![link_design fsc_slice]} {
     stop "fsc_slice does not link"
 }
 
+# Bank instances
 set banks {}
 for {set index 0} {$index < 8} {incr index} {
     set bank [get_cells -quiet u_bank$index]
@@ -107,6 +151,7 @@ if {[llength $spef_warnings]} {
     stop "[llength $spef_warnings] warnings while reading the parasitics"
 }
 
+# Annotation check
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
@@ -174,21 +219,54 @@ foreach register [all_registers -cells] {
     set name [get_full_name $register]
     if {[regexp {^(u_bank[0-7])/} $name -> bank]} {
         lappend bank_registers($bank) $register
+        set kind_of($name) $bank
     } else {
         lappend top_registers $register
+        set kind_of($name) top
     }
 }
 puts [format "registers: top %d, banks %s" [llength $top_registers] \
     [join [lmap bank $banks {llength $bank_registers($bank)}] " "]]
 
 # ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+
+# A path's class is the kind of its start and of its end, whatever bank
+# feedthroughs lie between. Each class is a path group of its own, so one
+# search times them all and no class crowds another out of a bounded report.
+
+# Members of each kind
+set members(input) [all_inputs -no_clocks]
+set members(output) [all_outputs]
+set members(top) $top_registers
+foreach bank $banks {
+    set members($bank) $bank_registers($bank)
+}
+
+# Every kind has members
+foreach kind [concat input top $banks output] {
+    if {![llength $members($kind)]} {
+        stop "no path starts or ends of kind $kind"
+    }
+}
+
+# One group per class
+set start_kinds [concat input top $banks]
+set end_kinds [concat top $banks output]
+foreach start $start_kinds {
+    foreach end $end_kinds {
+        group_path -name ${start}_to_$end -from $members($start) -to $members($end)
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Paths between the top and each bank
 # ----------------------------------------------------------------------------
 
-# One search for each direction and check, then each path goes to the bank
-# at its bank end. A group without paths is a miss, because every bank both
-# takes lookups from the top and sends responses to it.
-set all_bank_registers [concat {*}[lmap bank $banks {set bank_registers($bank)}]]
+# The classes of one direction are read together for each check, then each
+# path goes to the bank at its bank end. A class without paths is a miss,
+# because every bank both takes lookups from the top and sends responses to it.
 set directions {to_bank to_top}
 set searches {
     to_bank setup max
@@ -198,16 +276,14 @@ set searches {
 }
 foreach {direction check delay} $searches {
     if {$direction eq "to_bank"} {
-        set from $top_registers
-        set to $all_bank_registers
+        set groups [lmap bank $banks {string cat top_to_ $bank}]
     } else {
-        set from $all_bank_registers
-        set to $top_registers
+        set groups [lmap bank $banks {string cat $bank _to_top}]
     }
     foreach bank $banks {
         set paths_of($bank,$direction,$check) {}
     }
-    foreach path_end [find_timing_paths -path_delay $delay -from $from -to $to \
+    foreach path_end [find_timing_paths -path_delay $delay -path_group $groups \
             -group_path_count 1000000 -endpoint_path_count 1] {
         set start [[$path_end path] start_path]
         set bank_end [expr {$direction eq "to_bank" ? [$path_end pin] : [$start pin]}]
@@ -220,6 +296,7 @@ foreach {direction check delay} $searches {
     }
 }
 
+# Per-bank rows
 set misses 0
 set rows {}
 set worst_ends {}
@@ -302,9 +379,112 @@ foreach bank $banks {
 }
 
 # ----------------------------------------------------------------------------
+# Paths of every class
+# ----------------------------------------------------------------------------
+
+# The timer keeps the paths outside the classes in its own groups, so the
+# search reads every group, each up to its worst class_limit endpoints.
+set class_limit [setting FLAT_CLASS_PATHS 5000]
+foreach {check delay} {setup max hold min} {
+    set failing_ends($check) {}
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count $class_limit \
+            -endpoint_path_count 1] {
+        set start_pin [[[$path_end path] start_path] pin]
+        set end_pin [$path_end pin]
+        set key [pin_kind $start_pin input],[pin_kind $end_pin output],$check
+        set slack [$path_end slack]
+        incr class_paths($key)
+        if {![info exists class_worst($key)] || $slack < $class_worst($key)} {
+            set class_worst($key) $slack
+            set class_worst_path($key) [list [get_full_name $start_pin] [get_full_name $end_pin]]
+        }
+        if {$slack < 0} {
+            incr class_failing($key)
+            dict set failing_ends($check) [get_full_name $end_pin] 1
+        }
+    }
+}
+
+# Class rows
+set class_rows {}
+set class_misses {}
+set empty_classes 0
+foreach start [concat $start_kinds other] {
+    foreach end [concat $end_kinds other] {
+        # The top's own paths and each bank's internal paths always exist.
+        set required [expr {$start eq $end && $start ne "other"}]
+        set row [format "%-8s %-8s" $start $end]
+        set found 0
+        set miss 0
+        foreach check {setup hold} {
+            set key $start,$end,$check
+            if {![info exists class_paths($key)]} {
+                append row [format " %7d %9s %7s" 0 - -]
+                if {$required} {
+                    set miss 1
+                    incr misses
+                    lappend class_misses "$start to $end $check has no paths"
+                }
+                continue
+            }
+            set found 1
+            set fails [expr {[info exists class_failing($key)] ? $class_failing($key) : 0}]
+            append row [format " %7s %9.1f %7s" [bounded $class_paths($key)] \
+                [expr {$class_worst($key) / 1e-12}] [bounded $fails]]
+            if {$fails} {
+                set miss 1
+                incr misses
+                set noun [expr {$fails == 1 ? "endpoint" : "endpoints"}]
+                lappend class_misses [format "%s to %s %s fails at %s %s, worst %.1f ps at %s" \
+                    $start $end $check [bounded $fails] $noun [expr {$class_worst($key) / 1e-12}] \
+                    [lindex $class_worst_path($key) 1]]
+            }
+        }
+        if {!$found && !$required} {
+            incr empty_classes
+            continue
+        }
+        if {$miss} {
+            append row "  MISS"
+        }
+        lappend class_rows $row
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Whole slice
+# ----------------------------------------------------------------------------
+
+# The verdict rests on the timer's worst slack and count of failing
+# endpoints, which cover every endpoint whether or not a class reached it.
+set endpoint_count [sta::endpoint_count]
+if {$endpoint_count == 0} {
+    stop "the slice has no timing endpoints"
+}
+set slice_rows {}
+foreach {check delay} {setup max hold min} {
+    set slice_worst [sta::worst_slack_cmd $delay]
+    set slice_failing [sta::endpoint_violation_count $delay]
+    set found [dict size $failing_ends($check)]
+    if {$slice_worst > 1e20} {
+        lappend slice_rows [format "%-6s %9d  no paths  MISS" $check $endpoint_count]
+        incr misses
+        continue
+    }
+    set row [format "%-6s %9d %9.1f %9d %9d" $check $endpoint_count \
+        [expr {$slice_worst / 1e-12}] $slice_failing $found]
+    if {$slice_worst < 0 || $slice_failing > 0} {
+        append row "  MISS"
+        incr misses
+    }
+    lappend slice_rows $row
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
+# Per-bank table
 puts "\n== Paths between the top and the banks, $mode at $corner (ps)"
 puts "Launch and capture are the mean clock latencies of the registers at each end, and skew is capture less launch."
 puts [format "%-8s %-8s %-5s %6s %9s %9s %9s %9s %9s" \
@@ -313,6 +493,7 @@ foreach row $rows {
     puts $row
 }
 
+# Clock table
 puts "\n== Clock arrival at the port registers, $mode at $corner (ps)"
 puts "Mean latency of the bank's port registers and of the top's registers at the other end, over the setup paths of both directions. At most $skew_limit ps apart."
 puts [format "%-8s %9s %9s %9s" bank bank top difference]
@@ -320,26 +501,47 @@ foreach row $clock_rows {
     puts $row
 }
 
-puts "\n== Whole slice, for reference"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# Class table
+puts "\n== Path classes, $mode at $corner (ps)"
+puts "A class is the kind of a path's start and end, whatever bank pins lie between. Paths and failing are counts of endpoints, at most $class_limit for each class and check."
+puts [format "%-8s %-8s %7s %9s %7s %7s %9s %7s" start end paths setup failing paths hold failing]
+foreach row $class_rows {
+    puts $row
+}
+puts "$empty_classes other classes have no paths."
+foreach line $class_misses {
+    puts "MISS $line"
+}
 
-# Path ends do not outlive the next search, so the worst paths are found
-# again by their pins.
+# Whole slice table
+puts "\n== Whole slice, $mode at $corner (ps)"
+puts "Worst slack and failing endpoints over every endpoint, and the failing endpoints that the class search found."
+puts [format "%-6s %9s %9s %9s %9s" check endpoints worst failing found]
+foreach row $slice_rows {
+    puts $row
+}
+
+# Worst path of each failing class
+foreach start [concat $start_kinds other] {
+    foreach end [concat $end_kinds other] {
+        foreach check {setup hold} {
+            set key $start,$end,$check
+            if {![info exists class_failing($key)]} continue
+            puts "\n== Worst $check path from $start to $end"
+            report_path $check {*}$class_worst_path($key) $class_worst($key)
+        }
+    }
+}
+
+# Worst paths between the top and the banks
 foreach check {setup hold} {
     if {![dict exists $worst_ends $check]} continue
     lassign [lindex [lsort -real -index 0 [dict get $worst_ends $check]] 0] slack start end
     puts "\n== Worst $check path between the top and the banks"
-    set start_pin [get_pins -quiet $start]
-    set end_pin [get_pins -quiet $end]
-    if {$start_pin eq "" || $end_pin eq ""} {
-        puts "$start to $end, [format %.1f [expr {$slack / 1e-12}]] ps (pins not found again for the report)"
-        continue
-    }
-    report_checks -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
-        -from $start_pin -to $end_pin -digits 1
+    report_path $check $start $end $slack
 }
 
+# Verdict
 if {$misses} {
     puts "FLAT TIMING FAIL $mode $corner: $misses misses"
     exit 1

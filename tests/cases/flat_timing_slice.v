@@ -1,6 +1,6 @@
 // ============================================================================
 // flat_timing_slice.v
-// Small slice netlist: top registers around eight banks
+// Small test slice with top registers, pins and eight banks
 // ============================================================================
 
 module fsc_slice (clk,
@@ -130,16 +130,41 @@ module fsc_slice (clk,
  wire bank7_lane;
  wire bank7_record;
  wire top7_q;
+ wire req0_hold;
+ wire scan_hold;
+ wire scan_link1;
+ wire scan_link2;
+ wire scan_link3;
+ wire scan_link4;
+ wire scan_link5;
+ wire scan_link6;
+ wire scan_link7;
+ wire station_q;
+ wire miss_link1;
+ wire miss_link2;
+ wire miss_link3;
+ wire miss_link4;
+ wire miss_link5;
+ wire miss_link6;
+ wire miss_link7;
+ wire miss_port;
+ wire miss_q;
 
+ HB4xp67_ASAP7_75t_R u_req_hold (.A(req0_valid),
+    .Y(req0_hold));
  DFFHQNx1_ASAP7_75t_R r_lane (.CLK(clk),
-    .D(req0_valid),
+    .D(req0_hold),
     .QN(lane_q));
  BUFx2_ASAP7_75t_R u_lane0 (.A(lane_q),
     .Y(bank0_lane));
  fsc_bank u_bank0 (.clk(clk),
     .rst(rst_n),
     .lk0_valid(bank0_lane),
-    .om_valid(bank0_record));
+    .om_valid(bank0_record),
+    .scan_in(scan_hold),
+    .scan_out(scan_link1),
+    .miss_in(station_q),
+    .miss_out(miss_link1));
  DFFHQNx1_ASAP7_75t_R r_record0 (.CLK(clk),
     .D(bank0_record),
     .QN(top0_q));
@@ -148,7 +173,11 @@ module fsc_slice (clk,
  fsc_bank u_bank1 (.clk(clk),
     .rst(rst_n),
     .lk0_valid(bank1_lane),
-    .om_valid(bank1_record));
+    .om_valid(bank1_record),
+    .scan_in(scan_link1),
+    .scan_out(scan_link2),
+    .miss_in(miss_link1),
+    .miss_out(miss_link2));
  DFFHQNx1_ASAP7_75t_R r_record1 (.CLK(clk),
     .D(bank1_record),
     .QN(top1_q));
@@ -157,7 +186,11 @@ module fsc_slice (clk,
  fsc_bank u_bank2 (.clk(clk),
     .rst(rst_n),
     .lk0_valid(bank2_lane),
-    .om_valid(bank2_record));
+    .om_valid(bank2_record),
+    .scan_in(scan_link2),
+    .scan_out(scan_link3),
+    .miss_in(miss_link2),
+    .miss_out(miss_link3));
  DFFHQNx1_ASAP7_75t_R r_record2 (.CLK(clk),
     .D(bank2_record),
     .QN(top2_q));
@@ -166,7 +199,11 @@ module fsc_slice (clk,
  fsc_bank u_bank3 (.clk(clk),
     .rst(rst_n),
     .lk0_valid(bank3_lane),
-    .om_valid(bank3_record));
+    .om_valid(bank3_record),
+    .scan_in(scan_link3),
+    .scan_out(scan_link4),
+    .miss_in(miss_link3),
+    .miss_out(miss_link4));
  DFFHQNx1_ASAP7_75t_R r_record3 (.CLK(clk),
     .D(bank3_record),
     .QN(top3_q));
@@ -175,7 +212,11 @@ module fsc_slice (clk,
  fsc_bank u_bank4 (.clk(clk),
     .rst(rst_n),
     .lk0_valid(bank4_lane),
-    .om_valid(bank4_record));
+    .om_valid(bank4_record),
+    .scan_in(scan_link4),
+    .scan_out(scan_link5),
+    .miss_in(miss_link4),
+    .miss_out(miss_link5));
  DFFHQNx1_ASAP7_75t_R r_record4 (.CLK(clk),
     .D(bank4_record),
     .QN(top4_q));
@@ -184,7 +225,11 @@ module fsc_slice (clk,
  fsc_bank u_bank5 (.clk(clk),
     .rst(rst_n),
     .lk0_valid(bank5_lane),
-    .om_valid(bank5_record));
+    .om_valid(bank5_record),
+    .scan_in(scan_link5),
+    .scan_out(scan_link6),
+    .miss_in(miss_link5),
+    .miss_out(miss_link6));
  DFFHQNx1_ASAP7_75t_R r_record5 (.CLK(clk),
     .D(bank5_record),
     .QN(top5_q));
@@ -193,7 +238,11 @@ module fsc_slice (clk,
  fsc_bank u_bank6 (.clk(clk),
     .rst(rst_n),
     .lk0_valid(bank6_lane),
-    .om_valid(bank6_record));
+    .om_valid(bank6_record),
+    .scan_in(scan_link6),
+    .scan_out(scan_link7),
+    .miss_in(miss_link6),
+    .miss_out(miss_link7));
  DFFHQNx1_ASAP7_75t_R r_record6 (.CLK(clk),
     .D(bank6_record),
     .QN(top6_q));
@@ -202,7 +251,11 @@ module fsc_slice (clk,
  fsc_bank u_bank7 (.clk(clk),
     .rst(rst_n),
     .lk0_valid(bank7_lane),
-    .om_valid(bank7_record));
+    .om_valid(bank7_record),
+    .scan_in(scan_link7),
+    .scan_out(scan_out[0]),
+    .miss_in(miss_link7),
+    .miss_out(miss_port));
  DFFHQNx1_ASAP7_75t_R r_record7 (.CLK(clk),
     .D(bank7_record),
     .QN(top7_q));
@@ -216,4 +269,16 @@ module fsc_slice (clk,
     .C(top6_q),
     .D(top7_q),
     .Y(evict_valid));
+ HB4xp67_ASAP7_75t_R u_scan_hold (.A(scan_in[0]),
+    .Y(scan_hold));
+ DFFHQNx1_ASAP7_75t_R r_station (.CLK(clk),
+    .D(top0_q),
+    .QN(station_q));
+ DFFHQNx1_ASAP7_75t_R r_miss (.CLK(clk),
+    .D(miss_port),
+    .QN(miss_q));
+ BUFx2_ASAP7_75t_R u_miss_data (.A(miss_q),
+    .Y(miss_data[0]));
+ BUFx2_ASAP7_75t_R u_credit (.A(req1_valid),
+    .Y(req1_credit));
 endmodule
