@@ -14,7 +14,7 @@ The flow-state cache slice ``fsc_slice`` is delivered as one hard macro. It
 holds the top-level logic and eight placed copies of the bank partition
 ``fsc_bank``, routes signals on M1 to M7 and has its top supply grid on M7 to M9. The
 macro is timed at 1.19 GHz (``clk``, 840 ps) with the AHB-Lite slave on
-``hclk`` at 500 MHz. Its ports, records and registers are given in the
+``hclk`` at up to 500 MHz. Its ports, records and registers are given in the
 interface specification.
 
 Every figure below was measured on, or written from, the final databases of
@@ -249,8 +249,10 @@ Port                  First live cycle
 AHB core registers    within three ``hclk`` cycles after ``r + 265``
 ====================  ========================================================
 
-The senders on the request ports must be reset by the same ``rst_n`` and
-clear their credit counts while it is asserted. A core reset alone does not
+Outputs can stay active for three cycles after the cycle in which ``rst_n``
+falls, and a transfer in those cycles completes normally. The senders on the
+request ports must be reset by the same ``rst_n`` and clear their credit
+counts while it is asserted. A core reset alone does not
 affect the AHB-Lite slave, and an AHB reset alone does not affect the core.
 
 4.2 Request credits
@@ -275,9 +277,10 @@ follow the rules below (interface specification, section 4.6).
 1. It answers every miss with exactly one fill, in any order, copying the
    miss record's bank and entry.
 2. It applies an accepted evict before any later miss of the same key.
-3. It keeps accepting evict records while a fill or a miss waits on its
-   side. The slice can hold ``fill_ready`` low until an evict is accepted,
-   so a table that stops taking evicts while it holds a fill can deadlock.
+3. It accepts each evict record within a bounded time, without waiting for
+   the slice to take a fill or send a miss. The slice can hold
+   ``fill_ready`` low until an evict is accepted, so a table that stops
+   taking evicts while it holds a fill can deadlock.
 4. While ``rst_n`` is asserted it drops every outstanding miss of the slice
    and sends no fill for them.
 

@@ -32,7 +32,7 @@ Port           Dir    Width       Function
 =============  =====  ==========  =============================================
 ``clk``        in     1           core clock, 1.19 GHz
 ``rst_n``      in     1           core reset, active low, asynchronous assert
-``hclk``       in     1           AHB-Lite clock, 500 MHz, asynchronous to clk
+``hclk``       in     1           AHB-Lite clock, up to 500 MHz, asynchronous
 ``hresetn``    in     1           AHB-Lite reset, active low, synchronous to hclk
 ``time_gray``  in     16          time base, Gray code, asynchronous
 ``scan_en``    in     1           scan shift enable
@@ -41,6 +41,7 @@ Port           Dir    Width       Function
 ``scan_out``   out    10          scan chain outputs
 =============  =====  ==========  =============================================
 
+``hclk`` may run at any frequency up to 500 MHz, asynchronous to ``clk``.
 Chains 0 to 7 pass through banks 0 to 7 and chains 8 and 9 through the top
 level. In functional operation ``scan_en`` and ``test_mode`` must be 0.
 
@@ -97,6 +98,7 @@ Port                   Dir    Width  Function
 A header word presented in cycle ``t`` appears at the east edge in cycle
 ``t + 2``, in every state of the slice, including while ``rst_n`` is asserted.
 The bus has no reset and no back-pressure, and the slice does not read it.
+``hdr_out_data`` is undefined while ``hdr_out_valid`` is 0.
 
 2.5 External-table channels
 ---------------------------
@@ -235,8 +237,10 @@ Bits        Field           Meaning
 63:40       count           requests of the flow since learned or restarted
 ==========  ==============  ===================================================
 
-``count`` and ``conn`` wrap at 2^24. ``last_seen`` is the binary value of the
-time base (section 4.4) in the cycle in which the bank reads the flow's set.
+``count`` and ``conn`` wrap at 2^24. ``last_seen`` is the binary value of
+``time_gray`` at the pins five cycles before the bank reads the flow's set
+(cycle ``t - 1`` for a hit valid in cycle ``t``), or one cycle earlier when a
+bit changes at the sampling edge.
 
 4 Operation
 ===========
@@ -255,22 +259,26 @@ the exclusive OR of the eleven rotated chunks.
 
 A request that hits, with no contention, is answered 9 cycles after it is
 valid at its pins: a request valid in cycle ``t`` gives a response valid in
-cycle ``t + 9``. The bound is 10 cycles. A parked request is answered after the
-fill of its key and every earlier parked request of that key.
+cycle ``t + 9``. The bound is 10 cycles. A parked request takes effect after
+the fill of its key and every earlier parked request of that key, and the
+responses on one port leave in that order.
 
 4.3 Throughput
 --------------
 
 The slice sustains one request per port per cycle with uniformly hashed keys.
 Each bank accepts two requests per cycle into its request queue
-(``REQ_QUEUE_DEPTH``, 8) and looks up one per cycle. Credits of the bank queues
+(``REQ_QUEUE_DEPTH``, 8). It looks up at most one per cycle, and alone
+sustains about one in two cycles, since each write-back takes a cycle without
+a read. Credits of the bank queues
 are kept in the slice, so a request whose bank has no free queue entry waits in
 its ingress buffer and holds up the requests behind it on that port.
 
 The slice is sized for an external-table round trip of up to 200 cycles at
 one miss in 20 requests. Each bank has 8 miss-table entries and 64 context
 slots. A bank that has no free miss entry or fewer than two free context slots
-holds its lookups until one is freed.
+holds its lookups until one is freed. Each live miss entry holds one slot more
+than its parked requests.
 
 4.4 Time base
 -------------
@@ -284,11 +292,11 @@ converts it to binary. The scanner evicts a flow when ``(now - last_seen) mod
 ---------
 
 When ``CTRL.age_en`` is 1, every bank's scanner visits all 256 sets within
-16,384 cycles while the evict channel accepts, using free slots and one slot of
-its own in every 64 cycles. A flow that is waiting for the replay of parked
-requests is never aged. ``TIMEOUT`` is limited to 28,671 ticks, so that a
+16,384 cycles while the evict channel accepts, using free slots and a slot of
+its own after every 64 cycles without a scan. A flow that is waiting for the
+replay of parked requests is never aged. ``TIMEOUT`` is limited to 28,671 ticks, so that a
 timeout and a full pass (at most 4,096 ticks) stay below half the wrap of the
-time base. A write of a larger value stores 28,671.
+time base. A write of a larger value, bits 31 to 16 included, stores 28,671.
 
 4.6 Misses, fills and evicts
 ----------------------------
@@ -296,8 +304,8 @@ time base. A write of a larger value stores 28,671.
 A request whose key is neither cached nor waiting is parked in its bank's miss
 table and a miss record is sent. Later requests of the same key are parked
 behind it, and no second miss is sent. When the fill arrives, the bank
-chooses a way of the set: an invalid way first, else the way with the oldest
-insertion age, and the lowest such way on a tie. The age is bits 15 to 9 of
+chooses a way of the set: the lowest invalid way first, else the way with the
+oldest insertion age, and the lowest such way on a tie. The age is bits 15 to 9 of
 the time base when the flow was written (512 ticks a step), and ages are
 compared by their distance from the current time modulo 128 steps. A way
 whose flow still has parked requests to replay is never chosen. The fill writes the flow there, and the parked requests are
@@ -311,9 +319,10 @@ Rules for the external table:
 
 1. It answers every miss with exactly one fill, in any order.
 2. It applies an accepted evict before any later miss of the same key.
-3. It keeps accepting evict records while a fill or a miss waits on its side.
-   The slice can hold ``fill_ready`` low until an evict is accepted, so a table
-   that stops taking evicts while it holds a fill can deadlock.
+3. It accepts each evict record within a bounded time, without waiting for
+   the slice to take a fill or send a miss. The slice can hold ``fill_ready``
+   low until an evict is accepted, so a table that stops taking evicts while
+   it holds a fill can deadlock.
 4. While ``rst_n`` is asserted it drops every outstanding miss of this slice and
    sends no fill for them. A fill transferred after the core reset must answer a
    miss sent after it.
@@ -326,19 +335,25 @@ Rules for the external table:
 
 The registers are 32 bits wide at word addresses. A read or write of a size
 other than a word (``hsize`` not 2), or of an address not in the map, gets a
-two-cycle ERROR response. Writes to read-only registers are ignored.
+two-cycle ERROR response with no wait state before it, in every state of the
+core. Writes to read-only registers are ignored.
 
 Registers in the AHB domain (ID, STATUS) respond with no wait state. Registers in
 the core domain are reached through a request and acknowledge handshake and
 take several wait states, at most 16 ``hclk`` cycles. While the core is in
-reset or initialising (``STATUS.core_ready`` is 0), an access to a core register
-completes at once with OKAY, a read returns 0 and a write is dropped.
+reset or initialising (``STATUS.core_ready`` is 0), a word access to a core
+register completes at once with OKAY, a read returns 0 and a write is dropped.
+The bound of 16 ``hclk`` cycles holds with ``clk`` at 1.19 GHz.
 
 5.2 Map
 -------
 
 The register map is given in the following table. Counters are 32 bits, wrap,
-and are cleared by the core reset and by ``CLEAR``.
+and are cleared by the core reset and by ``CLEAR``. A counter read counts every
+event at the ports before its address phase and none after its last cycle,
+and a ``CLEAR`` clears every event before its address phase and none after
+its last cycle. ``CLEAR`` reads 0, and bits not listed read 0 and ignore
+writes.
 
 =======  ================  ======  =====  ========================================
 Offset   Name              Domain  Type   Content
@@ -365,6 +380,9 @@ Offset   Name              Domain  Type   Content
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles. It is asserted
 asynchronously and released inside the slice through a two-flop synchronizer.
+It reaches the ports through the synchronizer and registers, so outputs can
+stay active for three cycles after the cycle in which ``rst_n`` falls, and a
+transfer in those cycles completes normally.
 It clears the whole core domain: ingress buffers, bank queues, miss tables,
 pending writes, the scanner, the response crossbar, the merge stations, the
 fill path, the core registers and the counters. Flows cached before the reset
@@ -406,9 +424,11 @@ counters are not affected by ``hresetn`` alone.
 ---------------
 
 The two resets are independent and may be asserted in any order and overlap.
-A core reset during an AHB access to a core register ends the access at once
-with OKAY (read data 0). An AHB reset during a counter read leaves the core
-unaffected.
+A core reset during an AHB access to a core register ends the access with
+OKAY within five ``hclk`` cycles after ``rst_n`` falls. A read returns 0, or
+the value from before the reset if the core had already answered it, and a
+write does not outlast the reset. An AHB reset during a counter read leaves
+the core unaffected.
 
 7 Ordering
 ==========
@@ -429,7 +449,9 @@ Requests of different keys             take effect in any order. Responses may
                                        handle
 Both ports to one bank in one cycle    both accepted if two queue credits are
                                        free, else the port whose turn it is
-                                       (alternating) goes first
+                                       goes first: port 0 after reset, then
+                                       the other port after each such
+                                       conflict
 Requests while a miss of the key is    parked in arrival order behind it, even
 outstanding or replaying               once the key is valid again
 Request for a key whose evict has not  parked, and its miss is sent after the
@@ -438,6 +460,7 @@ Fill and request on one set            the set's operations take effect in bank
                                        issue order, each seeing all earlier
                                        ones
 Two fills to one set                   they choose different ways
+Fills of one bank                      take effect in any order
 Scanner and request on one flow        in bank issue order: an aged flow is
                                        evicted with every update made before
 Misses of several banks                leave the miss port in any order

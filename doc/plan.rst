@@ -186,7 +186,8 @@ The distribution keeps one credit counter per bank. Each bank returns
 it issues a request from its queue, so the top needs no copy of the depth.
 Both ports send in one cycle if their banks have credits, two if they share a
 bank. When both ports want one bank that has one credit, the port whose turn it
-is goes, and the turn alternates. A port whose head request has no credit
+is goes. The turn is port 0's after reset and passes to the other port after
+each such conflict. A port whose head request has no credit
 holds the requests behind it.
 
 The grant runs from registers only. Each ingress keeps its oldest request in
@@ -385,7 +386,7 @@ interlock.
 --------
 
 A fill waits in the bank's two-entry fill buffer until its fill op issues.
-The fill op reads the set and chooses the victim: an invalid way first, else
+The fill op reads the set and chooses the victim: the lowest invalid way, else
 the way with the oldest insertion age, the lowest way on a tie. Ages step
 every 512 ticks, so flows written within one step tie, and a set that keeps
 missing within one step replaces its lowest unheld way each time. A way held by a
