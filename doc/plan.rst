@@ -325,9 +325,12 @@ An op is held at issue while its set equals that of a read op in cycle 4 or
 5. Each op therefore sees every effect of every earlier op of its set, and
 the pending writes need only be compared at issue. A scan in a free slot is
 the exception, because it gives way to lookups. It is cancelled by a lookup
-of its set that issues while the scan is in cycle 4 or 5, or that waits at
-the queue head or in a lane register while the scan is in cycle 5. A
-cancelled scan takes no effect, and the scanner reads the set again. An op is also held until it
+of its set that issues while the scan is in cycle 4, or by a request of its
+set that waits in the queue or a lane register in that cycle. A cancelled
+scan takes no effect, and the scanner reads the set again. A lane request
+of the set that arrives while the scan is in cycle 5 waits one cycle and
+issues from the queue head. The evict compare in cycle 4 also sees the
+records still in staging, so evicts in staging hold no lookup. An op is also held until it
 has every resource it may use: a response credit for its port (lookup and
 replay), room in the pending-write buffer for its largest write count (one for
 a lookup or replay, two for a fill, four for a scan), a free miss entry and two

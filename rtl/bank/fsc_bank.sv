@@ -175,6 +175,8 @@ module fsc_bank #(
     logic           queue_write0;
     logic           queue_write1;
     logic           own_head;
+    logic [7:0]     read_set;
+    logic           queue_set_match;
 
     fsc_bank_queue #(
         .DEPTH (REQ_QUEUE_DEPTH),
@@ -190,7 +192,9 @@ module fsc_bank #(
         .count      (queue_count),
         .head_data  (queue_head),
         .second_tag (queue_second),
-        .pop        (own_head)
+        .pop        (own_head),
+        .match_set  (read_set),
+        .set_match  (queue_set_match)
     );
 
     logic           init_busy;
@@ -263,13 +267,13 @@ module fsc_bank #(
     logic           read_fill;
     logic           read_scan;
     logic           read_scan_free;
-    logic [7:0]     read_set;
     logic           resolve_valid;
     logic           resolve_lookup;
     logic           resolve_replay;
     logic           resolve_fill;
     logic           resolve_scan;
     logic           resolve_scan_free;
+    logic           cancel_resolve;
     logic [7:0]     resolve_set;
 
     logic [2:0]     key_avail;
@@ -328,11 +332,12 @@ module fsc_bank #(
     logic [2:0]     issue_state_need;
     logic [2:0]     issue_evict_need;
 
-    // Set of a read op in cycle 4 or 5. A scan in a free slot does not count,
-    // because a lookup of its set cancels it instead, and evicts in staging do
-    // not, because the evict compare sees them.
+    // Set of a read op in cycle 4 or 5. A scan in a free slot in cycle 4 does
+    // not count, because a lookup of its set cancels it, nor does a cancelled
+    // one in cycle 5. Evicts in staging do not count either, because the
+    // evict compare sees them.
     function automatic logic set_busy(input logic [7:0] set);
-        set_busy = (read_valid && !read_scan_free && read_set == set) || (resolve_valid && !resolve_scan_free && resolve_set == set);
+        set_busy = (read_valid && !read_scan_free && read_set == set) || (resolve_valid && !cancel_resolve && resolve_set == set);
     endfunction
 
     assign lane0_set    = lane0_data[127:120];
@@ -605,23 +610,24 @@ module fsc_bank #(
     assign read_valid = read_lookup || read_replay || read_fill || read_scan;
 
     // Scan cancel
-    // A scan in a free slot gives way to a lookup of its set in cycle 4 or 5,
-    // or to a lookup of its set that can issue in the next cycle, so that the
-    // lookup is not held for it. The scan takes no effect, and the scanner
-    // reads the set again later. A scan in the own slot is never cancelled.
+    // A scan in a free slot gives way to a lookup of its set that issues while
+    // the scan is in cycle 4, or that waits in the queue or a lane register
+    // then, so that the lookup is not held for it. The scan takes no effect,
+    // and the scanner reads the set again later. A scan in the own slot is
+    // never cancelled. The waiting requests are compared in cycle 4 and the
+    // result is registered, because the cancel gates the pending-write
+    // enables in cycle 5. A lane request that arrives while the scan is in
+    // cycle 5 waits one cycle instead, and issues from the queue head.
     logic           lookup_slot;
-    logic [7:0]     rest_set;
+    logic           read_near;
+    logic           resolve_near;
     logic           cancel_read;
-    logic           cancel_resolve;
     logic           scan_commit;
 
     assign lookup_slot    = own_head || (own_lane && lane_present);
-    assign rest_set       = own_head ? queue_second[7:0] : queue_head[127:120];
     assign cancel_read    = read_scan_free && lookup_slot && read_address == read_set;
-    assign cancel_resolve = resolve_scan_free && ((lookup_slot && read_address == resolve_set) ||
-                                                  (lane0_valid && lane0_set == resolve_set) ||
-                                                  (lane1_valid && lane1_set == resolve_set) ||
-                                                  (queue_rest && rest_set == resolve_set));
+    assign read_near      = queue_set_match || (lane0_valid && lane0_set == read_set) || (lane1_valid && lane1_set == read_set);
+    assign cancel_resolve = resolve_scan_free && resolve_near;
     assign scan_cancel      = cancel_read || cancel_resolve;
     assign scan_commit      = resolve_scan && !cancel_resolve;
     assign scan_commit_free = resolve_scan_free && !cancel_resolve;
@@ -716,6 +722,7 @@ module fsc_bank #(
     // An evict record that leaves in the read cycle no longer holds the key.
     always_ff @(posedge clk) begin
         resolve_set          <= read_set;
+        resolve_near         <= read_near;
         resolve_key          <= read_key;
         resolve_context      <= read_context;
         resolve_entry        <= read_entry;

@@ -19,7 +19,10 @@ module fsc_bank_queue #(
     output logic [$clog2(DEPTH+1)-1:0] count,
     output logic [WIDTH-1:0] head_data,
     output logic [8:0]       second_tag,
-    input  logic             pop
+    input  logic             pop,
+
+    input  logic [7:0]       match_set,
+    output logic             set_match
 );
 
     localparam int PW = $clog2(DEPTH);
@@ -38,6 +41,18 @@ module fsc_bank_queue #(
     assign second_pointer = (read_pointer == PW'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
     assign head_data      = entry[read_pointer];
     assign second_tag     = {entry[second_pointer][WIDTH-1], entry[second_pointer][127:120]};
+
+    // Any queued request of one set
+    always_comb begin
+        set_match = 1'b0;
+        for (int i = 0; i < DEPTH; i++) begin
+            logic [PW-1:0] offset;
+            offset = PW'(i) - read_pointer;
+            if (CW'(offset) < count && entry[i][127:120] == match_set) begin
+                set_match = 1'b1;
+            end
+        end
+    end
 
     // Lane writes, lane 0 ahead of lane 1
     assign write_next  = (write_pointer == PW'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
