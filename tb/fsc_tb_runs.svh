@@ -164,10 +164,12 @@
             fail_now($sformatf("uncontended hits answered in %0d to %0d cycles, not 9",
                                model.hit_latency_min, model.hit_latency_max));
         $display("MEASURE hit_latency_min %0d", model.hit_latency_min);
-        $display("FIGURE hit_latency_cycles %0d", model.hit_latency_max);
 
         latency_pairs(keys, neighbours);
-        latency_aging(keys);
+        latency_aging();
+
+        // Worst hit of the whole run, aging on or off
+        $display("FIGURE hit_latency_cycles %0d", model.hit_latency_max);
     endtask
 
     // Two hits of one bank in different sets, sent from one port in consecutive
@@ -188,30 +190,85 @@
         end
     endtask
 
-    // Hits 11 cycles apart meet every phase of the scanner's own slot. A scan
-    // in a free slot never holds a lookup, and the own slot comes once in 64
-    // cycles, so it can hold at most one of any five hits.
-    task automatic latency_aging(key_t keys [$]);
+    // Isolated hits with the scanner running. Scans in free slots are the
+    // bank's own work and the own slot may cost a lookup one cycle, so no hit
+    // may take more than 10 cycles. Each run of 64 hits at one odd spacing
+    // meets every phase of the 64-cycle own slot, and the runs at random
+    // spacings put hits at random distances behind the free-slot scans.
+    task automatic latency_aging();
+        int     hits       = 768;
+        int     hits_seed  = 1;
+        int     shown      = 0;
+        int     late       = 0;
+        int     tens       = 0;
+        int     late_banks [BANKS];
+        string  bank_text;
+        longint worst;
+        key_t   flows [$];
+        key_t   hit_keys [$];
+        longint hit_pins [$];
+        int     hit_ports [$];
+        longint pin;
+        void'($value$plusargs("latency_hits=%d", hits));
+        void'($value$plusargs("latency_seed=%d", hits_seed));
+
+        // A seed of its own keeps the flows and hits when earlier steps change
+        test_random     = 64'hA076_1D64_78BD_642F ^ (longint'(hits_seed) << 11);
+        watchdog_cycles = cycle + 3000 + 26 * hits;
+
+        // One flow in each group of eight sets of every bank
+        for (int b = 0; b < BANKS; b++)
+            for (int group = 0; group < SETS / 8; group++)
+                flows.push_back(key_in(b, 8 * group + test_range(0, 7)));
+        warm(flows);
         set_aging(1, TIMEOUT_LIMIT);
-        for (int b = 0; b < BANKS; b++) begin
-            longint base;
-            model.hit_latencies.delete();
-            base = cycle + 4;
-            for (int i = 0; i < 65; i++)
-                send(i % 2, keys[b], 2'(i % 4), random_wstate(), base + 11 * i);
-            wait_sent();
-            wait_idle();
-            check(model.hit_latencies.size() == 65, "aging on: 65 hits expected");
-            for (int i = 0; i + 5 <= 65; i++) begin
-                int late;
-                late = 0;
-                for (int k = i; k < i + 5; k++)
-                    late += model.hit_latencies[k] > 9;
-                if (late > 1)
-                    fail_now($sformatf("aging on, bank %0d: %0d of hits %0d to %0d answered after more than 9 cycles",
-                                       b, late, i, i + 4));
+        wait_cycles(16);
+
+        // Hits one at a time
+        model.hit_latencies.delete();
+        pin = cycle + 8;
+        for (int i = 0; i < hits; i++) begin
+            int round;
+            int port;
+            round = i / 64;
+            port  = test_range(0, 1);
+            hit_keys.push_back(flows[test_range(0, flows.size() - 1)]);
+            hit_pins.push_back(pin);
+            hit_ports.push_back(port);
+            send(port, hit_keys[i], 2'(test_range(0, 3)), random_wstate(), pin);
+            pin += round % 2 == 0 ? 15 + 2 * (round / 2 % 6) : test_range(15, 25);
+        end
+        wait_sent(26 * hits);
+        wait_idle();
+        check(model.hit_latencies.size() == hits, $sformatf("aging on: %0d of %0d hits answered as hits",
+                                                             model.hit_latencies.size(), hits));
+
+        // Verdict
+        worst      = 0;
+        late_banks = '{default: 0};
+        foreach (model.hit_latencies[i]) begin
+            longint latency;
+            latency = model.hit_latencies[i];
+            worst   = latency > worst ? latency : worst;
+            tens   += latency == 10;
+            if (latency > 10) begin
+                late++;
+                late_banks[bank_of(hit_keys[i])]++;
+                if (shown < 8)
+                    $display("LATE hit %0d port %0d bank %0d set %0d pin %0d (mod 64 %0d) after %0d cycles",
+                             i, hit_ports[i], bank_of(hit_keys[i]), set_of(hit_keys[i]), hit_pins[i],
+                             hit_pins[i] % 64, latency);
+                shown++;
             end
         end
+        bank_text = "";
+        foreach (late_banks[b])
+            bank_text = {bank_text, $sformatf(" %0d", late_banks[b])};
+        $display("MEASURE hit_latency_aging hits %0d worst %0d at_10 %0d over_10 %0d over_10_by_bank%s",
+                 hits, worst, tens, late, bank_text);
+        if (late != 0)
+            fail_now($sformatf("aging on: %0d of %0d isolated hits answered after more than 10 cycles (worst %0d)",
+                               late, hits, worst));
         set_aging(0, TIMEOUT_RESET);
     endtask
 

@@ -1,0 +1,101 @@
+.. ============================================================================
+.. scan_latency.rst
+.. Run record
+.. ============================================================================
+
+Hit latency with the aging scanner on
+=====================================
+
+A hit with no contention must be answered within 10 cycles, pin to pin, and
+the aging scanner is the bank's own work, not contention. The ``latency``
+run used to ask only that at most one hit in five be later than 9 cycles
+with ``CTRL.age_en`` 1, and it passed while 1 to 2% of isolated hits took
+11 to 13 cycles. This record gives the stronger run, the two causes it
+found and the RTL change that removes them (design review LC-10).
+
+1 What was run
+==============
+
+The aging part of ``latency`` now caches 256 flows, one in each group of
+eight sets of every bank, writes ``TIMEOUT`` 28,671 so that nothing ages,
+and sets ``CTRL.age_en``. It then sends 768 hits one at a time, each on a
+random port to a random cached flow with a random op, in 12 rounds of 64.
+The even rounds are spaced 15, 17, 19, 21, 23 and 25 cycles apart, so each
+meets every phase of a 64-cycle own slot, and the odd rounds 15 to 25
+cycles at random. The run fails if any hit takes more than 10 cycles, and
+its ``FIGURE hit_latency_cycles`` is the worst hit of the whole run, aging
+off and on. The seed is fixed. The run takes 1.4 s (0.6 s before).
+
+::
+
+  make bench-build BENCH_JOBS=3
+  make bench-latency
+  build/bench/obj/Vfsc_tb +test=latency +latency_hits=1536 +latency_seed=7 +period_ns=0.84
+
+2 Causes
+========
+
+Two causes were read from traces of the RTL before the change (6eb55f9).
+
+- The own slot fell every 64 cycles whatever the free-slot scans did. When
+  it came due one or two cycles after a free-slot scan, that scan still
+  held four entries of the pending-key buffer, so ``scan_hold`` stopped
+  every op until the release, and the forced scan then took the next slot.
+  Most late hits fell at one phase of the period and took 11 cycles.
+- A lane request for the set that a scan had read one cycle earlier failed
+  the set interlock, went into the queue and waited for the scan's resolve
+  stage, so it took 12 cycles (every try, all banks, both ports), and 11 or
+  12 at two cycles after.
+
+3 Change
+========
+
+The own slot now comes 64 cycles after the issue of the last scan that took
+effect, and no scan starts in a free slot in the last three of those
+cycles, so none is in flight when the own slot comes and a pass still takes
+at most 16,384 cycles. A scan in a free slot gives way to lookups: a lookup
+of its set that issues while the scan is in cycle 4, or a request of its set
+waiting in the queue or a lane register then, cancels it, and the scanner
+reads the set again later. The queue and lane compare is made in cycle 4 and
+registered, because the cancel gates the pending-write enables in cycle 5.
+A lane request of the set that arrives while the scan is in cycle 5 waits
+one cycle and issues from the queue head (10 cycles).
+
+The first version of the change (35b63cc) also compared the queue head and
+the lanes in cycle 5. The bank's global route in a full run read -207.6 ps
+at SS on that path, from the queue's read pointer through the head's set
+compare and the cancel to the clock-gate enables of the pending-key
+entries, so the compare moved to cycle 4. With the queue compare registered
+but the lanes still compared in cycle 5 the same stage read -38.2 ps, from
+``resolve_set`` through the lane compare, so the lane compare in cycle 5
+was dropped as well. The evict compare also matches records
+still in staging, at the entry that they will take, so a lookup no longer
+waits for a fill's or a scan's staging. Own-slot scans are never cancelled.
+
+4 Results
+=========
+
+The aging part of the run gave the following counts of 768 hits.
+
+=====================  ==========  ======  =============  ==============
+RTL                    Worst       At 10   Over 10        Run
+=====================  ==========  ======  =============  ==============
+6eb55f9 (before)       12          10      11             seed 1
+35b63cc                9           0       0              seed 1
+afa6fed                9           0       0              seed 1
+=====================  ==========  ======  =============  ==============
+
+On the RTL before the change, seeds 1 to 30 gave hits over 10 cycles on
+every seed (2 to 13 of 768, mean 9.6, and 13 to 29 of 1,536), worst 12 and
+twice 13 or 14. With free-slot scans turned off in a scratch copy, the run
+passed with a worst of 10, and with bank mutant 13 (``scan_hold`` held by
+every pending key write) 232 of 768 hits were late.
+
+5 Not checked
+=============
+
+The bench cannot see the scanner from the pins, so it meets the second
+cause only by chance: on seed 1, 2 of the 768 hits reached their bank one
+cycle after a scan of their set. A hit that arrives while the scanner
+evicts other flows of its set was not run, since a short run ages nothing.
+The gate-level runs of the final netlists come with the next sign-off run.
