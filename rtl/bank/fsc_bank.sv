@@ -614,22 +614,22 @@ module fsc_bank #(
     // the scan is in cycle 4, or that waits in the queue or a lane register
     // then, so that the lookup is not held for it. The scan takes no effect,
     // and the scanner reads the set again later. A scan in the own slot is
-    // never cancelled. The waiting requests are compared in cycle 4 and the
-    // result is registered, because the cancel gates the pending-write
-    // enables in cycle 5. A lane request that arrives while the scan is in
-    // cycle 5 waits one cycle instead, and issues from the queue head.
+    // never cancelled. Both cases are known in cycle 4, so the scan's aged
+    // ways are cleared there, and the pending-write enables of cycle 5 see
+    // no cancel. A lane request that arrives while the scan is in cycle 5
+    // waits one cycle instead, and issues from the queue head.
     logic           lookup_slot;
     logic           read_near;
     logic           resolve_near;
     logic           cancel_read;
-    logic           scan_commit;
+    logic           read_scan_kept;
 
-    assign lookup_slot    = own_head || (own_lane && lane_present);
-    assign cancel_read    = read_scan_free && lookup_slot && read_address == read_set;
-    assign read_near      = queue_set_match || (lane0_valid && lane0_set == read_set) || (lane1_valid && lane1_set == read_set);
-    assign cancel_resolve = resolve_scan_free && resolve_near;
+    assign lookup_slot      = own_head || (own_lane && lane_present);
+    assign cancel_read      = read_scan_free && lookup_slot && read_address == read_set;
+    assign read_near        = queue_set_match || (lane0_valid && lane0_set == read_set) || (lane1_valid && lane1_set == read_set);
+    assign read_scan_kept   = read_scan && !(read_scan_free && read_near) && !cancel_read;
+    assign cancel_resolve   = resolve_scan_free && resolve_near;
     assign scan_cancel      = cancel_read || cancel_resolve;
-    assign scan_commit      = resolve_scan && !cancel_resolve;
     assign scan_commit_free = resolve_scan_free && !cancel_resolve;
 
     logic [3:0]     bypass_key_valid;
@@ -661,7 +661,7 @@ module fsc_bank #(
         .read_lookup        (read_lookup),
         .read_replay        (read_replay),
         .read_fill          (read_fill),
-        .read_scan          (read_scan),
+        .read_scan          (read_scan_kept),
         .read_key           (read_key),
         .read_way           (read_way),
         .held_ways          (held_ways),
@@ -784,10 +784,10 @@ module fsc_bank #(
     logic [3:0]     push_ways;
 
     assign victim_mask       = 4'b0001 << victim_way;
-    assign write_key_mask    = outcome_fill ? victim_mask : scan_commit ? aged_ways : 4'b0000;
+    assign write_key_mask    = outcome_fill ? victim_mask : resolve_scan ? aged_ways : 4'b0000;
     assign write_state_valid = outcome_hit || resolve_replay || outcome_fill;
     assign write_state_way   = outcome_hit ? hit_way : resolve_replay ? resolve_way : victim_way;
-    assign push_ways         = (outcome_fill && victim_valid) ? victim_mask : scan_commit ? aged_ways : 4'b0000;
+    assign push_ways         = (outcome_fill && victim_valid) ? victim_mask : resolve_scan ? aged_ways : 4'b0000;
 
     assign state_mask = write_state_valid ? 4'b0001 << write_state_way : 4'b0000;
 
@@ -897,7 +897,7 @@ module fsc_bank #(
         .match_staged  (evict_match_staged),
         .release_count (resolve_evict_need),
         .stage_ways    (push_ways),
-        .stage_aged    (scan_commit),
+        .stage_aged    (resolve_scan),
         .stage_set     (resolve_set),
         .way_key       (way_key),
         .way_state     (way_state),
