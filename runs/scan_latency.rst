@@ -56,10 +56,13 @@ cycles, so none is in flight when the own slot comes and a pass still takes
 at most 16,384 cycles. A scan in a free slot gives way to lookups: a lookup
 of its set that issues while the scan is in cycle 4, or a request of its set
 waiting in the queue or a lane register then, cancels it, and the scanner
-reads the set again later. The queue and lane compare is made in cycle 4 and
-registered, because the cancel gates the pending-write enables in cycle 5.
-A lane request of the set that arrives while the scan is in cycle 5 waits
-one cycle and issues from the queue head (10 cycles).
+reads the set again later. Both cases are known in cycle 4, so the scan's
+aged ways are cleared there and the pending-write enables of cycle 5 see no
+cancel. A lane request of the set that arrives while the scan is in cycle 5
+waits one cycle and issues from the queue head (10 cycles). The evict
+compare also matches records still in staging, at the entry that they will
+take, so a lookup no longer waits for a fill's or a scan's staging. Own-slot
+scans are never cancelled.
 
 The first version of the change (35b63cc) also compared the queue head and
 the lanes in cycle 5. The bank's global route in a full run read -207.6 ps
@@ -68,9 +71,11 @@ compare and the cancel to the clock-gate enables of the pending-key
 entries, so the compare moved to cycle 4. With the queue compare registered
 but the lanes still compared in cycle 5 the same stage read -38.2 ps, from
 ``resolve_set`` through the lane compare, so the lane compare in cycle 5
-was dropped as well. The evict compare also matches records
-still in staging, at the entry that they will take, so a lookup no longer
-waits for a fill's or a scan's staging. Own-slot scans are never cancelled.
+was dropped as well (afa6fed). That stage still read -45.8 ps on the same
+enables, from the registered compare through the cancel, where the path
+had started at the aged-ways register. Since both cancels are known in
+cycle 4, the scan's aged ways are now cleared there, before their
+register, and the enables of cycle 5 see no cancel (ebccd2e).
 
 4 Results
 =========
@@ -83,6 +88,7 @@ RTL                    Worst       At 10   Over 10        Run
 6eb55f9 (before)       12          10      11             seed 1
 35b63cc                9           0       0              seed 1
 afa6fed                9           0       0              seed 1
+ebccd2e                9           0       0              seed 1
 =====================  ==========  ======  =============  ==============
 
 On the RTL before the change, seeds 1 to 30 gave hits over 10 cycles on

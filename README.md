@@ -35,8 +35,11 @@ and cause.
 - Since that run the payload, configuration and fill registers have
   copies in channel 2, the slice's global routes assign layers by
   resistance, the bank's ready and tapped budgets changed and the bank's
-  copy pins moved to the foot of its logic band. No `make signoff` has
-  built them all yet.
+  copy pins moved to the foot of its logic band. The bank's scanner no
+  longer delays isolated hits (LC-10, `scan_latency`), the bank's shift
+  constraints clock every register, the flat timing check counts every
+  path of the flattened slice and each pending row names only its items.
+  No `make signoff` has built them all yet (`full_run6` below).
 
 RTL is frozen at ce2d12f, with the later changes listed under Open. The
 figures of the slice rest on the typical-only SRAM views, derated by 10%, so
@@ -53,7 +56,7 @@ the slice's up to its detailed route are `full_run3`'s.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sustained requests per 1,000 cycles | at least 1,990 | 1,997 | sign-off bench `workload`, `full_run4`, 1816b43 |
-| Hit latency, pin to pin | at most 10 cycles | 9 | sign-off bench `latency`, `full_run4`, 1816b43 |
+| Hit latency, pin to pin | at most 10 cycles | 9, aging off and on (768 isolated hits with the scanner running, none over 9) | bench `latency` (`scan_latency`), ebccd2e |
 | Header latency, pin to pin | exactly 2 cycles | 2 | sign-off bench `workload`, `full_run4`, 1816b43 |
 | Bank setup slack at SS, placed | within 5% (-42 ps) | -2.9 ps | `full_run3`, b14cf82 |
 | Slice setup slack at SS, placed | within 5% (-42 ps) | -55.7 ps on `full_run3`'s bank views, the fill copy's input across the east half (`full_run3`: -204.8 ps, the fill broadcast through three banks' tapped feedthroughs) | `slice_copies`, 396094e |
@@ -115,7 +118,7 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
 |---|---|---|
 | `scripts/four_state.sh` | Icarus run of the slice RTL: no control output unknown from each reset's live cycle | pass (`full_run4`, 1816b43) |
 | `scripts/scan_sim.py` | every chain traced in the netlist and shifted in Verilator with the kit's cell models | pass on the databases of `full_run4`: bank 7,625 flops; slice 10 chains |
-| `scripts/flat_timing.tcl` | both levels' netlists and parasitics, each bank copy, func and shift at SS and FF, and the clock at each bank's port registers against the top's (30 ps at most) | fail on the databases of `full_run4`: func SS 8 setup misses, func FF 2; shift passes at SS and FF; the clock table is within 26.5 ps in both modes; hold met between the levels |
+| `scripts/flat_timing.tcl` | both levels' netlists and parasitics, each bank copy, func and shift at SS and FF: every path of the flattened slice, setup and hold, by class (inputs, top registers, each bank's registers, outputs, including top to top through bank feedthroughs), the whole slice's worst slack and failing endpoints, and the clock at each bank's port registers against the top's (30 ps at most) | not yet run on full databases since it counts every path (ae52fab). Before, it counted only top to bank and back and failed on `full_run4` (func SS 8 setup misses, func FF 2, shift passing) |
 | `scripts/check_floorplan.tcl`, `scripts/flow_cell_mix.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share | bank pass in CI; cell mix pass on the databases of `full_run4` |
 
 ## Documents
@@ -225,10 +228,11 @@ a build folder of its own.
   shift clock table had missed at every bank. Shift now passes at SS and
   FF on `full_run4`. Since 396094e the slice constraints themselves leave
   `test_mode` free in shift mode and define no gate clock, so the check,
-  the bus report and sign-off read the gated registers alike. The flow's
-  only shift-mode step, the bank's scan hold repair, frees `test_mode`
-  before it times, so it saw every register, and the bank's constraints
-  keep the case, which sign-off reads in shift mode.
+  the bus report and sign-off read the gated registers alike. Since
+  355e73c the bank's constraints and their hand-off copy do the same, so
+  sign-off and an integrator's OpenSTA clock all of the bank's registers
+  in shift mode, where the case had left 5,672 of its 7,634 register
+  clock pins without an arrival.
 - The payload register and each row's configuration and fill registers
   have a copy in channel 2 (396094e, design review LC-9), so no tapped
   broadcast crosses more than one bank before its last tap, and the
@@ -317,17 +321,32 @@ a build folder of its own.
   extraction that bank read -46.5 ps (foot pins alone -48.8 ps), so the
   global route still reads the bank about 34 ps optimistic, and its first
   ECO reached -43.0 ps on its own estimate. Its sign-off was not run.
-- Flat timing fails in func on the setup misses above (8 groups at SS, 2
-  at FF in `full_run4`); into banks 2 and 6 it reads about 100 ps worse
-  than in `full_run3`, for a cause not read. Shift passes at SS and FF, and
-  the clock table is within 26.5 ps in both modes.
+- Flat timing failed in func on the setup misses above (8 groups at SS, 2
+  at FF in `full_run4`); into banks 2 and 6 it read about 100 ps worse
+  than in `full_run3`, for a cause not read. Shift passed at SS and FF,
+  and the clock table was within 26.5 ps in both modes. Those figures
+  counted only the paths between top and bank registers. The check now
+  counts every path of the flattened slice (ae52fab), so the feedthrough
+  buses (the miss chain read -80.3 ps at SS in the bus tables) and the
+  scan links (-97.8 ps hold in shift) fail it as well. It has not yet run
+  on full databases, and its run time there is not known.
 - Later RTL changes. After the freeze at ce2d12f: a3abfc0 starts the bank's
   assertions after eight cycles of reset (gate simulation), 3225d77 and
   1788e0d copy the pending-key and bypass selects (LC-7, LC-8, bank setup),
   edd2a32 assigns those copies element by element for the four-state
   run's Icarus compile, and the bypass select copies became kept register
   instances after a review found them merged in the netlist (LR-3,
-  `bank_lc8`). The assertions stay out of synthesis.
+  `bank_lc8`). The assertions stay out of synthesis. 35b63cc, afa6fed
+  and ebccd2e stop the aging scanner from delaying isolated hits (LC-10,
+  `scan_latency`), with the new `latency` run as their reason. LC-10 has
+  had no review of its own.
+- Scanner cases that the latency run meets only by chance. A hit that
+  reaches its bank while a free-slot scan of its set is in cycle 4 or 5
+  (2 of the 768 hits of seed 1), since the scanner cannot be seen from the
+  pins. A hit that arrives while the evicts of a scan of its set are in
+  staging, since no run ages flows during isolated hits; the staged evict
+  compare is exercised only by the runs that age flows under traffic
+  (`aging`, `workload`).
 - Mutants. Bank mutants 6 and 102 survive (no specified behaviour tells them
   apart), and slice mutant 12 is equivalent at the ports. Bank mutant 8
   and slice mutant 24, select copy bits, are caught by the bypass sweeps
