@@ -71,7 +71,7 @@ the slice's up to its detailed route are `full_run3`'s.
 | Static IR drop, bank | at most 0.75% | 0.54% VDD, 0.64% VSS | `full_run3`, b14cf82 |
 | Static IR drop, slice | at most 2.25% | 4.26% VDD, 3.90% VSS | `full_run4`, 1816b43 |
 | Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.78% | `full_run3`, b14cf82 |
-| Mutants caught | 85% of 30, 70% of 20 | bank 29 of 30, 19 of 20; slice 29 of 30, 20 of 20 (survivor 12 equivalent at the ports by reasoning) | `full_run4`, 1816b43 |
+| Mutants caught | 85% of 30, 70% of 20 | bank 29 of 30, 18 of 20; slice 28 of 30, 19 of 20 (survivors 12 and 96 equivalent at the ports by reasoning) | CI run of a7fa65d (sign-off mutants check) |
 | Flat timing, both modes, SS and FF | met | func SS 8 setup misses (into bank 0 -279.9 ps, banks 3 and 7 -269.1 ps), func FF 2 (-54.9 ps), hold met between the levels; shift passes at SS and FF; the clock table is within 26.5 ps in both modes | `full_run4`, 1816b43 |
 | DRC and LVS | clean | bank 0 DRC markers, 0 router violations, LVS pass; slice 0 DRC markers, LVS pass, 1 router violation (M4 spacing at a pin of bank 7) | `full_run4`, 1816b43 |
 
@@ -347,14 +347,16 @@ a build folder of its own.
   staging, since no run ages flows during isolated hits; the staged evict
   compare is exercised only by the runs that age flows under traffic
   (`aging`, `workload`).
-- Mutants. Bank mutants 6 and 102 survive (no specified behaviour tells them
-  apart), and slice mutant 12 is equivalent at the ports. Bank mutant 8
-  and slice mutant 24, select copy bits, are caught by the bypass sweeps
-  at the end of `evict`. The kills of bank mutants 8 and 17 and of slice
-  mutant 24 depend on where the
+- Mutants. In the draw of a7fa65d, bank mutant 103 survives (no specified
+  behaviour tells it apart), and slice mutants 12 and 96 are equivalent at
+  the ports by reasoning. Bank mutants 6 and 104 and slice mutant 4 survive
+  with no better test yet: a scan rewound to the wrong set, the state
+  buffer's merge, which `order_one_sram` no longer reaches since LC-10
+  moved the own slot, and a lane request that does not cancel a scan of
+  its set. The kills of several select-copy mutants depend on where the
   looked-up flow sits in the request train, so a change to the bank's
-  pipeline can lose them without failing a run. The testbench mutants
-  document gives the reasons.
+  pipeline can lose them without failing a run, as LC-10 did for the
+  merge. The testbench mutants document gives the reasons.
 - The RTL drains the lowest-numbered pending write of each SRAM, where the
   design specification (section 4.7) says the oldest. This was found by
   reading the RTL. No run shows a difference at the ports, and none was
