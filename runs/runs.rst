@@ -136,6 +136,10 @@ Run                       Level  Stage         WNS (ps)            TNS (ps)     
 ``slice_foot``            slice  placement     -75.3               -8,486        n/a        n/a        n/a        8,873
 ``slice_foot``            slice  clock tree    -47.8               -2,827        -105.8     n/a        n/a        9,557
 ``slice_foot``            slice  global route  -29.7               -131          -82.5      0          n/a        9,602
+``full_run6``             bank   global route  -207.6              -3,994        -7.9       0          n/a        n/a
+``full_run6``             bank   global route  -45.8               -860          -15.9      0          n/a        8,033
+``full_run6``             bank   route         n/a                 n/a           n/a        n/a        7          n/a
+``full_run6``             bank   global route  -36.2               -1,506        -16.4      0          n/a        8,009
 ========================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -270,6 +274,10 @@ is the global route alone after the channel cells were aligned with their
 pins, a change that was dropped. The others run the slice from its
 floorplan with the copy pins at the foot of the bank's logic band, on the
 ``bank_budgets`` trial's views with the abstract's pins moved.
+
+The ``full_run6`` rows are the flow's own reports of tries 1, 3 and 4 of
+that record (35b63cc, afa6fed, ebccd2e), and the route row the router's
+count after the ninth pass of try 3, which was then stopped.
 
 The ``full_run5`` row is the router's count after the twelfth pass of the
 slice's detailed route in ``make signoff`` at a383b8a, which was stopped

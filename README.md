@@ -39,7 +39,7 @@ and cause.
   longer delays isolated hits (LC-10, `scan_latency`), the bank's shift
   constraints clock every register, the flat timing check counts every
   path of the flattened slice and each pending row names only its items.
-  No `make signoff` has built them all yet (`full_run6` below).
+  No `make signoff` has built them all yet (`full_run6`, under Open).
 
 RTL is frozen at ce2d12f, with the later changes listed under Open. The
 figures of the slice rest on the typical-only SRAM views, derated by 10%, so
@@ -263,6 +263,13 @@ a build folder of its own.
 
 ## Open
 
+- Full run. `full_run6` started `make signoff` from a clean clone with each
+  version of LC-10 and judged each at the bank's global route: -207.6 ps
+  at 35b63cc, -45.8 ps at afa6fed (its detailed route passed 7 violations
+  after 9 passes and was stopped) and -36.2 ps at ebccd2e, where the worst
+  path is a fill's write mask to a pending-key clock gate, as before
+  LC-10. No try reached the ECO or sign-off, so no figure in the table
+  above comes from the current RTL's layout.
 - Slice setup. The fill broadcast into bank 0 misses by 247.6 ps at SS in
   the sign-off of `full_run4`, with the configuration row into bank 7 and
   the lookup lanes into bank 3 close behind, and flat timing misses into
