@@ -138,13 +138,14 @@ LC-9   The payload, configuration and fill         serious   The payload registe
                                                              and the slice's floorplan check counts its
                                                              flops
 LC-10  With ``CTRL.age_en`` 1, 1 to 2% of          serious   The own slot comes 64 cycles after the      ``latency``, ``aging``,
-       isolated hits took 11 to 13 cycles. The               last scan that took effect, and no          ``workload``, ``random``
-       own slot fell every 64 cycles, often right            free-slot scan starts in its last three
-       behind a free-slot scan whose key-buffer              cycles. A lookup of a free-slot scan's set
-       room held every op for one or two cycles,             cancels the scan instead of waiting for
-       and a lookup of the set that a scan had               it, and the evict compare sees records in
-       just read waited for its resolve stage                staging, so a lookup no longer waits for
-       (three cycles)                                        them
+       isolated hits took 11 to 13 cycles. The               last scan that took effect and keeps the    ``workload``, ``random``,
+       own slot fell every 64 cycles, often right            delay of a waiting own-slot scan, and no    ``scan-slot``
+       behind a free-slot scan whose key-buffer              free-slot scan starts in its last four
+       room held every op for one or two cycles,             cycles. A lookup of a free-slot scan's set
+       and a lookup of the set that a scan had               cancels the scan instead of waiting for
+       just read waited for its resolve stage                it, and the evict compare sees records in
+       (three cycles)                                        staging, so a lookup no longer waits for
+                                                             them (LR-5, LR-6)
 =====  ==========================================  ========  ==========================================  ==========================
 
 5 Review of the later changes
@@ -176,7 +177,13 @@ held in every case. The review found that the bus report would stop on the
 outputs that the copies leave unread, and a sentence of the specification
 that gave the payload a copy in every row, and both were corrected.
 
-LC-10 has had no review of its own.
+LC-10 had a review of its own, in which six cases were worked through the
+RTL by hand: a lane lookup of the set of a free-slot scan in its cycle 4, a
+queue head of that set in its cycle 5, lookups of aged keys one to three
+cycles after a scan that took effect, a lookup of a fill's victim in
+staging, two cancels of one set in a row, and a key in both the evict table
+and staging. The ordering and the resource counts held in every case. The
+review found LR-5 and LR-6.
 
 The faults found in all the later changes are listed in the following
 table.
@@ -206,4 +213,16 @@ LR-4   The LC-8 assertion compares two registers   minor     The placed bank's f
        loaded from one next state in every cycle,            the copies of each table (64 and 32), and   failing case
        so it can't fail and no bench run can see             its failing case removes one
        a merged copy (LC-8)
+LR-5   A free-slot scan chosen at count 60 issued  serious   Fixed. Free-slot scans start below count    ``scan-slot`` bench (fails
+       at 61 and resolved at 63, when the own                60, so every one has resolved and released  on the RTL before)
+       slot came due, so its key-buffer room held            its room before the own slot comes due
+       every op for a cycle and the forced scan
+       took the next, about 11 cycles for an
+       isolated hit (LC-10)
+LR-6   The count restarted at each forced issue,   serious   Fixed. The count runs on while the own      ``scan-slot`` bench (fails
+       so every delay of a waiting own-slot scan             slot waits and a forced issue keeps the     on the RTL before)
+       added to the pass: with a fill's staging              delay, so the own slots stay on a 64-cycle
+       in the way each interval took about 70                grid
+       cycles, 256 of them over the 16,384-cycle
+       bound (LC-10)
 =====  ==========================================  ========  ==========================================  ==========================

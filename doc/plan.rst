@@ -410,9 +410,11 @@ The aging scanner walks the 256 sets. A scan reads a set and evicts every
 valid way that is not held by a ``FILLED`` entry and whose idle time exceeds
 ``TIMEOUT``, writing its key word with valid 0. The own slot comes 64 cycles
 after the issue of the last scan that took effect, and no scan starts in a
-free slot in the last three of those cycles, so that none holds room in the
-pending-write buffer when the own slot comes. A pass therefore takes at most
-16,384 cycles while the evict path accepts.
+free slot in the last four of those cycles, so that none is in flight or
+holds room in the pending-write buffer when the own slot comes. An own-slot
+scan that has to wait keeps its delay, so the own slots stay 64 cycles apart
+on average. A pass therefore takes at most 16,384 cycles while the evict
+path accepts.
 
 4.7 Pending writes
 ------------------

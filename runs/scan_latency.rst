@@ -51,9 +51,10 @@ Two causes were read from traces of the RTL before the change (6eb55f9).
 ========
 
 The own slot now comes 64 cycles after the issue of the last scan that took
-effect, and no scan starts in a free slot in the last three of those
-cycles, so none is in flight when the own slot comes and a pass still takes
-at most 16,384 cycles. A scan in a free slot gives way to lookups: a lookup
+effect, and no scan starts in a free slot in the last four of those cycles,
+so none is in flight when the own slot comes. An own-slot scan that has to
+wait keeps its delay, so the own slots stay on a 64-cycle grid and a pass
+still takes at most 16,384 cycles. A scan in a free slot gives way to lookups: a lookup
 of its set that issues while the scan is in cycle 4, or a request of its set
 waiting in the queue or a lane register then, cancels it, and the scanner
 reads the set again later. Both cases are known in cycle 4, so the scan's
@@ -76,6 +77,21 @@ enables, from the registered compare through the cancel, where the path
 had started at the aged-ways register. Since both cancels are known in
 cycle 4, the scan's aged ways are now cleared there, before their
 register, and the enables of cycle 5 see no cancel (ebccd2e).
+
+A review of the change found two faults in the own-slot count (design
+review LR-5 and LR-6). A free-slot scan could start at count 60 and resolve
+when the own slot came due, and the count restarted at each forced issue,
+so the delays of waiting own-slot scans added up over a pass (about 70
+cycles an interval with a fill's staging in the way). The count now runs
+on to 127 while the own slot waits, a forced issue subtracts 63, and
+free-slot scans start below 60. The bench ``tb/fsc_bank_scan_tb.sv``
+(``make scan-slot``, in CI) drives the scan unit as the bank does: a
+free-slot scan started at every offset from 50 to 66 cycles after a forced
+scan, 40 forced scans that each wait six cycles, and a cancelled scan. It
+fails on the unit before the fix with 41 errors (the own slot due with a
+free-slot scan in flight at cycle 2282, and each of the 40 forced scans
+late on the grid, the first seven by 6 to 42 cycles) and passes after
+it.
 
 4 Results
 =========

@@ -9,7 +9,7 @@ CHECKS_THREADS ?= 2
 # The final database when there is one, else the placed one
 level_odb = $(firstword $(wildcard build/$(1)/6_final.odb) build/$(1)/3_place.odb)
 
-.PHONY: scan-sim-bank scan-sim-slice four-state flat-timing cell-mix checks-cases checks-ci
+.PHONY: scan-sim-bank scan-sim-slice four-state flat-timing cell-mix checks-cases checks-ci scan-slot
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
@@ -72,6 +72,19 @@ cell-mix:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Own-slot timing of the bank scanner
+# ----------------------------------------------------------------------------
+
+scan-slot:
+	@mkdir -p $(CHECKS_BUILD)/scan_slot; \
+	log=$(CHECKS_BUILD)/scan_slot/run.log; \
+	iverilog -g2012 -o $(CHECKS_BUILD)/scan_slot/tb.vvp tb/fsc_bank_scan_tb.sv rtl/bank/fsc_bank_scan.sv \
+	    > $$log 2>&1 && vvp -n $(CHECKS_BUILD)/scan_slot/tb.vvp >> $$log 2>&1; \
+	grep '^ERROR' $$log | head -5; \
+	if grep -qx 'SCAN SLOT PASS' $$log && ! grep -q 'FAIL' $$log; then echo "PASS scan slot"; \
+	else echo "FAIL scan slot, log $$log"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Cases that each check must reject
 # ----------------------------------------------------------------------------
 
@@ -85,9 +98,10 @@ checks-cases:
 	done; \
 	exit $$status
 
-# Short enough for CI: the four-state run, the bank's chain and the cases.
+# Short enough for CI: the four-state run, the bank's chain, the cases and
+# the scanner's own-slot bench.
 # Every step runs, and the target fails if any of them failed.
-CHECKS_CI := four-state scan-sim-bank checks-cases
+CHECKS_CI := four-state scan-sim-bank checks-cases scan-slot
 
 checks-ci:
 	@mkdir -p $(CHECKS_BUILD); status=0; \

@@ -24,7 +24,7 @@ module fsc_bank_scan (
     output logic       scan_force_next
 );
 
-    logic [5:0] slot_count;
+    logic [6:0] slot_count;
 
     // Invalid tag into every set, all four ways at once
     always_ff @(posedge clk) begin
@@ -46,10 +46,12 @@ module fsc_bank_scan (
     // Own slot after 64 cycles without a scan
     // The count gives the cycles since the issue of the last scan that took
     // effect, so a scan that a lookup cancels does not put the own slot off.
-    // Scans in free slots stop three cycles short of the own slot, so that
-    // none is in flight, holding key-buffer room, when the own slot comes.
-    assign scan_force_next = age_enable && !scan_issue && (scan_force || (ready && slot_count == 6'd63));
-    assign scan_early      = slot_count < 6'd61;
+    // It runs on while the own slot waits, and a forced issue keeps that
+    // delay, so the own slots stay 64 cycles apart on average. Scans in free
+    // slots stop four cycles short of the own slot, so that none is in
+    // flight or holds key-buffer room when the own slot comes.
+    assign scan_force_next = age_enable && !scan_issue && (scan_force || (ready && slot_count >= 7'd63));
+    assign scan_early      = slot_count < 7'd60;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -63,10 +65,10 @@ module fsc_bank_scan (
                 scan_set <= scan_set - 1'b1;
             end
             if (scan_issue_forced) begin
-                slot_count <= 6'd1;
+                slot_count <= slot_count - 7'd63;
             end else if (scan_commit_free) begin
-                slot_count <= 6'd3;
-            end else if (ready && slot_count != 6'd63) begin
+                slot_count <= 7'd3;
+            end else if (ready && slot_count != 7'd127) begin
                 slot_count <= slot_count + 1'b1;
             end
             scan_force <= scan_force_next;
