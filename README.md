@@ -117,6 +117,7 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
 | Script | What it checks | Last result |
 |---|---|---|
 | `scripts/four_state.sh` | Icarus run of the slice RTL: no control output unknown from each reset's live cycle | pass (`full_run4`, 1816b43) |
+| `tb/fsc_bank_scan_tb.sv` (`make scan-slot`) | the scanner's own slot: never due while a free-slot scan is in flight, on a 64-cycle grid when own-slot scans wait, and a cancelled scan's set read again | pass in CI; fails on the scan unit of 744ea80 (design review LR-5, LR-6) |
 | `scripts/scan_sim.py` | every chain traced in the netlist and shifted in Verilator with the kit's cell models | pass on the databases of `full_run4`: bank 7,625 flops; slice 10 chains |
 | `scripts/flat_timing.tcl` | both levels' netlists and parasitics, each bank copy, func and shift at SS and FF: every path of the flattened slice, setup and hold, by class (inputs, top registers, each bank's registers, outputs, including top to top through bank feedthroughs), the whole slice's worst slack and failing endpoints, and the clock at each bank's port registers against the top's (30 ps at most) | not yet run on full databases since it counts every path (ae52fab). Before, it counted only top to bank and back and failed on `full_run4` (func SS 8 setup misses, func FF 2, shift passing) |
 | `scripts/check_floorplan.tcl`, `scripts/flow_cell_mix.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share | bank pass in CI; cell mix pass on the databases of `full_run4` |
@@ -345,8 +346,9 @@ a build folder of its own.
   instances after a review found them merged in the netlist (LR-3,
   `bank_lc8`). The assertions stay out of synthesis. 35b63cc, afa6fed
   and ebccd2e stop the aging scanner from delaying isolated hits (LC-10,
-  `scan_latency`), with the new `latency` run as their reason. LC-10 has
-  had no review of its own.
+  `scan_latency`), with the new `latency` run as their reason, and
+  6851266 mends the own-slot count after LC-10's review (LR-5, LR-6),
+  with the `scan-slot` bench as its reason.
 - Scanner cases that the latency run meets only by chance. A hit that
   reaches its bank while a free-slot scan of its set is in cycle 4 or 5
   (2 of the 768 hits of seed 1), since the scanner cannot be seen from the
