@@ -11,9 +11,9 @@ cores, started with each version of the scanner change of LC-10. It was to
 build the copies, the resistance-aware routes, the bank budgets, the foot
 pins and the fitted estimate together for the first time. Each version was
 judged at the bank's global route, and a run was stopped once its global
-route showed a path that the next version removed. The last was still in
-the bank's detailed route at the end of the working time, so no level
-reached sign-off and no figure below is routed.
+route showed a path that the next version removed. The last routed the
+bank to no violation and was in the bank's ECO at the end of the working
+time, so no level reached sign-off.
 
 1 What was run
 ==============
@@ -34,7 +34,7 @@ Try    Tree                        Ran
                                    after 9 passes
 4      ebccd2e, docs of a7fa65d    synthesis to global route, then
                                    ``make signoff`` resumed from the
-                                   detailed route
+                                   detailed route, stopped in the ECO
 =====  ==========================  ======================================
 
 2 Results
@@ -73,6 +73,10 @@ wire buffers of about 30 ps each to the entry's clock gate::
   u_pending_key/wire14165/Y              922.9
   u_pending_key/g_entry[3].u_gate.u_icg/ENA   925.5   required 889.3   slack -36.2
 
+The detailed route of try 4 passed 37,063, 11,820, 9,808, 1,009, 199, 86,
+28, 26, 26 and 0 violations in 10 passes (about 88 min at 8 threads on 9
+cores), and its ECO stages ran on at the end of the working time.
+
 The detailed route of try 3 passed 36,100, 11,853, 10,143, 1,066, 266,
 119, 38, 7 and 7 violations in 9 passes (66 min) before it was stopped
 for try 4. The bank of ``bank_crossings`` trial C, with the same foot pins,
@@ -82,6 +86,7 @@ route and routed to no violation in 13 passes.
 3 Not run
 =========
 
-No ECO, extraction, sign-off, hand-off view or own check ran on any try,
-and the slice did not start its flow. The slice's synthesis finished in
+No ECO finished, and no extraction, sign-off, hand-off view or own check
+ran on any try. The slice did not start its flow. Try 4 predates the
+own-slot fix of 6851266, which changes only the scan unit's count. The slice's synthesis finished in
 tries 3 and 4.

@@ -140,6 +140,7 @@ Run                       Level  Stage         WNS (ps)            TNS (ps)     
 ``full_run6``             bank   global route  -45.8               -860          -15.9      0          n/a        8,033
 ``full_run6``             bank   route         n/a                 n/a           n/a        n/a        7          n/a
 ``full_run6``             bank   global route  -36.2               -1,506        -16.4      0          n/a        8,009
+``full_run6``             bank   route         n/a                 n/a           n/a        n/a        0          n/a
 ========================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -276,8 +277,9 @@ floorplan with the copy pins at the foot of the bank's logic band, on the
 ``bank_budgets`` trial's views with the abstract's pins moved.
 
 The ``full_run6`` rows are the flow's own reports of tries 1, 3 and 4 of
-that record (35b63cc, afa6fed, ebccd2e), and the route row the router's
-count after the ninth pass of try 3, which was then stopped.
+that record (35b63cc, afa6fed, ebccd2e), and the route rows the router's
+counts after the ninth pass of try 3, which was then stopped, and after
+the tenth of try 4.
 
 The ``full_run5`` row is the router's count after the twelfth pass of the
 slice's detailed route in ``make signoff`` at a383b8a, which was stopped

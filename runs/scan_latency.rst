@@ -105,6 +105,7 @@ RTL                    Worst       At 10   Over 10        Run
 35b63cc                9           0       0              seed 1
 afa6fed                9           0       0              seed 1
 ebccd2e                9           0       0              seed 1
+6851266                9           0       0              seed 1
 =====================  ==========  ======  =============  ==============
 
 On the RTL before the change, seeds 1 to 30 gave hits over 10 cycles on

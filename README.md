@@ -56,7 +56,7 @@ the slice's up to its detailed route are `full_run3`'s.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sustained requests per 1,000 cycles | at least 1,990 | 1,997 | sign-off bench `workload`, `full_run4`, 1816b43 |
-| Hit latency, pin to pin | at most 10 cycles | 9, aging off and on (768 isolated hits with the scanner running, none over 9) | bench `latency` (`scan_latency`), ebccd2e |
+| Hit latency, pin to pin | at most 10 cycles | 9, aging off and on (768 isolated hits with the scanner running, none over 9) | bench `latency` (`scan_latency`), ebccd2e and 6851266 |
 | Header latency, pin to pin | exactly 2 cycles | 2 | sign-off bench `workload`, `full_run4`, 1816b43 |
 | Bank setup slack at SS, placed | within 5% (-42 ps) | -2.9 ps | `full_run3`, b14cf82 |
 | Slice setup slack at SS, placed | within 5% (-42 ps) | -55.7 ps on `full_run3`'s bank views, the fill copy's input across the east half (`full_run3`: -204.8 ps, the fill broadcast through three banks' tapped feedthroughs) | `slice_copies`, 396094e |
@@ -71,7 +71,7 @@ the slice's up to its detailed route are `full_run3`'s.
 | Static IR drop, bank | at most 0.75% | 0.54% VDD, 0.64% VSS | `full_run3`, b14cf82 |
 | Static IR drop, slice | at most 2.25% | 4.26% VDD, 3.90% VSS | `full_run4`, 1816b43 |
 | Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.78% | `full_run3`, b14cf82 |
-| Mutants caught | 85% of 30, 70% of 20 | bank 29 of 30, 18 of 20; slice 28 of 30, 19 of 20 (survivors 12 and 96 equivalent at the ports by reasoning) | CI run of a7fa65d (sign-off mutants check) |
+| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30, 18 of 20; slice 27 of 30, 19 of 20 (survivor 12 equivalent at the ports by reasoning) | CI run of ff26175 (sign-off mutants check) |
 | Flat timing, both modes, SS and FF | met | func SS 8 setup misses (into bank 0 -279.9 ps, banks 3 and 7 -269.1 ps), func FF 2 (-54.9 ps), hold met between the levels; shift passes at SS and FF; the clock table is within 26.5 ps in both modes | `full_run4`, 1816b43 |
 | DRC and LVS | clean | bank 0 DRC markers, 0 router violations, LVS pass; slice 0 DRC markers, LVS pass, 1 router violation (M4 spacing at a pin of bank 7) | `full_run4`, 1816b43 |
 
@@ -269,8 +269,9 @@ a build folder of its own.
   at 35b63cc, -45.8 ps at afa6fed (its detailed route passed 7 violations
   after 9 passes and was stopped) and -36.2 ps at ebccd2e, where the worst
   path is a fill's write mask to a pending-key clock gate, as before
-  LC-10. No try reached the ECO or sign-off, so no figure in the table
-  above comes from the current RTL's layout.
+  LC-10, and which routed to no violation in 10 passes. No try finished
+  the ECO or reached sign-off, so no figure in the table above comes from
+  the current RTL's layout.
 - Slice setup. The fill broadcast into bank 0 misses by 247.6 ps at SS in
   the sign-off of `full_run4`, with the configuration row into bank 7 and
   the lookup lanes into bank 3 close behind, and flat timing misses into
@@ -356,13 +357,13 @@ a build folder of its own.
   staging, since no run ages flows during isolated hits; the staged evict
   compare is exercised only by the runs that age flows under traffic
   (`aging`, `workload`).
-- Mutants. In the draw of a7fa65d, bank mutant 103 survives (no specified
-  behaviour tells it apart), and slice mutants 12 and 96 are equivalent at
-  the ports by reasoning. Bank mutants 6 and 104 and slice mutant 4 survive
-  with no better test yet: a scan rewound to the wrong set, the state
-  buffer's merge, which `order_one_sram` no longer reaches since LC-10
-  moved the own slot, and a lane request that does not cancel a scan of
-  its set. The kills of several select-copy mutants depend on where the
+- Mutants. In the draw of ff26175, bank mutant 103 survives (no specified
+  behaviour tells it apart), and slice mutant 12 is equivalent at the ports
+  by reasoning. Bank mutants 8, 20 and 104 and slice mutants 4, 25 and 112
+  survive with no better test yet: two bypass select copies and the state
+  buffer's merge, which `evict` and `order_one_sram` reached through the
+  scanner's old timing, an issue-set bit of the bypass, a lane request that
+  does not cancel a scan of its set, and a key-buffer allocation bit. The kills of several select-copy mutants depend on where the
   looked-up flow sits in the request train, so a change to the bank's
   pipeline can lose them without failing a run, as LC-10 did for the
   merge. The testbench mutants document gives the reasons.
