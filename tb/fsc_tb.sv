@@ -207,6 +207,7 @@ module fsc_tb;
     bit            fill_hold;
     int            miss_ready_percent;
     int            evict_ready_percent;
+    int            evict_ready_limit;     // transfers left with evict_ready allowed, -1 for no limit
     bit            miss_wait;
     logic [135:0]  miss_held;
     bit            evict_wait;
@@ -497,6 +498,8 @@ module fsc_tb;
         evict_wait = 0;
         if (evict_valid && evict_ready) begin
             model.evict(evict_data, finished);
+            if (evict_ready_limit > 0)
+                evict_ready_limit--;
             last_evict_cycle = finished;
             last_evict_key   = evict_data[119:0];
             last_evict_aged  = evict_data[187];
@@ -594,7 +597,7 @@ module fsc_tb;
             return;
         end
         miss_ready  <= drive_range(1, 100) <= miss_ready_percent;
-        evict_ready <= drive_range(1, 100) <= evict_ready_percent;
+        evict_ready <= drive_range(1, 100) <= evict_ready_percent && evict_ready_limit != 0;
         if (!fill_presented && !fill_hold) begin
             int chosen;
             chosen = -1;
@@ -768,6 +771,7 @@ module fsc_tb;
         fill_hold           = 0;
         miss_ready_percent  = 100;
         evict_ready_percent = 100;
+        evict_ready_limit   = -1;
     endtask
 
     // Brings keys into the slice, one response each

@@ -140,9 +140,11 @@
     // ========================================================================
 
     task automatic run_latency();
-        key_t keys [$];
-        key_t neighbours [$];
+        key_t   keys [$];
+        key_t   neighbours [$];
         longint start;
+        longint worst;
+        longint scan_worst;
         watchdog_cycles = cycle + 16000;
         for (int b = 0; b < BANKS; b++) begin
             keys.push_back(key_in_bank(b));
@@ -167,9 +169,11 @@
 
         latency_pairs(keys, neighbours);
         latency_aging();
+        worst = model.hit_latency_max;
+        latency_scan(scan_worst);
 
         // Worst hit of the whole run, aging on or off
-        $display("FIGURE hit_latency_cycles %0d", model.hit_latency_max);
+        $display("FIGURE hit_latency_cycles %0d", scan_worst > worst ? scan_worst : worst);
     endtask
 
     // Two hits of one bank in different sets, sent from one port in consecutive
@@ -270,6 +274,321 @@
             fail_now($sformatf("aging on: %0d of %0d isolated hits answered after more than 10 cycles (worst %0d)",
                                late, hits, worst));
         set_aging(0, TIMEOUT_RESET);
+    endtask
+
+    // ========================================================================
+    // Hit latency around the aging scanner
+    // ========================================================================
+
+    task automatic latency_scan(output longint scan_worst);
+        string  names [3] = '{"free_slot", "own_slot_other_set", "own_slot_same_set"};
+        longint worst [3] = '{0, 0, 0};
+        int     late  [3] = '{0, 0, 0};
+        int     hits  [3] = '{0, 0, 0};
+        int     total;
+        int     first_d = -1;
+        int     put_off;
+        int     records [$];
+        int     cases [$];
+        int     places [$];
+        int     ports [$];
+        key_t   keys [$];
+        longint latencies [$];
+        string  text;
+        watchdog_cycles = cycle + 45000;
+
+        latency_scan_free(places, ports, keys, latencies);
+        foreach (latencies[i])
+            cases.push_back(0);
+        for (int same = 0; same < 2; same++) begin
+            for (int d = first_d; d <= 12; d++) begin
+                int     port;
+                int     record;
+                key_t   key;
+                longint latency;
+                latency_scan_own(same, d, port, key, latency, record);
+                if (same)
+                    records.push_back(record);
+                cases.push_back(1 + same);
+                places.push_back(d);
+                ports.push_back(port);
+                keys.push_back(key);
+                latencies.push_back(latency);
+            end
+        end
+
+        for (int which = 1; which < 3; which++) begin
+            text = "";
+            foreach (latencies[i])
+                if (cases[i] == which)
+                    text = {text, $sformatf(" %0d", latencies[i])};
+            $display("MEASURE latency_scan %s latency_by_d_from_%0d%s", names[which], first_d, text);
+        end
+
+        // Records of the waiting scan's set later than after the last hit show
+        // the hits that put the scan off
+        text    = "";
+        put_off = first_d - 1;
+        foreach (records[i]) begin
+            text = {text, $sformatf(" %0d", records[i])};
+            if (records[i] > records[$])
+                put_off = first_d + i;
+        end
+        $display("MEASURE latency_scan own_slot_same_set last_put_off_d %0d first_record_after_release%s", put_off, text);
+
+        // Verdict
+        total = 0;
+        foreach (latencies[i]) begin
+            int    which;
+            string place;
+            which = cases[i];
+            hits[which]++;
+            worst[which] = latencies[i] > worst[which] ? latencies[i] : worst[which];
+            if (latencies[i] > 10) begin
+                late[which]++;
+                total++;
+                if (which == 0)
+                    place = $sformatf("scan_cycle %0d", places[i]);
+                else
+                    place = $sformatf("d %0d", places[i]);
+                $display("LATE %s %s port %0d bank %0d set %0d after %0d cycles", names[which], place, ports[i],
+                         bank_of(keys[i]), set_of(keys[i]), latencies[i]);
+            end
+        end
+        text = "";
+        foreach (names[i])
+            text = {text, $sformatf(" %s worst %0d over_10 %0d hits %0d", names[i], worst[i], late[i], hits[i])};
+        $display("MEASURE latency_scan%s", text);
+        if (total != 0)
+            fail_now($sformatf("scanner on: %0d isolated hits answered after more than 10 cycles", total));
+        scan_worst = 0;
+        foreach (worst[i])
+            scan_worst = worst[i] > scan_worst ? worst[i] : scan_worst;
+    endtask
+
+    // Free-slot scans of an idle bank walk its sets four cycles apart. Every
+    // ninth set holds two idle flows, and the set five on a flow to hit and two
+    // idle flows. The first evict record of the first set marks the scan of
+    // the second, which comes a fixed number of cycles later, so one hit is
+    // aimed at each cycle of that scan from 0 to 9 on each port. Two rounds
+    // without a hit measure the gap between the two records.
+    task automatic latency_scan_free(ref int places [$], ref int ports [$], ref key_t keys [$], ref longint latencies [$]);
+        int     bank       = 0;
+        int     first      = 8;
+        int     spacing    = 9;
+        int     hit_offset = 5;
+        int     references = 2;
+        int     lowest     = 0;
+        int     highest    = 9;
+        // A hit sent this many cycles before the first evict record of an
+        // unhindered scan of its set is in its lane register in the scan's cycle 5
+        int     lead       = 11;
+        int     rounds;
+        int     gap;
+        int     boundary [2];
+        key_t   flows [$];
+        key_t   targets [$];
+        longint marks [$];
+        longint scans [$];
+        longint seen;
+        longint deadline;
+        logic [15:0] warm_time;
+
+        // Empty cache, so that only the layout below can age
+        core_reset(16);
+        settle_reset();
+
+        rounds = references + 2 * (highest - lowest + 1);
+        for (int round = 0; round < rounds; round++) begin
+            int marker;
+            marker = first + spacing * round;
+            flows.push_back(key_in(bank, marker));
+            flows.push_back(key_in(bank, marker));
+            targets.push_back(key_in(bank, marker + hit_offset));
+            flows.push_back(targets[round]);
+            flows.push_back(key_in(bank, marker + hit_offset));
+            flows.push_back(key_in(bank, marker + hit_offset));
+            marks.push_back(-1);
+            scans.push_back(-1);
+        end
+        fill_delay_min = 4;
+        fill_delay_max = 4;
+        warm(flows);
+        warm_time = time_pins;
+
+        // Idle flows three ticks old, then the time base stopped
+        ahb_write(ADDR_TIMEOUT, 32'd2);
+        time_step = 4;
+        while (16'(time_pins - warm_time) < 16'd3)
+            @(negedge clk);
+        time_step = 0;
+        wait_cycles(8);
+        warm(targets);
+
+        // Scanner on, hits placed from the marker records
+        model.hit_latencies.delete();
+        ahb_write(ADDR_CTRL, 32'd1);
+        gap      = -1;
+        seen     = last_evict_cycle;
+        deadline = cycle + 60 * rounds + 2000;
+        while (scans[rounds - 1] < 0) begin
+            int set;
+            int round;
+            @(negedge clk);
+            if (cycle > deadline)
+                fail_now("free_slot: scanner did not reach the last set in time");
+            if (last_evict_cycle == seen)
+                continue;
+            seen  = last_evict_cycle;
+            set   = set_of(last_evict_key);
+            round = (set - first) / spacing;
+            if (bank_of(last_evict_key) != bank || set < first || round >= rounds)
+                fail_now($sformatf("free_slot: evict from bank %0d set %0d, outside the layout", bank_of(last_evict_key), set));
+            if ((set - first) % spacing == 0 && marks[round] < 0) begin
+                marks[round] = last_evict_cycle;
+                if (round >= references) begin
+                    int     place;
+                    longint pin;
+                    place = lowest + (round - references) / 2;
+                    pin   = marks[round] + gap - lead + place - 5;
+                    if (gap < 0 || pin <= cycle)
+                        fail_now($sformatf("free_slot: hit for scan cycle %0d due at %0d, before its marker was seen",
+                                           place, pin));
+                    places.push_back(place);
+                    ports.push_back((round - references) % 2);
+                    keys.push_back(targets[round]);
+                    send(ports[$], targets[round], 2'(test_range(0, 3)), random_wstate(), pin);
+                end
+            end else if ((set - first) % spacing == hit_offset && scans[round] < 0) begin
+                if (marks[round] < 0)
+                    fail_now($sformatf("free_slot: set %0d scanned before its marker", set));
+                scans[round] = last_evict_cycle;
+                if (round == references - 1) begin
+                    gap = int'(scans[0] - marks[0]);
+                    for (int i = 1; i < references; i++)
+                        if (scans[i] - marks[i] != gap)
+                            fail_now($sformatf("free_slot: marker to scan %0d and %0d cycles without a hit",
+                                               gap, scans[i] - marks[i]));
+                end
+            end
+        end
+        wait_idle();
+        check(model.hit_latencies.size() == rounds - references,
+              $sformatf("free_slot: %0d of %0d hits answered as hits", model.hit_latencies.size(), rounds - references));
+        latencies = model.hit_latencies;
+
+        // A hit up to the scan's cycle 4 puts the scan off and a later one
+        // does not, so the records show where the hits met the scan
+        boundary = '{lowest - 1, lowest - 1};
+        for (int round = references; round < rounds; round++)
+            if (scans[round] - marks[round] > gap)
+                boundary[(round - references) % 2] = lowest + (round - references) / 2;
+        foreach (boundary[port]) begin
+            string text;
+            text = "";
+            for (int round = references + port; round < rounds; round += 2)
+                text = {text, $sformatf(" %0d", latencies[round - references])};
+            $display("MEASURE latency_scan free_slot port %0d marker_to_scan %0d last_put_off %0d latency_by_scan_cycle%s",
+                     port, gap, boundary[port], text);
+        end
+        foreach (boundary[port])
+            if (boundary[port] < lowest || boundary[port] >= highest)
+                fail_now($sformatf("free_slot: port %0d hits did not meet the scan in its cycles 4 and 5 (last put off %0d)",
+                                   port, boundary[port]));
+        default_table();
+    endtask
+
+    // One bank holds a flow to hit and two idle flows in each of sets 0 to 9,
+    // and a flow to hit in set 40. With no evict accepted, the scanner stages
+    // the evicts of three sets, and the scan of the fourth waits for room in
+    // the evict-pending table past its own slot. The table then takes one
+    // record, none for 60 cycles and every one after, and one hit is sent d
+    // cycles after that release, to set 40 or to the set of the waiting scan.
+    task automatic latency_scan_own(bit same_set, int d, output int port, output key_t key, output longint latency,
+                                    output int record);
+        int     bank = 0;
+        int     target;
+        int     waiting_set;
+        key_t   flows [$];
+        key_t   renew [$];
+        key_t   hit_of [int];
+        longint resume;
+        longint seen;
+        logic [15:0] warm_time;
+
+        core_reset(16);
+        settle_reset();
+        for (int set = 0; set < 10; set++) begin
+            hit_of[set] = key_in(bank, set);
+            renew.push_back(hit_of[set]);
+            flows.push_back(hit_of[set]);
+            flows.push_back(key_in(bank, set));
+            flows.push_back(key_in(bank, set));
+        end
+        hit_of[40] = key_in(bank, 40);
+        renew.push_back(hit_of[40]);
+        flows.push_back(hit_of[40]);
+        fill_delay_min = 4;
+        fill_delay_max = 4;
+        warm(flows);
+        warm_time = time_pins;
+
+        // Idle flows three ticks old, then the time base stopped
+        ahb_write(ADDR_TIMEOUT, 32'd2);
+        time_step = 4;
+        while (16'(time_pins - warm_time) < 16'd3)
+            @(negedge clk);
+        time_step = 0;
+        wait_cycles(8);
+        warm(renew);
+
+        // Scanner on with the evict channel held
+        evict_ready_percent = 0;
+        wait_cycles(4);
+        ahb_write(ADDR_CTRL, 32'd1);
+        wait_cycles(300);
+
+        // One record, then 60 cycles without
+        evict_ready_limit   = 1;
+        evict_ready_percent = 100;
+        while (evict_ready_limit != 0)
+            @(negedge clk);
+        evict_ready_percent = 0;
+        evict_ready_limit   = -1;
+        if (bank_of(last_evict_key) != bank || !last_evict_aged)
+            fail_now($sformatf("own_slot: first evict record from bank %0d, aged %0d", bank_of(last_evict_key), last_evict_aged));
+        waiting_set = set_of(last_evict_key) + 3;
+        target      = same_set ? waiting_set : waiting_set + 37;
+        if (!hit_of.exists(target))
+            fail_now($sformatf("own_slot: no flow cached in set %0d", target));
+        resume = last_evict_cycle + 61;
+
+        // The hit, then every evict taken from the release on
+        model.hit_latencies.delete();
+        port = test_range(0, 1);
+        key  = hit_of[target];
+        send(port, key, 2'(test_range(0, 3)), random_wstate(), resume + d);
+        while (cycle + 1 < resume)
+            @(negedge clk);
+        evict_ready_percent = 100;
+
+        // First record of the waiting scan
+        seen   = last_evict_cycle;
+        record = -1;
+        while (record < 0) begin
+            @(negedge clk);
+            if (cycle > resume + 500)
+                fail_now($sformatf("own_slot: no evict record of set %0d within 500 cycles", waiting_set));
+            if (last_evict_cycle != seen) begin
+                seen = last_evict_cycle;
+                if (set_of(last_evict_key) == waiting_set)
+                    record = int'(last_evict_cycle - resume);
+            end
+        end
+        wait_idle();
+        check(model.hit_latencies.size() == 1, $sformatf("own_slot: d %0d, hit to set %0d not answered as a hit", d, target));
+        latency = model.hit_latencies[0];
+        default_table();
     endtask
 
     // ========================================================================
