@@ -137,15 +137,16 @@ LC-9   The payload, configuration and fill         serious   The payload registe
                                                              an instance of the kept register module,
                                                              and the slice's floorplan check counts its
                                                              flops
-LC-10  With ``CTRL.age_en`` 1, 1 to 2% of          serious   The own slot comes 64 cycles after the      ``latency``, ``aging``,
-       isolated hits took 11 to 13 cycles. The               last scan that took effect and keeps the    ``workload``, ``random``,
-       own slot fell every 64 cycles, often right            delay of a waiting own-slot scan, and no    ``scan-slot``
-       behind a free-slot scan whose key-buffer              free-slot scan starts in its last four
-       room held every op for one or two cycles,             cycles. A lookup of a free-slot scan's set
+LC-10  With ``CTRL.age_en`` 1, 1 to 2% of          serious   The own slot comes 64 cycles after the      ``latency``,
+       isolated hits took 11 to 13 cycles. The               last scan that took effect and keeps up     ``latency_scan``, ``aging``,
+       own slot fell every 64 cycles, often right            to 47 cycles of a waiting own-slot scan's   ``workload``, ``random``,
+       behind a free-slot scan whose key-buffer              delay, and no free-slot scan starts in its  ``scan-slot``
+       room held every op for one or two cycles,             last four cycles. A lookup of a scan's set
        and a lookup of the set that a scan had               cancels the scan instead of waiting for
-       just read waited for its resolve stage                it, and the evict compare sees records in
-       (three cycles)                                        staging, so a lookup no longer waits for
-                                                             them (LR-5, LR-6)
+       just read waited for its resolve stage                it (an own-slot scan once), and the evict
+       (three cycles)                                        compare sees records in staging, so a
+                                                             lookup no longer waits for them (LR-5 to
+                                                             LR-9)
 =====  ==========================================  ========  ==========================================  ==========================
 
 5 Review of the later changes
@@ -183,7 +184,9 @@ queue head of that set in its cycle 5, lookups of aged keys one to three
 cycles after a scan that took effect, a lookup of a fill's victim in
 staging, two cancels of one set in a row, and a key in both the evict table
 and staging. The ordering and the resource counts held in every case. The
-review found LR-5 and LR-6.
+review found LR-5 and LR-6. LR-7 to LR-9 came to light in longer runs of
+isolated hits with aging on, some of them with the own slot waiting for
+evict-pending entries, and the ``latency_scan`` run repeats each case.
 
 The faults found in all the later changes are listed in the following
 table.
@@ -222,7 +225,23 @@ LR-5   A free-slot scan chosen at count 60 issued  serious   Fixed. Free-slot sc
 LR-6   The count restarted at each forced issue,   serious   Fixed. The count runs on while the own      ``scan-slot`` bench (fails
        so every delay of a waiting own-slot scan             slot waits and a forced issue keeps the     on the RTL before)
        added to the pass: with a fill's staging              delay, so the own slots stay on a 64-cycle
-       in the way each interval took about 70                grid
+       in the way each interval took about 70                grid for waits of up to 47 cycles (LR-8)
        cycles, 256 of them over the 16,384-cycle
        bound (LC-10)
+LR-7   A lane request of the set of a free-slot    serious   Fixed. The queue head's interlock counts    ``latency_scan``
+       scan in its cycle 5 failed its check, and             only the reads of ops that issue
+       the interlock of the queue head counted
+       its SRAM read as an op, so the request
+       issued two cycles late (11 cycles at the
+       pins, about one hit in 1,500) (LC-10)
+LR-8   An own-slot scan that had waited 64 cycles  serious   Fixed. A forced issue keeps up to 47        ``latency_scan``,
+       or more kept the whole delay, so the next             cycles of the delay, so the next own slot   ``scan-slot`` bench (fails
+       own slot was due at once and its                      comes at least 16 cycles later              on the RTL before)
+       key-buffer hold stopped every op for three
+       cycles (11 and 12 cycles for a hit of
+       another set) (LC-10)
+LR-9   An own-slot scan was never cancelled, so a  serious   Fixed. An own-slot scan gives way to a      ``latency_scan``,
+       lookup of its set waited for its cycles 4             lookup of its set once and is retried at    ``scan-slot`` bench (fails
+       and 5 (11 to 14 cycles with LR-8)                     once, and the retry holds lookups, so the   on the RTL before)
+                                                             pass cannot be stalled
 =====  ==========================================  ========  ==========================================  ==========================

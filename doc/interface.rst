@@ -293,7 +293,9 @@ converts it to binary. The scanner evicts a flow when ``(now - last_seen) mod
 
 When ``CTRL.age_en`` is 1, every bank's scanner visits all 256 sets within
 16,384 cycles while the evict channel accepts, using free slots and a slot of
-its own after every 64 cycles without a scan. A flow that is waiting for the
+its own 64 cycles after the last scan that took effect. A scan gives way to a
+request of its set, and a scan in the bank's own slot does so once, so the
+scanner never moves a hit past the bound of section 4.2. A flow that is waiting for the
 replay of parked requests is never aged. ``TIMEOUT`` is limited to 28,671 ticks, so that a
 timeout and a full pass (at most 4,096 ticks) stay below half the wrap of the
 time base. A write of a larger value, bits 31 to 16 included, stores 28,671.

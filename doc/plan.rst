@@ -323,13 +323,16 @@ lacks a resource still takes its SRAM slot, so that cycle drains nothing.
 
 An op is held at issue while its set equals that of a read op in cycle 4 or
 5. Each op therefore sees every effect of every earlier op of its set, and
-the pending writes need only be compared at issue. A scan in a free slot is
-the exception, because it gives way to lookups. It is cancelled by a lookup
-of its set that issues while the scan is in cycle 4, or by a request of its
-set that waits in the queue or a lane register in that cycle. A cancelled
-scan takes no effect, and the scanner reads the set again. A lane request
-of the set that arrives while the scan is in cycle 5 waits one cycle and
-issues from the queue head. The evict compare in cycle 4 also sees the
+the pending writes need only be compared at issue. A scan is the exception,
+because it gives way to lookups. It is cancelled by a lookup of its set that
+issues while the scan is in cycle 4, or by a request of its set that waits
+in the queue or a lane register in that cycle. A cancelled scan takes no
+effect, and the scanner reads the set again. A scan in the own slot gives
+way once, and its retry holds lookups like any other op, so that a stream
+of lookups to one set cannot stop the pass. A lane request of the set that
+arrives while the scan is in cycle 5 waits one cycle and issues from the
+queue head. A lane request that fails its check reads the SRAMs but is no
+op, so it holds no later lookup of its set. The evict compare in cycle 4 also sees the
 records still in staging, so evicts in staging hold no lookup. An op is also held until it
 has every resource it may use: a response credit for its port (lookup and
 replay), room in the pending-write buffer for its largest write count (one for
@@ -412,9 +415,13 @@ valid way that is not held by a ``FILLED`` entry and whose idle time exceeds
 after the issue of the last scan that took effect, and no scan starts in a
 free slot in the last four of those cycles, so that none is in flight or
 holds room in the pending-write buffer when the own slot comes. An own-slot
-scan that has to wait keeps its delay, so the own slots stay 64 cycles apart
-on average. A pass therefore takes at most 16,384 cycles while the evict
-path accepts.
+scan that has to wait keeps up to 47 cycles of its delay, so the own slots
+stay 64 cycles apart on average after short waits. After a longer wait,
+which only a stalled evict path causes, the next own slot comes 16 cycles
+after the scan, when the scan no longer holds room in the pending-write
+buffer. An own-slot scan that a lookup cancels is retried at once, and the
+cancel does not put the next own slot off. A pass therefore takes at most
+16,384 cycles while the evict path accepts.
 
 4.7 Pending writes
 ------------------

@@ -114,11 +114,71 @@ twice 13 or 14. With free-slot scans turned off in a scratch copy, the run
 passed with a worst of 10, and with bank mutant 13 (``scan_hold`` held by
 every pending key write) 232 of 768 hits were late.
 
-5 Not checked
+5 Cases around a scan of the hit's set
+======================================
+
+Longer runs with aging on still gave 11 to 14 cycles in three cases, each
+at the bank's scanner (design review LR-7 to LR-9). The ``latency`` run
+now also places hits at the scanner from the pins, in a bank that holds
+idle flows aged past ``TIMEOUT`` 2, with the time base stopped.
+
+- A free-slot scan of the hit's set. Every ninth set holds two idle flows,
+  whose first evict record marks the scan of a set five further on, which
+  holds a flow to hit and two idle flows. Two rounds without a hit measure
+  the gap between the records. Later rounds aim one hit at each cycle 0 to
+  9 of that scan on each port, so the scanner evicts idle flows of the
+  hit's own set. The run fails unless the hits that put the scan off end
+  at the scan's cycle 4, which checks the aim.
+- An own-slot scan that had to wait. With the evict channel held, the
+  scanner stages the evicts of three sets and the scan of the fourth waits
+  for evict-pending entries past its own slot. The channel then takes one
+  record, none for 60 cycles and every one after. One hit goes 1 cycle
+  before to 12 cycles after that release, to a set 40 further on, and in a
+  second sweep to the waiting scan's own set. The scan issues 3 cycles
+  after the release, so the hits reach their lane register from two
+  cycles before its issue to eleven after.
+
+On 6851266 the cases gave these latencies (cycles). A free-slot scan in
+cycle 5 took 11 because the lane request failed its check and the queue
+head's interlock then counted that failed read as an op (LR-7). A forced
+issue after a wait of 64 cycles or more left the count at 64, so the next
+own slot came due at once and its key-buffer hold stopped every op for
+three cycles (LR-8). A hit of the own-slot scan's set waited for the scan's
+cycles 4 and 5, since such a scan was never cancelled (LR-9).
+
+=================================  =====================  ==================
+Case                               6851266 (worst, over)  After (worst, over)
+=================================  =====================  ==================
+Free-slot scan, cycle 0 to 9       11, 2 of 20            10, 0 of 20
+Waiting own slot, other set        12, 2 of 14            10, 0 of 14
+Waiting own slot, same set         14, 4 of 14            10, 0 of 14
+=================================  =====================  ==================
+
+The change counts only the reads of ops that issue in the queue head's
+interlock, keeps at most 47 cycles of a waiting own-slot scan's delay, so
+the next own slot comes at least 16 cycles later, and lets an own-slot scan
+give way once to a lookup of its set. The retry that follows holds lookups
+as before, so a stream of lookups to one set cannot stall the pass, and the
+cancel restores the count, so it does not put the next own slot off. The
+``scan-slot`` bench now also drives waits of 6, 40 and 47 cycles (every own
+slot on the 64-cycle grid), waits of 48, 70 and 100 cycles (next own slot
+at least 16 cycles later) and an own-slot scan cancelled in cycle 4 and in
+cycle 5 (set read again, retry at once without giving way, next own slot
+128 cycles after the last scan that took effect). On 6851266's scan unit,
+with ``scan_yield`` tied to 1, it fails with 18 errors, the first two after
+the waits of 70 and 100 cycles, where the next own slot came due in the
+cycle after the forced scan::
+
+  ERROR cycle 8241: the own slot comes due less than 16 cycles after the forced scan of cycle 8240
+  ERROR cycle 8469: the own slot comes due less than 16 cycles after the forced scan of cycle 8468
+  SCAN SLOT FAIL: 18 errors
+
+6 Not checked
 =============
 
-The bench cannot see the scanner from the pins, so it meets the second
-cause only by chance: on seed 1, 2 of the 768 hits reached their bank one
-cycle after a scan of their set. A hit that arrives while the scanner
-evicts other flows of its set was not run, since a short run ages nothing.
-The gate-level runs of the final netlists come with the next sign-off run.
+The scanner cases run in bank 0 only, one hit for each cycle and port in
+the free-slot case and one random port for each delay in the own-slot
+case. The delay of the waiting scan from the release (3 cycles) was read
+from a trace of the RTL, not from the pins. Only a wait for evict-pending
+entries is run, not one for room in the pending-write buffer. The
+gate-level runs of the final netlists come with the next sign-off run.

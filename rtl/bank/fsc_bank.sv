@@ -208,22 +208,26 @@ module fsc_bank #(
     logic           issue_scan_forced;
     logic           scan_commit_free;
     logic           scan_cancel;
+    logic           scan_cancel_forced;
+    logic           scan_yield;
 
     fsc_bank_scan u_scan (
-        .clk               (clk),
-        .rst               (reset),
-        .init_busy         (init_busy),
-        .init_set          (init_set),
-        .ready             (ready),
-        .age_enable        (age_enable),
-        .scan_issue        (issue_scan),
-        .scan_issue_forced (issue_scan_forced),
-        .scan_commit_free  (scan_commit_free),
-        .scan_cancel       (scan_cancel),
-        .scan_set          (scan_set),
-        .scan_early        (scan_early),
-        .scan_force        (scan_force),
-        .scan_force_next   (scan_force_next)
+        .clk                (clk),
+        .rst                (reset),
+        .init_busy          (init_busy),
+        .init_set           (init_set),
+        .ready              (ready),
+        .age_enable         (age_enable),
+        .scan_issue         (issue_scan),
+        .scan_issue_forced  (issue_scan_forced),
+        .scan_commit_free   (scan_commit_free),
+        .scan_cancel        (scan_cancel),
+        .scan_cancel_forced (scan_cancel_forced),
+        .scan_set           (scan_set),
+        .scan_yield         (scan_yield),
+        .scan_early         (scan_early),
+        .scan_force         (scan_force),
+        .scan_force_next    (scan_force_next)
     );
 
     logic           fill_valid;
@@ -267,12 +271,14 @@ module fsc_bank #(
     logic           read_fill;
     logic           read_scan;
     logic           read_scan_free;
+    logic           read_scan_yield;
     logic           resolve_valid;
     logic           resolve_lookup;
     logic           resolve_replay;
     logic           resolve_fill;
     logic           resolve_scan;
     logic           resolve_scan_free;
+    logic           resolve_scan_yield;
     logic           cancel_resolve;
     logic [7:0]     resolve_set;
 
@@ -323,6 +329,7 @@ module fsc_bank #(
     logic           issue_lane1;
     logic           issue_lookup;
     logic           issue_scan_free;
+    logic           issue_scan_yield;
     logic           issue;
     logic           sram_read;
     logic [7:0]     read_address;
@@ -332,12 +339,12 @@ module fsc_bank #(
     logic [2:0]     issue_state_need;
     logic [2:0]     issue_evict_need;
 
-    // Set of a read op in cycle 4 or 5. A scan in a free slot in cycle 4 does
+    // Set of a read op in cycle 4 or 5. A scan that gives way in cycle 4 does
     // not count, because a lookup of its set cancels it, nor does a cancelled
     // one in cycle 5. Evicts in staging do not count either, because the
     // evict compare sees them.
     function automatic logic set_busy(input logic [7:0] set);
-        set_busy = (read_valid && !read_scan_free && read_set == set) || (resolve_valid && !cancel_resolve && resolve_set == set);
+        set_busy = (read_valid && !read_scan_yield && read_set == set) || (resolve_valid && !cancel_resolve && resolve_set == set);
     endfunction
 
     assign lane0_set    = lane0_data[127:120];
@@ -358,6 +365,7 @@ module fsc_bank #(
     assign issue_scan   = own_scan || (own_lane && own_lane_scan && !lane_present);
     assign issue_scan_forced = own_scan && own_scan_forced;
     assign issue_scan_free   = issue_scan && !own_scan_forced;
+    assign issue_scan_yield  = issue_scan && (!own_scan_forced || scan_yield);
     assign issue        = issue_lookup || issue_scan || own_replay || own_fill;
     assign sram_read    = own_scan || own_replay || own_fill || own_head || (own_lane && (lane_present || own_lane_scan));
     assign read_address = (own_lane && lane_present) ? (lane0_valid ? lane0_set : lane1_set) : own_set;
@@ -383,10 +391,11 @@ module fsc_bank #(
         next_busy = (sram_read && read_address == set) || (read_valid && read_set == set) || (staging_busy && staging_set == set) || ((resolve_fill || resolve_scan) && resolve_set == set);
     endfunction
 
-    // The same for the lookup at the queue head, leaving out scans in free
-    // slots and evicts in staging, as for the lanes
+    // The same for the lookup at the queue head, leaving out scans that give
+    // way and evicts in staging, as for the lanes. A lane request that fails
+    // its check reads no set.
     function automatic logic next_busy_lookup(input logic [7:0] set);
-        next_busy_lookup = (sram_read && !issue_scan_free && read_address == set) || (read_valid && !read_scan_free && read_set == set) || ((resolve_fill || (resolve_scan && !resolve_scan_free)) && resolve_set == set);
+        next_busy_lookup = (issue && !issue_scan_yield && read_address == set) || (read_valid && !read_scan_yield && read_set == set) || ((resolve_fill || (resolve_scan && !resolve_scan_yield)) && resolve_set == set);
     endfunction
 
     logic           next_way_busy;
@@ -580,17 +589,19 @@ module fsc_bank #(
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            read_lookup    <= 1'b0;
-            read_replay    <= 1'b0;
-            read_fill      <= 1'b0;
-            read_scan      <= 1'b0;
-            read_scan_free <= 1'b0;
+            read_lookup     <= 1'b0;
+            read_replay     <= 1'b0;
+            read_fill       <= 1'b0;
+            read_scan       <= 1'b0;
+            read_scan_free  <= 1'b0;
+            read_scan_yield <= 1'b0;
         end else begin
-            read_lookup    <= issue_lookup;
-            read_replay    <= own_replay;
-            read_fill      <= own_fill;
-            read_scan      <= issue_scan;
-            read_scan_free <= issue_scan_free;
+            read_lookup     <= issue_lookup;
+            read_replay     <= own_replay;
+            read_fill       <= own_fill;
+            read_scan       <= issue_scan;
+            read_scan_free  <= issue_scan_free;
+            read_scan_yield <= issue_scan_yield;
         end
     end
 
@@ -610,11 +621,11 @@ module fsc_bank #(
     assign read_valid = read_lookup || read_replay || read_fill || read_scan;
 
     // Scan cancel
-    // A scan in a free slot gives way to a lookup of its set that issues while
-    // the scan is in cycle 4, or that waits in the queue or a lane register
-    // then, so that the lookup is not held for it. The scan takes no effect,
-    // and the scanner reads the set again later. A scan in the own slot is
-    // never cancelled. Both cases are known in cycle 4, so the scan's aged
+    // A scan gives way to a lookup of its set that issues while the scan is
+    // in cycle 4, or that waits in the queue or a lane register then, so that
+    // the lookup is not held for it. The scan takes no effect, and the scanner
+    // reads the set again later. An own-slot scan gives way once, and its
+    // retry does not. Both cases are known in cycle 4, so the scan's aged
     // ways are cleared there, and the pending-write enables of cycle 5 see
     // no cancel. A lane request that arrives while the scan is in cycle 5
     // waits one cycle instead, and issues from the queue head.
@@ -624,13 +635,14 @@ module fsc_bank #(
     logic           cancel_read;
     logic           read_scan_kept;
 
-    assign lookup_slot      = own_head || (own_lane && lane_present);
-    assign cancel_read      = read_scan_free && lookup_slot && read_address == read_set;
-    assign read_near        = queue_set_match || (lane0_valid && lane0_set == read_set) || (lane1_valid && lane1_set == read_set);
-    assign read_scan_kept   = read_scan && !(read_scan_free && read_near) && !cancel_read;
-    assign cancel_resolve   = resolve_scan_free && resolve_near;
-    assign scan_cancel      = cancel_read || cancel_resolve;
-    assign scan_commit_free = resolve_scan_free && !cancel_resolve;
+    assign lookup_slot        = own_head || (own_lane && lane_present);
+    assign cancel_read        = read_scan_yield && lookup_slot && read_address == read_set;
+    assign read_near          = queue_set_match || (lane0_valid && lane0_set == read_set) || (lane1_valid && lane1_set == read_set);
+    assign read_scan_kept     = read_scan && !(read_scan_yield && read_near) && !cancel_read;
+    assign cancel_resolve     = resolve_scan_yield && resolve_near;
+    assign scan_cancel        = cancel_read || cancel_resolve;
+    assign scan_commit_free   = resolve_scan_free && !cancel_resolve;
+    assign scan_cancel_forced = (cancel_read && !read_scan_free) || (cancel_resolve && !resolve_scan_free);
 
     logic [3:0]     bypass_key_valid;
     logic [127:0]   bypass_key_data   [4];
@@ -705,17 +717,19 @@ module fsc_bank #(
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            resolve_lookup    <= 1'b0;
-            resolve_replay    <= 1'b0;
-            resolve_fill      <= 1'b0;
-            resolve_scan      <= 1'b0;
-            resolve_scan_free <= 1'b0;
+            resolve_lookup     <= 1'b0;
+            resolve_replay     <= 1'b0;
+            resolve_fill       <= 1'b0;
+            resolve_scan       <= 1'b0;
+            resolve_scan_free  <= 1'b0;
+            resolve_scan_yield <= 1'b0;
         end else begin
-            resolve_lookup    <= read_lookup;
-            resolve_replay    <= read_replay;
-            resolve_fill      <= read_fill;
-            resolve_scan      <= read_scan && !cancel_read;
-            resolve_scan_free <= read_scan_free && !cancel_read;
+            resolve_lookup     <= read_lookup;
+            resolve_replay     <= read_replay;
+            resolve_fill       <= read_fill;
+            resolve_scan       <= read_scan && !cancel_read;
+            resolve_scan_free  <= read_scan_free && !cancel_read;
+            resolve_scan_yield <= read_scan_yield && !cancel_read;
         end
     end
 

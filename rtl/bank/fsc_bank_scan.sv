@@ -18,7 +18,9 @@ module fsc_bank_scan (
     input  logic       scan_issue_forced,
     input  logic       scan_commit_free,
     input  logic       scan_cancel,
+    input  logic       scan_cancel_forced,
     output logic [7:0] scan_set,
+    output logic       scan_yield,
     output logic       scan_early,
     output logic       scan_force,
     output logic       scan_force_next
@@ -46,32 +48,49 @@ module fsc_bank_scan (
     // Own slot after 64 cycles without a scan
     // The count gives the cycles since the issue of the last scan that took
     // effect, so a scan that a lookup cancels does not put the own slot off.
-    // It runs on while the own slot waits, and a forced issue keeps that
-    // delay, so the own slots stay 64 cycles apart on average. Scans in free
-    // slots stop four cycles short of the own slot, so that none is in
-    // flight or holds key-buffer room when the own slot comes.
+    // It runs on while the own slot waits. A forced issue keeps up to 47
+    // cycles of that delay, which holds the own slots 64 cycles apart on
+    // average after short waits. The next own slot then comes at least 16
+    // cycles later, when the last scan no longer holds key-buffer room. Scans
+    // in free slots stop four cycles short of the own slot for the same reason.
     assign scan_force_next = age_enable && !scan_issue && (scan_force || (ready && slot_count >= 7'd63));
     assign scan_early      = slot_count < 7'd60;
+
+    // An own-slot scan gives way to a lookup of its set once. The retry that
+    // follows does not, so a stream of lookups cannot stall the pass.
+    logic       yielded;
+
+    assign scan_yield = !yielded;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             scan_set   <= '0;
             slot_count <= '0;
             scan_force <= 1'b0;
+            yielded    <= 1'b0;
         end else begin
             if (scan_issue) begin
                 scan_set <= scan_set + 1'b1;
             end else if (scan_cancel) begin
                 scan_set <= scan_set - 1'b1;
             end
+
             if (scan_issue_forced) begin
-                slot_count <= slot_count - 7'd63;
+                slot_count <= slot_count > 7'd110 ? 7'd47 : slot_count - 7'd63;
+            end else if (scan_cancel_forced) begin
+                slot_count <= slot_count > 7'd62 ? 7'd127 : slot_count + 7'd65;
             end else if (scan_commit_free) begin
                 slot_count <= 7'd3;
             end else if (ready && slot_count != 7'd127) begin
                 slot_count <= slot_count + 1'b1;
             end
             scan_force <= scan_force_next;
+
+            if (scan_cancel_forced) begin
+                yielded <= 1'b1;
+            end else if (scan_issue_forced) begin
+                yielded <= 1'b0;
+            end
         end
     end
 
