@@ -36,7 +36,7 @@ and cause.
   copies in channel 2, the slice's global routes assign layers by
   resistance, the bank's ready and tapped budgets changed and the bank's
   copy pins moved to the foot of its logic band. The bank's scanner no
-  longer delays isolated hits (LC-10, `scan_latency`), the bank's shift
+  longer delays isolated hits (LC-10, LR-7 to LR-9, `scan_latency`), the bank's shift
   constraints clock every register, the flat timing check counts every
   path of the flattened slice and each pending row names only its items.
   No `make signoff` has built them all yet (`full_run6`, under Open).
@@ -56,7 +56,7 @@ the slice's up to its detailed route are `full_run3`'s.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sustained requests per 1,000 cycles | at least 1,990 | 1,997 | sign-off bench `workload`, `full_run4`, 1816b43 |
-| Hit latency, pin to pin | at most 10 cycles | 9, aging off and on (768 isolated hits with the scanner running, none over 9) | bench `latency` (`scan_latency`), ebccd2e and 6851266 |
+| Hit latency, pin to pin | at most 10 cycles | 10, with aging on (9 with it off): 768 isolated hits with the scanner running, none over 9, and hits at each cycle of a free-slot scan of their set and around a waiting own-slot scan, worst 10 | bench `latency` (`scan_latency`), 74657e4 |
 | Header latency, pin to pin | exactly 2 cycles | 2 | sign-off bench `workload`, `full_run4`, 1816b43 |
 | Bank setup slack at SS, placed | within 5% (-42 ps) | -2.9 ps | `full_run3`, b14cf82 |
 | Slice setup slack at SS, placed | within 5% (-42 ps) | -55.7 ps on `full_run3`'s bank views, the fill copy's input across the east half (`full_run3`: -204.8 ps, the fill broadcast through three banks' tapped feedthroughs) | `slice_copies`, 396094e |
@@ -117,7 +117,7 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
 | Script | What it checks | Last result |
 |---|---|---|
 | `scripts/four_state.sh` | Icarus run of the slice RTL: no control output unknown from each reset's live cycle | pass (`full_run4`, 1816b43) |
-| `tb/fsc_bank_scan_tb.sv` (`make scan-slot`) | the scanner's own slot: never due while a free-slot scan is in flight, on a 64-cycle grid when own-slot scans wait, and a cancelled scan's set read again | pass in CI; fails on the scan unit of 744ea80 (design review LR-5, LR-6) |
+| `tb/fsc_bank_scan_tb.sv` (`make scan-slot`) | the scanner's own slot: never due while a free-slot scan is in flight, on a 64-cycle grid after waits of up to 47 cycles, at least 16 cycles after a forced scan, and a cancelled scan's set read again, an own-slot scan giving way once and its retry not | pass in CI; fails on the scan unit of 744ea80 (design review LR-5, LR-6) and of 6851266 (LR-8, LR-9) |
 | `scripts/scan_sim.py` | every chain traced in the netlist and shifted in Verilator with the kit's cell models | pass on the databases of `full_run4`: bank 7,625 flops; slice 10 chains |
 | `scripts/flat_timing.tcl` | both levels' netlists and parasitics, each bank copy, func and shift at SS and FF: every path of the flattened slice, setup and hold, by class (inputs, top registers, each bank's registers, outputs, including top to top through bank feedthroughs), the whole slice's worst slack and failing endpoints, and the clock at each bank's port registers against the top's (30 ps at most) | not yet run on full databases since it counts every path (ae52fab). Before, it counted only top to bank and back and failed on `full_run4` (func SS 8 setup misses, func FF 2, shift passing) |
 | `scripts/check_floorplan.tcl`, `scripts/flow_cell_mix.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share | bank pass in CI; cell mix pass on the databases of `full_run4` |
@@ -349,14 +349,17 @@ a build folder of its own.
   and ebccd2e stop the aging scanner from delaying isolated hits (LC-10,
   `scan_latency`), with the new `latency` run as their reason, and
   6851266 mends the own-slot count after LC-10's review (LR-5, LR-6),
-  with the `scan-slot` bench as its reason.
-- Scanner cases that the latency run meets only by chance. A hit that
-  reaches its bank while a free-slot scan of its set is in cycle 4 or 5
-  (2 of the 768 hits of seed 1), since the scanner cannot be seen from the
-  pins. A hit that arrives while the evicts of a scan of its set are in
-  staging, since no run ages flows during isolated hits; the staged evict
-  compare is exercised only by the runs that age flows under traffic
-  (`aging`, `workload`).
+  with the `scan-slot` bench as its reason. 74657e4 counts only issued
+  reads in the queue head's interlock, limits the delay that a waiting
+  own-slot scan keeps and lets an own-slot scan give way once (LR-7 to
+  LR-9), with the scanner cases of the `latency` run (88b2040) as its
+  reason.
+- Scanner cases of the latency run. The hits at the scanner run in bank 0
+  only, with one hit for each cycle and port at a free-slot scan and one
+  random port for each delay at a waiting own-slot scan. That scan's issue,
+  3 cycles after the evict channel's release, was read from a trace of the
+  RTL, since the pins do not show it. Only a wait for evict-pending entries
+  is run, not one for room in the pending-write buffer.
 - Mutants. In the draw of ff26175, bank mutant 103 survives (no specified
   behaviour tells it apart), and slice mutant 12 is equivalent at the ports
   by reasoning. Bank mutants 8, 20 and 104 and slice mutants 4, 25 and 112
