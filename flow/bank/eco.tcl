@@ -145,7 +145,11 @@ foreach net_name [dict keys $edited_nets] {
 
 # Kept wires beside the edits left SI pins without an access point
 # (DRT-1231) in three routes. With ECO_WIRES = all, every signal wire is
-# cleared, and the route starts afresh on the incremental guides.
+# cleared, and the route starts afresh on the incremental guides. With
+# only the edited nets cleared, a kept scan enable wire stopped the second
+# round's route at an SE pin, and the retry then stalled at about 1,100
+# violations, so the scan enable nets are routed again too, as in the
+# slice's ECO.
 if {[info exists ::env(ECO_WIRES)] && $::env(ECO_WIRES) eq "all"} {
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -153,6 +157,9 @@ if {[info exists ::env(ECO_WIRES)] && $::env(ECO_WIRES) eq "all"} {
             incr cleared
         }
     }
+} else {
+    source $flow_dir/route_retry.tcl
+    incr cleared [clear_scan_enable_wires]
 }
 puts "eco.tcl: $edited_cells cells new, resized, moved or rewired, $cleared wires cleared"
 
