@@ -141,6 +141,10 @@ Run                       Level  Stage         WNS (ps)            TNS (ps)     
 ``full_run6``             bank   route         n/a                 n/a           n/a        n/a        7          n/a
 ``full_run6``             bank   global route  -36.2               -1,506        -16.4      0          n/a        8,009
 ``full_run6``             bank   route         n/a                 n/a           n/a        n/a        0          n/a
+``full_run7``             bank   placement     -29.8               -9,490        +12.5      n/a        n/a        7,389
+``full_run7``             bank   global route  -22.6               -933          -18.5      0          n/a        8,052
+``full_run7``             bank   route         -61.0               -9,228        -17.2      n/a        0          n/a
+``full_run7``             bank   ECO route     -59.2               -8,006        +3.7       n/a        0          n/a
 ========================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -275,6 +279,10 @@ is the global route alone after the channel cells were aligned with their
 pins, a change that was dropped. The others run the slice from its
 floorplan with the copy pins at the foot of the bank's logic band, on the
 ``bank_budgets`` trial's views with the abstract's pins moved.
+
+The ``full_run7`` rows are the flow's own reports at 74657e4, the route
+rows on the route's extraction before each ECO round, with hold as the
+router left it.
 
 The ``full_run6`` rows are the flow's own reports of tries 1, 3 and 4 of
 that record (35b63cc, afa6fed, ebccd2e), and the route rows the router's

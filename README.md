@@ -39,7 +39,7 @@ and cause.
   longer delays isolated hits (LC-10, LR-7 to LR-9, `scan_latency`), the bank's shift
   constraints clock every register, the flat timing check counts every
   path of the flattened slice and each pending row names only its items.
-  No `make signoff` has built them all yet (`full_run6`, under Open).
+  No `make signoff` has built them all yet (`full_run7`, under Open).
 
 RTL is frozen at ce2d12f, with the later changes listed under Open. The
 figures of the slice rest on the typical-only SRAM views, derated by 10%, so
@@ -264,14 +264,17 @@ a build folder of its own.
 
 ## Open
 
-- Full run. `full_run6` started `make signoff` from a clean clone with each
-  version of LC-10 and judged each at the bank's global route: -207.6 ps
-  at 35b63cc, -45.8 ps at afa6fed (its detailed route passed 7 violations
-  after 9 passes and was stopped) and -36.2 ps at ebccd2e, where the worst
-  path is a fill's write mask to a pending-key clock gate, as before
-  LC-10, and which routed to no violation in 10 passes. No try finished
-  the ECO or reached sign-off, so no figure in the table above comes from
-  the current RTL's layout.
+- Full run. `full_run7` is `make signoff` from a clean clone with the bank
+  RTL of 74657e4 and the bank ECO of 0a11a5b. The bank routed to no
+  violation and read -22.6 ps at global route, -61.0 ps on the route's
+  extraction and -59.2 ps after the first ECO round's route, with hold
+  repaired. Its second ECO round's route stopped at a scan enable pin and
+  stalled at 1,110 violations, so that round now routes the scan enable
+  nets again (0a11a5b) and was run again. The run was still in the bank's
+  flow at the end of the working time, so no figure in the table above
+  comes from the current RTL's layout, no sign-off ran and flat timing has
+  not run on full databases. The earlier tries of LC-10 are in
+  `full_run6`.
 - Slice setup. The fill broadcast into bank 0 misses by 247.6 ps at SS in
   the sign-off of `full_run4`, with the configuration row into bank 7 and
   the lookup lanes into bank 3 close behind, and flat timing misses into
