@@ -711,6 +711,7 @@
         order_replay_ports();
         order_miss_pace();
         order_one_sram();
+        order_state_rewrite();
         flush();
     endtask
 
@@ -1179,6 +1180,104 @@
         wait_sent(65 * 64 + 1000);
         wait_idle();
         set_aging(0, TIMEOUT_RESET);
+        default_table();
+    endtask
+
+    // A state write to a word that waits in the pending-write buffer above a
+    // free entry, in every way of bank 0. The buffer allocates the lowest free
+    // entry and drains the lowest entry of each SRAM, so a second entry for
+    // the word would drain first and leave the older one to overwrite it.
+    // Each hit writes one state word, and the set interlock keeps a second
+    // hit of a set three cycles behind the first.
+    //
+    // The timed groups start in an idle bank and place the word in entry 1
+    // and in entry 2. A new word goes to entry 3, above three others, only
+    // when the scanner's own slot takes the cycle after its hit issues,
+    // because every other read op needs state room and a cycle without one
+    // drains entry 0. The own slot comes 60 cycles after the last scan in a
+    // free slot. Three hits in a row stop those scans and restart them at a
+    // fixed cycle, so a stream of hits over the four sets started 15 cycles
+    // later meets the own slot in that cycle. The offset was found with a
+    // scratch copy of the RTL and holds for every start phase of the free
+    // scans, but a change of the bank pipeline can move it. An own slot at
+    // one of the four sets is held or gives way and misses the cycle, so each
+    // way runs twice, with the scanner some sets further on.
+    task automatic order_state_rewrite();
+        int     sets [$];
+        key_t   flows [4][WAYS];
+        longint base;
+        default_table();
+        fill_delay_min = 4;
+        fill_delay_max = 4;
+
+        // Four empty sets, one fill round per way
+        while (sets.size() < 4) begin
+            int set;
+            bit taken;
+            set   = empty_set(0);
+            taken = 0;
+            foreach (sets[s])
+                taken |= sets[s] == set;
+            if (!taken)
+                sets.push_back(set);
+        end
+        for (int w = 0; w < WAYS; w++) begin
+            foreach (sets[s]) begin
+                flows[s][w] = key_in(0, sets[s]);
+                send(s % 2, flows[s][w], 2'd1, random_wstate());
+            end
+            wait_idle();
+        end
+        for (int s = 0; s < 4; s++)
+            for (int w = 0; w < WAYS; w++)
+                check(model.flows[flows[s][w]].way == w, $sformatf("fill %0d of an empty set not in way %0d", w + 1, w));
+
+        // Entries 1 and 2, aging off
+        base = cycle + 4;
+        for (int w = 0; w < WAYS; w++) begin
+            // Word in entry 1
+            send(0, flows[0][w], 2'd1, random_wstate(), base);
+            send(1, flows[1][w], 2'd1, random_wstate(), base + 1);
+            send(0, flows[1][w], 2'd1, random_wstate(), base + 4);
+            send(1, flows[2][w], 2'd1, random_wstate(), base + 5);
+            send(0, flows[3][w], 2'd1, random_wstate(), base + 6);
+
+            // Word in entry 2
+            send(0, flows[0][w], 2'd1, random_wstate(), base + 20);
+            send(1, flows[1][w], 2'd1, random_wstate(), base + 21);
+            send(0, flows[2][w], 2'd1, random_wstate(), base + 22);
+            send(1, flows[3][w], 2'd1, random_wstate(), base + 23);
+            send(0, flows[2][w], 2'd1, random_wstate(), base + 26);
+            send(1, flows[0][w], 2'd1, random_wstate(), base + 27);
+            base += 40;
+        end
+        wait_sent();
+        wait_idle();
+
+        // Entry 3, aging on
+        set_aging(1, TIMEOUT_LIMIT);
+        wait_cycles(40);
+        for (int round = 0; round < 2; round++) begin
+            for (int w = 0; w < WAYS; w++) begin
+                // Three hits restart the free scans
+                base = cycle + 4;
+                for (int s = 0; s < 3; s++)
+                    send(s % 2, flows[s][w], 2'd0, 24'd0, base + s);
+
+                // Stream through the own slot
+                for (int i = 0; i < 48; i++)
+                    send(i % 2, flows[i % 4][w], i % 3 == 0 ? 2'd0 : 2'd1, random_wstate(), base + (i == 0 ? 15 : 16));
+                wait_sent();
+                wait_idle();
+            end
+        end
+        set_aging(0, TIMEOUT_RESET);
+
+        // Every word read back from its SRAM
+        for (int s = 0; s < 4; s++)
+            for (int w = 0; w < WAYS; w++)
+                send((s + w) % 2, flows[s][w], 2'd0, 24'd0);
+        wait_idle();
         default_table();
     endtask
 
