@@ -363,17 +363,18 @@ a build folder of its own.
   3 cycles after the evict channel's release, was read from a trace of the
   RTL, since the pins do not show it. Only a wait for evict-pending entries
   is run, not one for room in the pending-write buffer.
-- Mutants. In the draw of 08d3480 (bank 30 of 30 and 18 of 20, slice 28
+- Mutants. In the draw of 95252ea (bank 30 of 30 and 19 of 20, slice 28
   of 30 and 20 of 20), bank mutant 103 survives (no specified behaviour
   tells it apart), and slice mutant 12 is equivalent at the ports by
-  reasoning. Bank mutant 104 (the state buffer's merge, which
-  `order_one_sram` reached through the scanner's old timing) and slice
-  mutant 4 (a lane request that cancels a scan of its set one cycle later,
-  which can delay a fill or replay by a cycle) survive with no better test
-  yet. The kills of the select-copy mutants depend on where the scanner
-  and the request train put the looked-up flow's key word, so a change to
-  the bank's pipeline can lose them without failing a run, as LC-10 did
-  for the merge. The testbench mutants document gives the reasons.
+  reasoning. Slice mutant 4 (a lane request that cancels a scan of its set
+  one cycle later, which can delay a fill or replay by a cycle) survives
+  with no better test yet. The state buffer's merge (bank 104) is caught by
+  `order` again, in entries 1 to 3 of each way but not in entry 0. The
+  kills of the select-copy mutants and of the merge depend on where the
+  scanner and the request train put the looked-up flow's words, so a
+  change to the bank's pipeline can lose them without failing a run, as
+  LC-10 did for the merge. The testbench mutants document gives the
+  reasons.
 - The RTL drains the lowest-numbered pending write of each SRAM, where the
   design specification (section 4.7) says the oldest. This was found by
   reading the RTL. No run shows a difference at the ports, and none was
