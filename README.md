@@ -270,11 +270,12 @@ a build folder of its own.
   extraction and -59.2 ps after the first ECO round's route, with hold
   repaired. Its second ECO round's route stopped at a scan enable pin and
   stalled at 1,110 violations, so that round now routes the scan enable
-  nets again (0a11a5b) and was run again. The run was still in the bank's
-  flow at the end of the working time, so no figure in the table above
-  comes from the current RTL's layout, no sign-off ran and flat timing has
-  not run on full databases. The earlier tries of LC-10 are in
-  `full_run6`.
+  nets again (0a11a5b) and then routed to no violation. The bank's views
+  were written and its four-state run and scan shift simulation passed,
+  but at the end of the working time the slice had just been placed and
+  the bank's sign-off run had no verdict yet. No figure in the table above
+  comes from the current RTL's layout, and flat timing has not run on full
+  databases. The earlier tries of LC-10 are in `full_run6`.
 - Slice setup. The fill broadcast into bank 0 misses by 247.6 ps at SS in
   the sign-off of `full_run4`, with the configuration row into bank 7 and
   the lookup lanes into bank 3 close behind, and flat timing misses into
