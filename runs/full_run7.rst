@@ -104,8 +104,9 @@ not touch a route that clears every wire. The second round then cleared
 
 The bank's flow ended at 05:43 with its views, and the slice's flow, the
 bank's sign-off run and its own checks then started side by side. The
-bank's four-state run and scan shift simulation passed. The slice was
-placed at 05:48. The slice's flow and the bank's sign-off run, which had
+bank's four-state run and scan shift simulation passed. The slice's
+placement started at 05:48, and at 06:30 it was in its clock tree stage.
+The slice's flow and the bank's sign-off run, which had
 no verdict yet, were still running at the end of the working time,
 and the run is to be resumed with ``make signoff`` in its clone, which
 keeps every finished stage. The slice's sign-off, its own checks, flat

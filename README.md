@@ -272,7 +272,7 @@ a build folder of its own.
   stalled at 1,110 violations, so that round now routes the scan enable
   nets again (0a11a5b) and then routed to no violation. The bank's views
   were written and its four-state run and scan shift simulation passed,
-  but at the end of the working time the slice had just been placed and
+  but at the end of the working time the slice was in its clock tree and
   the bank's sign-off run had no verdict yet. No figure in the table above
   comes from the current RTL's layout, and flat timing has not run on full
   databases. The earlier tries of LC-10 are in `full_run6`.
