@@ -207,6 +207,7 @@ module fsc_bank #(
     logic           issue_scan;
     logic           issue_scan_forced;
     logic           scan_commit_free;
+    logic           scan_commit_forced;
     logic           scan_cancel;
     logic           scan_cancel_forced;
     logic           scan_yield;
@@ -221,6 +222,7 @@ module fsc_bank #(
         .scan_issue         (issue_scan),
         .scan_issue_forced  (issue_scan_forced),
         .scan_commit_free   (scan_commit_free),
+        .scan_commit_forced (scan_commit_forced),
         .scan_cancel        (scan_cancel),
         .scan_cancel_forced (scan_cancel_forced),
         .scan_set           (scan_set),
@@ -279,6 +281,7 @@ module fsc_bank #(
     logic           resolve_scan;
     logic           resolve_scan_free;
     logic           resolve_scan_yield;
+    logic           resolve_scan_dropped;
     logic           cancel_resolve;
     logic [7:0]     resolve_set;
 
@@ -451,8 +454,10 @@ module fsc_bank #(
     assign scan_free = scan_ok && scan_early && key_empty && write_key_mask == '0 && state_empty && state_mask == '0;
 
     // A forced scan short of key-buffer room stops other issues so that
-    // drains free the room.
-    assign scan_hold = scan_force_next && age_enable && key_avail != 3'd4;
+    // drains free the room. Room that a scan cancelled in cycle 4 holds comes
+    // back in the next cycle, and a fill cannot take it now, since that scan
+    // left none free.
+    assign scan_hold = scan_force_next && age_enable && key_avail != 3'd4 && !resolve_scan_dropped;
 
     // Lookup at the queue head in the next cycle: the entry behind a head
     // that issues now, or a lane request that goes into the queue now
@@ -624,10 +629,10 @@ module fsc_bank #(
     // A scan gives way to a lookup of its set that issues while the scan is
     // in cycle 4, or that waits in the queue or a lane register then, so that
     // the lookup is not held for it. The scan takes no effect, and the scanner
-    // reads the set again later. An own-slot scan gives way once, and its
-    // retry does not. Both cases are known in cycle 4, so the scan's aged
-    // ways are cleared there, and the pending-write enables of cycle 5 see
-    // no cancel. A lane request that arrives while the scan is in cycle 5
+    // reads the set again later. An own slot gives way to four lookups, and
+    // the scan that follows them does not. Both cases are known in cycle 4,
+    // so the scan's aged ways are cleared there, and the pending-write
+    // enables of cycle 5 see no cancel. A lane request that arrives while the scan is in cycle 5
     // waits one cycle instead, and issues from the queue head.
     logic           lookup_slot;
     logic           read_near;
@@ -642,6 +647,7 @@ module fsc_bank #(
     assign cancel_resolve     = resolve_scan_yield && resolve_near;
     assign scan_cancel        = cancel_read || cancel_resolve;
     assign scan_commit_free   = resolve_scan_free && !cancel_resolve;
+    assign scan_commit_forced = resolve_scan && !resolve_scan_free && !cancel_resolve;
     assign scan_cancel_forced = (cancel_read && !read_scan_free) || (cancel_resolve && !resolve_scan_free);
 
     logic [3:0]     bypass_key_valid;
@@ -717,19 +723,21 @@ module fsc_bank #(
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            resolve_lookup     <= 1'b0;
-            resolve_replay     <= 1'b0;
-            resolve_fill       <= 1'b0;
-            resolve_scan       <= 1'b0;
-            resolve_scan_free  <= 1'b0;
-            resolve_scan_yield <= 1'b0;
+            resolve_lookup       <= 1'b0;
+            resolve_replay       <= 1'b0;
+            resolve_fill         <= 1'b0;
+            resolve_scan         <= 1'b0;
+            resolve_scan_free    <= 1'b0;
+            resolve_scan_yield   <= 1'b0;
+            resolve_scan_dropped <= 1'b0;
         end else begin
-            resolve_lookup     <= read_lookup;
-            resolve_replay     <= read_replay;
-            resolve_fill       <= read_fill;
-            resolve_scan       <= read_scan && !cancel_read;
-            resolve_scan_free  <= read_scan_free && !cancel_read;
-            resolve_scan_yield <= read_scan_yield && !cancel_read;
+            resolve_lookup       <= read_lookup;
+            resolve_replay       <= read_replay;
+            resolve_fill         <= read_fill;
+            resolve_scan         <= read_scan && !cancel_read;
+            resolve_scan_free    <= read_scan_free && !cancel_read;
+            resolve_scan_yield   <= read_scan_yield && !cancel_read;
+            resolve_scan_dropped <= read_scan && cancel_read;
         end
     end
 

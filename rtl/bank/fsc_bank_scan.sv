@@ -17,6 +17,7 @@ module fsc_bank_scan (
     input  logic       scan_issue,
     input  logic       scan_issue_forced,
     input  logic       scan_commit_free,
+    input  logic       scan_commit_forced,
     input  logic       scan_cancel,
     input  logic       scan_cancel_forced,
     output logic [7:0] scan_set,
@@ -56,18 +57,21 @@ module fsc_bank_scan (
     assign scan_force_next = age_enable && !scan_issue && (scan_force || (ready && slot_count >= 7'd63));
     assign scan_early      = slot_count < 7'd60;
 
-    // An own-slot scan gives way to a lookup of its set once. The retry that
-    // follows does not, so a stream of lookups cannot stall the pass.
-    logic       yielded;
+    // An own slot gives way to four lookups of its set. Each cancel costs the
+    // slot a few cycles of the 47 it may keep, and the scan that follows the
+    // fourth holds lookups, so a stream of lookups to one set cannot stall
+    // the pass. The count starts again when a forced scan takes effect, and
+    // while aging is off.
+    logic [2:0] yield_count;
 
-    assign scan_yield = !yielded;
+    assign scan_yield = !yield_count[2];
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            scan_set   <= '0;
-            slot_count <= '0;
-            scan_force <= 1'b0;
-            yielded    <= 1'b0;
+            scan_set    <= '0;
+            slot_count  <= '0;
+            scan_force  <= 1'b0;
+            yield_count <= '0;
         end else begin
             if (scan_issue) begin
                 scan_set <= scan_set + 1'b1;
@@ -86,10 +90,10 @@ module fsc_bank_scan (
             end
             scan_force <= scan_force_next;
 
-            if (scan_cancel_forced) begin
-                yielded <= 1'b1;
-            end else if (scan_issue_forced) begin
-                yielded <= 1'b0;
+            if (!age_enable || scan_commit_forced) begin
+                yield_count <= '0;
+            end else if (scan_cancel_forced) begin
+                yield_count <= yield_count + 1'b1;
             end
         end
     end
