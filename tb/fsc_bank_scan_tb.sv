@@ -16,6 +16,7 @@ module fsc_bank_scan_tb;
     logic       scan_issue;
     logic       scan_issue_forced;
     logic       scan_commit_free;
+    logic       scan_commit_forced;
     logic       scan_cancel;
     logic       scan_cancel_forced;
     logic [7:0] scan_set;
@@ -36,11 +37,13 @@ module fsc_bank_scan_tb;
     // cycle 5 after that, and only one is in flight. The forced scan issues
     // force_wait cycles after the own slot comes due. With lookup_stage at 4
     // or 5, a lookup of the scan's set meets every scan that may give way in
-    // that cycle and cancels it.
+    // that cycle and cancels it. A positive lookup_left limits the number of
+    // such cancels, and a negative one leaves it open.
     int         cycle         = 0;
     int         force_wait    = 1;
     int         free_at       = -1;
     int         lookup_stage  = 0;
+    int         lookup_left   = -1;
     int         due_cycles    = 0;
     bit         own_scan      = 1'b0;
     bit         own_forced    = 1'b0;
@@ -54,12 +57,14 @@ module fsc_bank_scan_tb;
     logic [7:0] resolve_set;
 
     wire in_flight      = own_scan || read_scan || resolve_scan;
-    wire cancel_read    = read_scan && read_yield && lookup_stage == 4;
-    wire cancel_resolve = resolve_scan && resolve_yield && lookup_stage == 5;
+    wire lookup_meets   = lookup_left != 0;
+    wire cancel_read    = read_scan && read_yield && lookup_stage == 4 && lookup_meets;
+    wire cancel_resolve = resolve_scan && resolve_yield && lookup_stage == 5 && lookup_meets;
 
     assign scan_issue         = own_scan;
     assign scan_issue_forced  = own_scan && own_forced;
     assign scan_commit_free   = resolve_scan && resolve_free && !cancel_resolve;
+    assign scan_commit_forced = resolve_scan && !resolve_free && !cancel_resolve;
     assign scan_cancel        = cancel_read || cancel_resolve;
     assign scan_cancel_forced = (cancel_read && !read_free) || (cancel_resolve && !resolve_free);
 
@@ -72,6 +77,8 @@ module fsc_bank_scan_tb;
         end else begin
             cycle      <= cycle + 1;
             due_cycles <= scan_force_next ? due_cycles + 1 : 0;
+            if (scan_cancel && lookup_left > 0)
+                lookup_left <= lookup_left - 1;
 
             own_scan <= 1'b0;
             if (!in_flight && scan_force_next && due_cycles + 1 >= force_wait) begin
@@ -103,11 +110,8 @@ module fsc_bank_scan_tb;
     int         kept_forced    = -1000;
     int         last_due       = 0;
     int         cancel_count   = 0;
-    int         forced_cancels = 0;
-    int         last_cancel    = 0;
-    bit         forced_yield;
+    int         forced_commits = 0;
     logic [7:0] forced_set;
-    bit         retry_due      = 1'b0;
     bit         after_cancel   = 1'b0;
     bit         after_forced   = 1'b0;
     bit         due_before     = 1'b0;
@@ -119,6 +123,13 @@ module fsc_bank_scan_tb;
         errors++;
     endtask
 
+    // Log of forced scans, -1 for a cancel or commit that did not happen
+    int         scan_issued    [$];
+    bit         scan_yielded   [$];
+    logic [7:0] scan_read_set  [$];
+    int         scan_cancelled [$];
+    int         scan_committed [$];
+
     // Scan events
     always @(posedge clk) begin
         if (!rst) begin
@@ -126,17 +137,24 @@ module fsc_bank_scan_tb;
                 forced_count <= forced_count + 1;
                 last_forced  <= cycle;
                 kept_forced  <= cycle;
-                forced_yield <= scan_yield;
                 forced_set   <= scan_set;
-                retry_due    <= 1'b0;
+                scan_issued.push_back(cycle);
+                scan_yielded.push_back(scan_yield);
+                scan_read_set.push_back(scan_set);
+                scan_cancelled.push_back(-1);
+                scan_committed.push_back(-1);
             end
             if (scan_cancel)
                 cancel_count <= cancel_count + 1;
+
+            // Only one scan is in flight, so the event belongs to the last one
             if (scan_cancel_forced) begin
-                forced_cancels <= forced_cancels + 1;
-                last_cancel    <= cycle;
-                kept_forced    <= -1000;
-                retry_due      <= 1'b1;
+                kept_forced <= -1000;
+                scan_cancelled[scan_cancelled.size() - 1] = cycle;
+            end
+            if (scan_commit_forced) begin
+                forced_commits <= forced_commits + 1;
+                scan_committed[scan_committed.size() - 1] = cycle;
             end
             after_cancel <= scan_cancel;
             after_forced <= scan_cancel_forced;
@@ -164,20 +182,33 @@ module fsc_bank_scan_tb;
     always @(posedge clk) begin
         if (!rst && after_cancel && scan_set !== cancel_set)
             report_error($sformatf("after a cancel the scanner is at set %0d, not %0d", scan_set, cancel_set));
-        if (!rst && after_forced && !scan_force_next)
+        if (!rst && after_forced && age_enable && !scan_force_next)
             report_error("the own slot is not due in the cycle after a cancelled forced scan");
     end
 
-    // Only the retry of a cancelled forced scan holds its lookups
-    bit yield_wrong = 1'b0;
+    // Give-way count
+    // The count saturates at four, since the bank cancels no scan that holds
+    // lookups. A mismatch is reported in its first cycle only.
+    int yield_cancels = 0;
+    bit yield_wrong   = 1'b0;
+    bit yield_model;
+
+    assign yield_model = yield_cancels < 4;
 
     always @(posedge clk) begin
-        if (!rst) begin
-            yield_wrong <= scan_yield !== !retry_due;
-            if (scan_yield !== !retry_due && !yield_wrong && retry_due)
-                report_error($sformatf("scan_yield is %b while a retry is due", scan_yield));
-            if (scan_yield !== !retry_due && !yield_wrong && !retry_due)
-                report_error($sformatf("scan_yield is %b with no retry due", scan_yield));
+        if (rst) begin
+            yield_cancels <= 0;
+            yield_wrong   <= 1'b0;
+        end else begin
+            yield_wrong <= scan_yield !== yield_model;
+            if (scan_yield !== yield_model && !yield_wrong)
+                report_error($sformatf("scan_yield is %b after %0d forced-scan cancels since the last forced commit or aging pause",
+                                       scan_yield, yield_cancels));
+
+            if (!age_enable || scan_commit_forced)
+                yield_cancels <= 0;
+            else if (scan_cancel_forced && yield_cancels < 4)
+                yield_cancels <= yield_cancels + 1;
         end
     end
 
@@ -194,6 +225,100 @@ module fsc_bank_scan_tb;
         seen = forced_count;
         while (forced_count == seen)
             @(posedge clk);
+    endtask
+
+    task automatic wait_commit();
+        int seen;
+        seen = forced_commits;
+        while (forced_commits == seen)
+            @(posedge clk);
+    endtask
+
+    // One own slot against lookups of its set
+    // Call it after a forced scan took effect. The lookups make at most
+    // lookups cancels, or any number for -1. Aging pauses for five cycles at
+    // cancel pause_after, or pause_delay cycles after that cancel.
+    int slot_origin = -1;
+
+    task automatic own_slot_lookups(int stage, int lookups, int pause_after = 0, int pause_delay = 0);
+        int         first;
+        int         last;
+        int         commits;
+        int         cancels;
+        int         expected;
+        bit         last_yield;
+        logic [7:0] set_read;
+
+        first    = scan_issued.size();
+        commits  = forced_commits;
+        set_read = scan_read_set[first - 1] + 8'd1;
+
+        @(negedge clk);
+        lookup_stage = stage;
+        lookup_left  = lookups;
+
+        cancels = 0;
+        while (forced_commits == commits && scan_issued.size() - first <= 12) begin
+            @(negedge clk);
+            if (scan_cancel_forced) begin
+                cancels++;
+                if (cancels == pause_after) begin
+                    repeat (pause_delay)
+                        @(negedge clk);
+                    age_enable = 1'b0;
+                    repeat (5)
+                        @(negedge clk);
+                    age_enable = 1'b1;
+                end
+            end
+        end
+        lookup_stage = 0;
+        lookup_left  = -1;
+
+        // Expected give-way
+        last       = scan_issued.size() - 1;
+        expected   = lookups < 0 ? pause_after + 4 : lookups;
+        last_yield = lookups >= 0;
+
+        if (forced_commits == commits)
+            report_error($sformatf("cycle-%0d lookups: no forced scan of the own slot took effect in %0d issues",
+                                   stage, last - first + 1));
+        if (last - first != expected)
+            report_error($sformatf("cycle-%0d lookups: the own slot issued %0d forced scans, not %0d",
+                                   stage, last - first + 1, expected + 1));
+        if (slot_origin >= 0 && scan_issued[first] != slot_origin + 64)
+            report_error($sformatf("the own slot came %0d cycles after the one before, not 64",
+                                   scan_issued[first] - slot_origin));
+
+        for (int index = first; index <= last; index++) begin
+            int number;
+            bit yield_expected;
+            number         = index - first + 1;
+            yield_expected = number <= expected || last_yield;
+
+            if (scan_read_set[index] !== set_read)
+                report_error($sformatf("cycle-%0d lookups: forced scan %0d of the own slot reads set %0d, not %0d",
+                                       stage, number, scan_read_set[index], set_read));
+            if (scan_yielded[index] != yield_expected)
+                report_error($sformatf("cycle-%0d lookups: forced scan %0d of the own slot is issued with scan_yield %b, not %b",
+                                       stage, number, scan_yielded[index], yield_expected));
+
+            if (number <= expected) begin
+                if (scan_cancelled[index] != scan_issued[index] + stage - 3)
+                    report_error($sformatf("cycle-%0d lookups: forced scan %0d of the own slot, issued in cycle %0d, is cancelled in cycle %0d, not %0d",
+                                           stage, number, scan_issued[index], scan_cancelled[index], scan_issued[index] + stage - 3));
+                if (index < last && number != pause_after && scan_issued[index + 1] != scan_cancelled[index] + 2)
+                    report_error($sformatf("cycle-%0d lookups: forced scan %0d of the own slot is issued %0d cycles after the cancel, not 2",
+                                           stage, number + 1, scan_issued[index + 1] - scan_cancelled[index]));
+            end else if (scan_cancelled[index] != -1 || scan_committed[index] != scan_issued[index] + 2) begin
+                report_error($sformatf("cycle-%0d lookups: forced scan %0d of the own slot, issued in cycle %0d, is cancelled in cycle %0d and takes effect in cycle %0d, not in cycle %0d",
+                                       stage, number, scan_issued[index], scan_cancelled[index], scan_committed[index],
+                                       scan_issued[index] + 2));
+            end
+        end
+
+        // The grid holds when the own slot kept at most 47 cycles
+        slot_origin = scan_issued[last] - scan_issued[first] <= 46 ? scan_issued[first] : -1;
     endtask
 
     int short_waits [3] = '{6, 40, 47};
@@ -272,43 +397,36 @@ module fsc_bank_scan_tb;
                 report_error($sformatf("the forced scan reads set %0d, not the cancelled set %0d", forced_set, set_read));
         end
 
-        // Cancelled own-slot scan and its retry
+        // Own slot against lookups of its set
+        wait_commit();
+        slot_origin = last_forced;
         for (int stage = 4; stage <= 5; stage++) begin
-            int taken;
-            int cancelled;
-            int retry;
-            int cancels;
+            own_slot_lookups(stage, -1);
+            own_slot_lookups(stage, -1);
+
+            // Count starts again after a forced scan took effect
+            for (int lookups = 1; lookups <= 3; lookups++) begin
+                own_slot_lookups(stage, lookups);
+                own_slot_lookups(stage, -1);
+            end
+
+            // Aging paused in the cycle of a cancel, and one cycle later
+            for (int delay = 0; delay <= 1; delay++) begin
+                own_slot_lookups(stage, -1, 4, delay);
+                own_slot_lookups(stage, -1, 2, delay);
+            end
+        end
+
+        // Own slot with no lookup
+        begin
             logic [7:0] set_read;
+            set_read = scan_read_set[scan_read_set.size() - 1] + 8'd1;
             wait_forced();
-            taken = last_forced;
-            wait_cycles(3);
-            cancels      = forced_cancels;
-            lookup_stage = stage;
-            wait_forced();
-            cancelled = last_forced;
-            set_read  = forced_set;
-
-            // The lookup stays until the retry is past cycle 5
-            wait_forced();
-            retry = last_forced;
-            wait_cycles(3);
-            lookup_stage = 0;
-            if (forced_cancels != cancels + 1 || last_cancel != cancelled + stage - 3)
-                report_error($sformatf("cycle-%0d lookup: %0d forced scans cancelled, the last in cycle %0d, not one in cycle %0d",
-                                       stage, forced_cancels - cancels, last_cancel, cancelled + stage - 3));
-            if (forced_yield || forced_set != set_read)
-                report_error($sformatf("the retry reads set %0d with scan_yield %b, not set %0d with scan_yield 0",
-                                       forced_set, forced_yield, set_read));
-
-            wait_forced();
-            if (!forced_yield || forced_set != set_read + 8'd1)
-                report_error($sformatf("after the retry the forced scan reads set %0d with scan_yield %b, not set %0d with scan_yield 1",
-                                       forced_set, forced_yield, set_read + 8'd1));
-            if (last_forced - retry > 64)
-                report_error($sformatf("the own slot came %0d cycles after the retry", last_forced - retry));
-            if (last_forced - taken != 128)
-                report_error($sformatf("the own slot after the retry came %0d cycles after the last scan that took effect before the cancel, not 128",
-                                       last_forced - taken));
+            if (scan_yielded[scan_yielded.size() - 1] !== 1'b1 || forced_set !== set_read)
+                report_error($sformatf("after the lookups the forced scan reads set %0d with scan_yield %b, not set %0d with scan_yield 1",
+                                       forced_set, scan_yielded[scan_yielded.size() - 1], set_read));
+            if (slot_origin >= 0 && last_forced != slot_origin + 64)
+                report_error($sformatf("the own slot came %0d cycles after the one before, not 64", last_forced - slot_origin));
         end
 
         if (errors == 0)
