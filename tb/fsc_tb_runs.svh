@@ -145,6 +145,11 @@
         longint start;
         longint worst;
         longint scan_worst;
+        longint follow_worst;
+        longint age_off_worst;
+        int     unhindered;
+        int     follow_late;
+        int     age_off_late;
         watchdog_cycles = cycle + 16000;
         for (int b = 0; b < BANKS; b++) begin
             keys.push_back(key_in_bank(b));
@@ -170,10 +175,18 @@
         latency_pairs(keys, neighbours);
         latency_aging();
         worst = model.hit_latency_max;
-        latency_scan(scan_worst);
+        latency_scan(scan_worst, unhindered);
+        worst = scan_worst > worst ? scan_worst : worst;
+        latency_follow(unhindered, follow_worst, follow_late);
+        worst = follow_worst > worst ? follow_worst : worst;
+        latency_age_off(age_off_worst, age_off_late);
+        worst = age_off_worst > worst ? age_off_worst : worst;
 
         // Worst hit of the whole run, aging on or off
-        $display("FIGURE hit_latency_cycles %0d", scan_worst > worst ? scan_worst : worst);
+        $display("FIGURE hit_latency_cycles %0d", worst);
+        if (follow_late + age_off_late != 0)
+            fail_now($sformatf("own slot giving way: %0d hits after a cancelling hit and %0d hits after an aging pause answered after more than 10 cycles",
+                               follow_late, age_off_late));
     endtask
 
     // Two hits of one bank in different sets, sent from one port in consecutive
@@ -280,7 +293,7 @@
     // Hit latency around the aging scanner
     // ========================================================================
 
-    task automatic latency_scan(output longint scan_worst);
+    task automatic latency_scan(output longint scan_worst, output int unhindered);
         string  names [3] = '{"free_slot", "own_slot_other_set", "own_slot_same_set"};
         longint worst [3] = '{0, 0, 0};
         int     late  [3] = '{0, 0, 0};
@@ -335,6 +348,7 @@
                 put_off = first_d + i;
         end
         $display("MEASURE latency_scan own_slot_same_set last_put_off_d %0d first_record_after_release%s", put_off, text);
+        unhindered = records[$];
 
         // Verdict
         total = 0;
@@ -502,18 +516,15 @@
     // and a flow to hit in set 40. With no evict accepted, the scanner stages
     // the evicts of three sets, and the scan of the fourth waits for room in
     // the evict-pending table past its own slot. The table then takes one
-    // record, none for 60 cycles and every one after, and one hit is sent d
-    // cycles after that release, to set 40 or to the set of the waiting scan.
-    task automatic latency_scan_own(bit same_set, int d, output int port, output key_t key, output longint latency,
-                                    output int record);
-        int     bank = 0;
-        int     target;
-        int     waiting_set;
+    // record and none for 60 cycles. The next record, taken in cycle resume,
+    // makes room for the waiting scan. With align set, the first record is
+    // taken when an AHB clock edge falls at the start of cycle resume -
+    // write_lead, where a write of CTRL can then begin.
+    task automatic own_slot_hold(int bank, output key_t hit_of [int], output int waiting_set, output longint resume,
+                                 input bit align = 0, input int write_lead = 0);
         key_t   flows [$];
         key_t   renew [$];
-        key_t   hit_of [int];
-        longint resume;
-        longint seen;
+        longint first_release;
         logic [15:0] warm_time;
 
         core_reset(16);
@@ -549,19 +560,83 @@
         wait_cycles(300);
 
         // One record, then 60 cycles without
-        evict_ready_limit   = 1;
+        if (align)
+            wait_ahb_phase(62 - write_lead);
+        first_release = cycle;
+        release_records(1);
+        if (bank_of(last_evict_key) != bank || !last_evict_aged)
+            fail_now($sformatf("own_slot: first evict record from bank %0d, aged %0d", bank_of(last_evict_key), last_evict_aged));
+        if (align && last_evict_cycle != first_release + 1)
+            fail_now($sformatf("own_slot: first evict record taken %0d cycles after the channel opened", last_evict_cycle - first_release));
+        waiting_set = set_of(last_evict_key) + 3;
+        resume      = last_evict_cycle + 61;
+    endtask
+
+    // Waits on falling clk edges until an AHB clock falling edge lies in the
+    // first 40 ps of the cycle that starts ahead cycles later. At the default
+    // period the two clocks repeat their phase every 50 cycles, and the edge
+    // comes 18 ps after the rising clk edge there.
+    task automatic wait_ahb_phase(int ahead);
+        realtime hclk_fall;
+        realtime hclk_period;
+        @(negedge hclk);
+        hclk_fall = $realtime;
+        @(negedge hclk);
+        hclk_period = $realtime - hclk_fall;
+        hclk_fall   = $realtime;
+        for (int i = 0; i < 200; i++) begin
+            realtime start;
+            realtime since;
+            @(negedge clk);
+            start = $realtime + (real'(ahead) - 0.5) * period_ns;
+            since = start - hclk_fall - hclk_period * $floor((start - hclk_fall) / hclk_period);
+            if (since == 0.0 || hclk_period - since < 0.04)
+                return;
+        end
+        fail_now("no AHB clock edge at the start of a cycle within 200 cycles");
+    endtask
+
+    // The evict channel takes the given number of records, then none
+    task automatic release_records(int count);
+        evict_ready_limit   = count;
         evict_ready_percent = 100;
         while (evict_ready_limit != 0)
             @(negedge clk);
         evict_ready_percent = 0;
         evict_ready_limit   = -1;
-        if (bank_of(last_evict_key) != bank || !last_evict_aged)
-            fail_now($sformatf("own_slot: first evict record from bank %0d, aged %0d", bank_of(last_evict_key), last_evict_aged));
-        waiting_set = set_of(last_evict_key) + 3;
-        target      = same_set ? waiting_set : waiting_set + 37;
+    endtask
+
+    // Cycles from the release to the first evict record of a set
+    task automatic first_record(int set, longint resume, output int record);
+        longint seen;
+        seen   = last_evict_cycle;
+        record = -1;
+        while (record < 0) begin
+            @(negedge clk);
+            if (cycle > resume + 500)
+                fail_now($sformatf("own_slot: no evict record of set %0d within 500 cycles", set));
+            if (last_evict_cycle != seen) begin
+                seen = last_evict_cycle;
+                if (set_of(last_evict_key) == set)
+                    record = int'(last_evict_cycle - resume);
+            end
+        end
+    endtask
+
+    // From the release on, every evict is taken, and one hit is sent d cycles
+    // after the release, to set 40 or to the set of the waiting scan
+    task automatic latency_scan_own(bit same_set, int d, output int port, output key_t key, output longint latency,
+                                    output int record);
+        int     bank = 0;
+        int     target;
+        int     waiting_set;
+        key_t   hit_of [int];
+        longint resume;
+
+        own_slot_hold(bank, hit_of, waiting_set, resume);
+        target = same_set ? waiting_set : waiting_set + 37;
         if (!hit_of.exists(target))
             fail_now($sformatf("own_slot: no flow cached in set %0d", target));
-        resume = last_evict_cycle + 61;
 
         // The hit, then every evict taken from the release on
         model.hit_latencies.delete();
@@ -572,23 +647,256 @@
             @(negedge clk);
         evict_ready_percent = 100;
 
-        // First record of the waiting scan
-        seen   = last_evict_cycle;
-        record = -1;
-        while (record < 0) begin
-            @(negedge clk);
-            if (cycle > resume + 500)
-                fail_now($sformatf("own_slot: no evict record of set %0d within 500 cycles", waiting_set));
-            if (last_evict_cycle != seen) begin
-                seen = last_evict_cycle;
-                if (set_of(last_evict_key) == waiting_set)
-                    record = int'(last_evict_cycle - resume);
-            end
-        end
+        first_record(waiting_set, resume, record);
         wait_idle();
         check(model.hit_latencies.size() == 1, $sformatf("own_slot: d %0d, hit to set %0d not answered as a hit", d, target));
         latency = model.hit_latencies[0];
         default_table();
+    endtask
+
+    // ========================================================================
+    // Hit latency around an own-slot scan that gives way
+    // ========================================================================
+
+    // Release to the pins of a hit whose issue slot the waiting scan takes
+    localparam int CANCEL_PLACE = 1;
+
+    // A hit of the waiting scan's set that cancels the scan, in each cycle in
+    // which it can, followed by a hit of set 40 one to four cycles later or by
+    // a hit of the same set three to six cycles later
+    task automatic latency_follow(int unhindered, output longint follow_worst, output int follow_late);
+        string  names [2] = '{"other_set", "same_set"};
+        string  text [3];
+        watchdog_cycles = cycle + 30000;
+
+        follow_worst = 0;
+        follow_late  = 0;
+        for (int place = CANCEL_PLACE; place <= CANCEL_PLACE + 1; place++) begin
+            for (int same = 0; same < 2; same++) begin
+                text = '{"", "", ""};
+                for (int lag = same ? 3 : 1; lag <= (same ? 6 : 4); lag++) begin
+                    longint first;
+                    longint second;
+                    int     record;
+                    latency_follow_case(place, same, lag, first, second, record);
+                    text[0] = {text[0], $sformatf(" %0d", first)};
+                    text[1] = {text[1], $sformatf(" %0d", second)};
+                    text[2] = {text[2], $sformatf(" %0d", record)};
+
+                    // A record later than without a hit shows that the first hit met the scan
+                    if (record <= unhindered)
+                        fail_now($sformatf("follow: first hit at release + %0d did not meet the waiting scan (record %0d, %0d without a hit)",
+                                           place, record, unhindered));
+                    if (place == CANCEL_PLACE && first != 10)
+                        fail_now($sformatf("follow: first hit at release + %0d answered after %0d cycles, so the scan did not take its slot",
+                                           place, first));
+                    if (first > 10)
+                        $display("LATE follow %s place %0d lag %0d first hit after %0d cycles", names[same], place, lag, first);
+                    if (second > 10)
+                        $display("LATE follow %s place %0d lag %0d second hit after %0d cycles", names[same], place, lag, second);
+                    follow_late += (first > 10) + (second > 10);
+                    follow_worst = first > follow_worst ? first : follow_worst;
+                    follow_worst = second > follow_worst ? second : follow_worst;
+                end
+                $display("MEASURE latency_follow %s place %0d lag_from %0d first%s second%s record%s", names[same], place,
+                         same ? 3 : 1, text[0], text[1], text[2]);
+            end
+        end
+        $display("MEASURE latency_follow worst %0d over_10 %0d", follow_worst, follow_late);
+    endtask
+
+    // The first hit goes place cycles after the release and the second lag
+    // cycles after it, both on one port, so they are answered in order
+    task automatic latency_follow_case(int place, bit same_set, int lag, output longint first, output longint second,
+                                       output int record);
+        int     bank = 0;
+        int     port;
+        int     target;
+        int     waiting_set;
+        key_t   hit_of [int];
+        longint resume;
+
+        own_slot_hold(bank, hit_of, waiting_set, resume);
+        target = same_set ? waiting_set : waiting_set + 37;
+        if (!hit_of.exists(target))
+            fail_now($sformatf("follow: no flow cached in set %0d", target));
+
+        model.hit_latencies.delete();
+        port = test_range(0, 1);
+        send(port, hit_of[waiting_set], 2'(test_range(0, 3)), random_wstate(), resume + place);
+        send(port, hit_of[target], 2'(test_range(0, 3)), random_wstate(), resume + place + lag);
+        while (cycle + 1 < resume)
+            @(negedge clk);
+        evict_ready_percent = 100;
+
+        first_record(waiting_set, resume, record);
+        wait_idle();
+        check(model.hit_latencies.size() == 2, $sformatf("follow: place %0d lag %0d, %0d of 2 hits answered as hits",
+                                                          place, lag, model.hit_latencies.size()));
+        first  = model.hit_latencies[0];
+        second = model.hit_latencies[1];
+        default_table();
+    endtask
+
+    // CTRL.age_en is cleared around the cancel of the waiting own-slot scan
+    // and set again later, and a hit of that scan's set is placed around the
+    // first own-slot scan after it. Each write starts lead cycles before the
+    // release and each hit offset cycles after the second release. A write
+    // reaches the bank 10 cycles after its first AHB clock edge, so the leads
+    // step the pause through the scan's issue, its cancel and the retry's slot.
+    task automatic latency_age_off(output longint age_off_worst, output int age_off_late);
+        string  names [3] = '{"before_scan", "before_retry", "after_retry"};
+        int     lead_first   = 9;
+        int     lead_last    = 0;
+        int     offset_first = 0;
+        int     offset_last  = 4;
+        int     dropped;
+        watchdog_cycles = cycle + 80000;
+
+        age_off_worst = 0;
+        age_off_late  = 0;
+        for (int offset = offset_first; offset <= offset_last; offset++) begin
+            string text [3];
+            text    = '{"", "", ""};
+            dropped = 0;
+            for (int lead = lead_first; lead >= lead_last; lead--) begin
+                longint first;
+                longint second;
+                int     outcome;
+                latency_age_off_case(lead, offset, first, second, outcome);
+                text[0] = {text[0], $sformatf(" %0d", outcome)};
+                text[1] = {text[1], $sformatf(" %0d", first)};
+                text[2] = {text[2], $sformatf(" %0d", second)};
+                dropped += outcome == 1;
+                if (first > 10)
+                    $display("LATE age_off lead %0d offset %0d %s first hit after %0d cycles", lead, offset, names[outcome], first);
+                if (second > 10)
+                    $display("LATE age_off lead %0d offset %0d %s second hit after %0d cycles", lead, offset, names[outcome], second);
+                age_off_late += (first > 10) + (second > 10);
+                age_off_worst = first > age_off_worst ? first : age_off_worst;
+                age_off_worst = second > age_off_worst ? second : age_off_worst;
+            end
+            $display("MEASURE latency_age_off offset %0d lead_from %0d outcome%s first%s second%s", offset,
+                     lead_first, text[0], text[1], text[2]);
+
+            // Outcome 1 is a write that took effect between the cancel and the retry
+            if (dropped == 0)
+                fail_now($sformatf("age_off: offset %0d, no write of CTRL took effect between the cancel and the retry", offset));
+        end
+        $display("MEASURE latency_age_off worst %0d over_10 %0d", age_off_worst, age_off_late);
+    endtask
+
+    // Outcome 0: aging was off before the scan issued, so the first hit took
+    // 9 cycles. Outcome 1: the retry never issued, so the waiting set's
+    // records follow the fill victim's. Outcome 2: the retry took effect
+    // before aging was off, so they come ahead of it.
+    task automatic latency_age_off_case(int lead, int offset, output longint first, output longint second,
+                                        output int outcome);
+        int     bank = 0;
+        int     port;
+        int     waiting_set;
+        int     order;
+        int     victim_order;
+        int     scan_order;
+        int     quiet;
+        key_t   hit_of [int];
+        longint resume;
+        longint second_release;
+        longint seen;
+        longint start;
+        longint base;
+
+        own_slot_hold(bank, hit_of, waiting_set, resume, 1, lead);
+
+        // Cancelling hit, and aging off while one record is taken
+        model.hit_latencies.delete();
+        base = model.responses;
+        port = test_range(0, 1);
+        send(port, hit_of[waiting_set], 2'(test_range(0, 3)), random_wstate(), resume + CANCEL_PLACE);
+        fork
+            begin
+                while (cycle < resume - lead - 1)
+                    @(negedge clk);
+                ahb_write(ADDR_CTRL, 32'd0);
+                if (ahb_start_cycle != resume - lead)
+                    fail_now($sformatf("age_off: write of CTRL started in cycle %0d, not %0d", ahb_start_cycle, resume - lead));
+            end
+            begin
+                while (cycle + 1 < resume)
+                    @(negedge clk);
+                release_records(1);
+                if (last_evict_cycle != resume)
+                    fail_now($sformatf("age_off: release record taken in cycle %0d, not %0d", last_evict_cycle, resume));
+            end
+        join
+        wait_answers(base + 1);
+
+        // A fourth and a fifth flow in set S + 1, which holds three, so the
+        // second fill stages a victim
+        for (int i = 0; i < 2; i++) begin
+            send(port, key_in(bank, waiting_set + 1), 2'd1, random_wstate());
+            wait_answers(base + 2 + i);
+        end
+        if (model.owed_evicts() != 1)
+            fail_now($sformatf("age_off: %0d fill victims held, not 1", model.owed_evicts()));
+
+        // Aging on, so the own-slot scan of the waiting set waits for room
+        ahb_write(ADDR_CTRL, 32'd1);
+        wait_cycles(40);
+        second_release = cycle + 8;
+        send(port, hit_of[waiting_set], 2'(test_range(0, 3)), random_wstate(), second_release + offset);
+        while (cycle + 1 < second_release)
+            @(negedge clk);
+        release_records(1);
+        if (last_evict_cycle != second_release)
+            fail_now($sformatf("age_off: second release record taken in cycle %0d, not %0d", last_evict_cycle, second_release));
+        wait_answers(base + 4);
+
+        // Record order, with every evict taken
+        evict_ready_percent = 100;
+        seen         = last_evict_cycle;
+        order        = 0;
+        victim_order = -1;
+        scan_order   = -1;
+        quiet        = 0;
+        start        = cycle;
+        while (quiet < IDLE_WINDOW) begin
+            @(negedge clk);
+            if (last_evict_cycle != seen) begin
+                seen = last_evict_cycle;
+                if (!last_evict_aged && victim_order < 0)
+                    victim_order = order;
+                if (set_of(last_evict_key) == waiting_set && scan_order < 0)
+                    scan_order = order;
+                order++;
+            end
+            quiet = channels_idle() ? quiet + 1 : 0;
+            if (cycle - start > 3000)
+                fail_now("age_off: slice did not drain in 3000 cycles");
+        end
+        model.check_idle("drain");
+        if (victim_order < 0 || scan_order < 0)
+            fail_now($sformatf("age_off: lead %0d, no evict record of the fill victim or of set %0d", lead, waiting_set));
+
+        check(model.hit_latencies.size() == 2, $sformatf("age_off: lead %0d offset %0d, %0d of 2 hits answered as hits",
+                                                          lead, offset, model.hit_latencies.size()));
+        first   = model.hit_latencies[0];
+        second  = model.hit_latencies[1];
+        outcome = first < 10 ? 0 : scan_order > victim_order ? 1 : 2;
+        default_table();
+    endtask
+
+    // Waits for the response count of the model to reach a total, with no
+    // miss or fill open
+    task automatic wait_answers(longint total, int limit = 500);
+        longint start;
+        start = cycle;
+        while (model.responses < total || model.outstanding() != 0 || model.busy_entries() != 0
+               || pending_fills.size() != 0 || fill_presented || miss_valid) begin
+            @(negedge clk);
+            if (cycle - start > limit)
+                fail_now($sformatf("response %0d not in %0d cycles", total, limit));
+        end
     endtask
 
     // ========================================================================
