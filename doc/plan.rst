@@ -327,9 +327,11 @@ the pending writes need only be compared at issue. A scan is the exception,
 because it gives way to lookups. It is cancelled by a lookup of its set that
 issues while the scan is in cycle 4, or by a request of its set that waits
 in the queue or a lane register in that cycle. A cancelled scan takes no
-effect, and the scanner reads the set again. A scan in the own slot gives
-way once, and its retry holds lookups like any other op, so that a stream
-of lookups to one set cannot stop the pass. A lane request of the set that
+effect, and the scanner reads the set again. The own slot gives way to
+four lookups of its set, and the scan that follows the fourth cancel holds
+lookups like any other op, so that a stream of lookups to one set cannot
+stop the pass. The count of cancels starts again when an own-slot scan takes
+effect, and while aging is off. A lane request of the set that
 arrives while the scan is in cycle 5 waits one cycle and issues from the
 queue head. A lane request that fails its check reads the SRAMs but is no
 op, so it holds no later lookup of its set. The evict compare in cycle 4 also sees the
@@ -340,7 +342,9 @@ a lookup or replay, two for a fill, four for a scan), a free miss entry and two
 free context slots (lookup), and one free evict-pending entry for a fill or
 four for a scan. Reserved resources that the op does not use are released in
 cycle 5. When the scanner's own slot comes and the pending-write buffer lacks
-room for it, the bank issues no read op until drains have made the room. When
+room for it, the bank issues no read op until drains have made the room.
+The room of a scan cancelled in cycle 4 is left out, because it comes back
+in the next cycle and no fill can take it first. When
 it lacks evict-pending entries, which only the evict channel can free, the slot
 goes to the next op by priority.
 
@@ -419,8 +423,9 @@ scan that has to wait keeps up to 47 cycles of its delay, so the own slots
 stay 64 cycles apart on average after short waits. After a longer wait,
 which only a stalled evict path causes, the next own slot comes 16 cycles
 after the scan, when the scan no longer holds room in the pending-write
-buffer. An own-slot scan that a lookup cancels is retried at once, and the
-cancel does not put the next own slot off. A pass therefore takes at most
+buffer. An own-slot scan that a lookup cancels is retried as soon as the
+set is free, and the cancel does not put the next own slot off. Each of the
+four cancels of one own slot costs it a few cycles of the 47 it may keep. A pass therefore takes at most
 16,384 cycles while the evict path accepts.
 
 4.7 Pending writes

@@ -173,12 +173,65 @@ cycle after the forced scan::
   ERROR cycle 8469: the own slot comes due less than 16 cycles after the forced scan of cycle 8468
   SCAN SLOT FAIL: 18 errors
 
-6 Not checked
+6 Cases around an own-slot scan that gives way
+==============================================
+
+With the give-way of section 5, three cases still took 11 to 14 cycles
+(design review LR-10 to LR-12). The ``latency`` run now covers them in
+bank 0 with the layout of the waiting own slot above, and the evict
+channel released in cycle ``R``.
+
+- ``latency_follow``: a hit of the waiting scan's set at ``R + 1`` or
+  ``R + 2``, which cancels the scan, then a hit on the same port one to four
+  cycles later to set 40, or three to six cycles later to the same flow. The
+  run checks from the waiting set's first evict record that the first hit
+  met the scan.
+- ``latency_age_off``: a write of ``CTRL`` with ``age_en`` 0, aligned to the
+  AHB clock so that each of ten leads moves its arrival in the bank by one
+  cycle, around a cancelling hit at ``R + 1``. A fill then leaves a victim in
+  the evict-pending table, ``age_en`` is set again, one record is released,
+  and a hit of the same set goes 0 to 4 cycles after that release. Leads 6
+  to 3 switch aging off from the scan's issue to its retry, and the run
+  fails unless each offset sees such a lead.
+
+On 7064d51 the cases gave these latencies (cycles, second hits by lag, and
+the aging-pause hits at offsets 1, 2 and 3 for leads 6 to 3). The retry was
+due while the cancelled scan still held its key-buffer room, so the hold
+stopped every op for a cycle (LR-10). The retry never gave way, so a hit of
+the same set waited for its cycles 3 to 5 (LR-11). The give-way flag
+outlived a pause of aging, so the next own slot never gave way (LR-12).
+
+======================================  =================  ================
+Case                                    7064d51            3e63161
+======================================  =================  ================
+Same set, first hit at R + 1, lag 3-6   14, 13, 12, 11     10, 10, 9, 10
+Same set, first hit at R + 2, lag 3-6   13, 12, 11, 9      10, 9, 10, 9
+Other set, first hit at R + 1, lag 1-4  10, 9, 11, 10      10, 9, 9, 10
+Other set, first hit at R + 2, lag 1-4  9, 11, 10, 9       9, 9, 10, 9
+Aging paused, offsets 1, 2, 3           13, 12, 11         10, 9, 10
+======================================  =================  ================
+
+The change (f706920) leaves out of the key-buffer hold the room of a scan
+cancelled in cycle 4, lets the own slot give way to four lookups of its
+set, and restarts that count when a forced scan takes effect and while
+aging is off. On 7064d51 the ``latency`` run fails with 21 hits over 10
+cycles; on 3e63161 it passes with a worst of 10, and the ``aging``
+(``idle_pass_cycles`` 993, saturated bank 7,881 to 14,665 cycles),
+``workload`` (1,996 requests per 1,000 cycles) and ``random_1`` runs pass.
+The run grew from 50,235 to 129,949 cycles and from about 5 s to about 20 s.
+The ``scan-slot`` bench now checks four cancels with ``scan_yield`` 1 and a
+fifth scan that holds lookups, the restart after one to three cancels, and
+aging switched off in the cancel cycle and one later. On 7064d51's scan
+unit it fails with 92 errors.
+
+7 Not checked
 =============
 
 The scanner cases run in bank 0 only, one hit for each cycle and port in
 the free-slot case and one random port for each delay in the own-slot
 case. The delay of the waiting scan from the release (3 cycles) was read
 from a trace of the RTL, not from the pins. Only a wait for evict-pending
-entries is run, not one for room in the pending-write buffer. The
-gate-level runs of the final netlists come with the next sign-off run.
+entries is run, not one for room in the pending-write buffer. The cases of
+section 6 also run in bank 0 only, with the second hit of the same set on
+the first hit's flow, and the aging-pause sweep rests on the default clock
+periods for its alignment.
