@@ -187,6 +187,9 @@ and staging. The ordering and the resource counts held in every case. The
 review found LR-5 and LR-6. LR-7 to LR-9 came to light in longer runs of
 isolated hits with aging on, some of them with the own slot waiting for
 evict-pending entries, and the ``latency_scan`` run repeats each case.
+LR-10 to LR-12 came from pairs of hits around an own-slot scan that gives
+way, and from aging switched off between a cancel and its retry. The
+``latency_follow`` and ``latency_age_off`` cases repeat them.
 
 The faults found in all the later changes are listed in the following
 table.
@@ -240,8 +243,29 @@ LR-8   An own-slot scan that had waited 64 cycles  serious   Fixed. A forced iss
        key-buffer hold stopped every op for three
        cycles (11 and 12 cycles for a hit of
        another set) (LC-10)
-LR-9   An own-slot scan was never cancelled, so a  serious   Fixed. An own-slot scan gives way to a      ``latency_scan``,
-       lookup of its set waited for its cycles 4             lookup of its set once and is retried at    ``scan-slot`` bench (fails
-       and 5 (11 to 14 cycles with LR-8)                     once, and the retry holds lookups, so the   on the RTL before)
-                                                             pass cannot be stalled
+LR-9   An own-slot scan was never cancelled, so a  serious   Fixed. An own-slot scan gives way to        ``latency_scan``,
+       lookup of its set waited for its cycles 4             lookups of its set and is retried as soon   ``scan-slot`` bench (fails
+       and 5 (11 to 14 cycles with LR-8)                     as the set is free (LR-11)                  on the RTL before)
+LR-10  The retry of a cancelled own-slot scan was  serious   Fixed. The key-buffer hold leaves out the   ``latency_follow``
+       due while the cancelled scan still held               room of a scan cancelled in cycle 4, which  (fails on the RTL before)
+       its key-buffer room, so the hold stopped              comes back in the next cycle
+       every op for a cycle and a hit of another
+       set two or three cycles behind the
+       cancelling hit took 11 cycles (LR-9)
+LR-11  The retry of an own-slot scan never gave    serious   Fixed. The own slot gives way to four       ``latency_follow``,
+       way, so a hit of the same set three to six            lookups of its set, and the scan after the  ``latency_stream``,
+       cycles behind the cancelling hit waited               fourth cancel holds lookups. Each cancel    ``scan-slot`` bench (fail
+       for its cycles 3 to 5 (11 to 14 cycles)               costs a few of the 47 cycles a forced       on the RTL before)
+       (LR-9)                                                issue may keep, so the pass bound holds
+LR-12  The give-way flag of the own slot was       serious   Fixed. The count of cancels restarts when   ``latency_age_off``,
+       cleared only by a forced issue, so after              a forced scan takes effect and while        ``scan-slot`` bench (fail
+       ``CTRL.age_en`` was cleared between a                 aging is off                                on the RTL before)
+       cancel and its retry, the next own slot
+       never gave way (11 to 13 cycles) (LR-9)
+LR-13  A stream of hits of one set, one every      serious   Open. The due own slot waits while its set  ``latency_stream`` (a
+       3 cycles, keeps the set busy in every                 is busy and never issues, so it cannot      listed miss, outside the
+       cycle, so the waiting own-slot scan never             give way or claim the set. At 4 cycles the  bench list)
+       issues and its pass waits for the whole               fifth hit is held, 13 cycles
+       stream (first record 39 cycles after the
+       release for 8 hits, bound 28)
 =====  ==========================================  ========  ==========================================  ==========================

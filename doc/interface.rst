@@ -259,7 +259,11 @@ the exclusive OR of the eleven rotated chunks.
 
 A request that hits, with no contention, is answered 9 cycles after it is
 valid at its pins: a request valid in cycle ``t`` gives a response valid in
-cycle ``t + 9``. The bound is 10 cycles. A parked request takes effect after
+cycle ``t + 9``. The bound is 10 cycles. The aging scanner is not contention
+(section 4.5), with one exception: the own slot of a set gives way to four
+lookups of that set, and a fifth lookup that meets the same own slot counts
+as contended. It waits for the scan's cycles 3 to 5 and is answered within
+13 cycles. A parked request takes effect after
 the fill of its key and every earlier parked request of that key, and the
 responses on one port leave in that order.
 
@@ -294,8 +298,10 @@ converts it to binary. The scanner evicts a flow when ``(now - last_seen) mod
 When ``CTRL.age_en`` is 1, every bank's scanner visits all 256 sets within
 16,384 cycles while the evict channel accepts, using free slots and a slot of
 its own 64 cycles after the last scan that took effect. A scan gives way to a
-request of its set, and a scan in the bank's own slot does so once, so the
-scanner never moves a hit past the bound of section 4.2. A flow that is waiting for the
+request of its set, so the scanner never moves a hit past the bound of
+section 4.2. The own slot gives way to at most four lookups of its set, so
+that a stream of lookups to one set cannot stall the pass. The count starts
+again when an own-slot scan takes effect, and while ``CTRL.age_en`` is 0. A flow that is waiting for the
 replay of parked requests is never aged. ``TIMEOUT`` is limited to 28,671 ticks, so that a
 timeout and a full pass (at most 4,096 ticks) stay below half the wrap of the
 time base. A write of a larger value, bits 31 to 16 included, stores 28,671.

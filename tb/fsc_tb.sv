@@ -1154,6 +1154,7 @@ module fsc_tb;
             "workload":      run_workload();
             "workload_miss": run_workload_miss();
             "latency":       run_latency();
+            "latency_stream": run_latency_stream();
             "registers":     run_registers();
             "order":         run_order();
             "evict":         run_evict();

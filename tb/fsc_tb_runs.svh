@@ -187,6 +187,19 @@
         if (follow_late + age_off_late != 0)
             fail_now($sformatf("own slot giving way: %0d hits after a cancelling hit and %0d hits after an aging pause answered after more than 10 cycles",
                                follow_late, age_off_late));
+
+    endtask
+
+    // Listed miss, kept out of the bench list. The waiting set's first record
+    // after the release without a hit comes from the own-slot case at d 12.
+    task automatic run_latency_stream();
+        int     port;
+        int     record;
+        key_t   key;
+        longint latency;
+        watchdog_cycles = cycle + 20000;
+        latency_scan_own(1'b1, 12, port, key, latency, record);
+        latency_stream(record);
     endtask
 
     // Two hits of one bank in different sets, sent from one port in consecutive
@@ -883,6 +896,117 @@
         first   = model.hit_latencies[0];
         second  = model.hit_latencies[1];
         outcome = first < 10 ? 0 : scan_order > victim_order ? 1 : 2;
+        default_table();
+    endtask
+
+    // ========================================================================
+    // Hit latency of a stream of hits at an own-slot scan
+    // ========================================================================
+
+    localparam int STREAM_HITS = 8;
+
+    // Hits of the waiting scan's set, one every spacing cycles from the cancel
+    // place on. Where each hit meets the scan or its retry, the own slot gives
+    // way to the first four and the fifth scan takes effect, holding one hit
+    // for up to 13 cycles. Each give-way puts the scan off by one spacing, so
+    // the waiting set's first record may come four spacings later than without
+    // a hit, with two cycles of margin for a cancel in the scan's cycle 5.
+    task automatic latency_stream(int unhindered);
+        int     spacings [4] = '{3, 4, 5, 6};
+        int     failures;
+        int     stream_held;
+        longint stream_worst;
+        watchdog_cycles = cycle + 12000;
+
+        failures     = 0;
+        stream_worst = 0;
+        stream_held  = 0;
+        foreach (spacings[k]) begin
+            int     spacing;
+            int     record;
+            int     bound;
+            int     held;
+            longint worst;
+            longint latencies [$];
+            string  text;
+            string  held_text;
+            spacing = spacings[k];
+            latency_stream_case(spacing, latencies, record);
+
+            text      = "";
+            held_text = "";
+            held      = 0;
+            worst     = 0;
+            foreach (latencies[i]) begin
+                text  = {text, $sformatf(" %0d", latencies[i])};
+                worst = latencies[i] > worst ? latencies[i] : worst;
+                // A hit answered 3 cycles behind the hit ahead waited for it at
+                // the set interlock, which is contention of its own set
+                if (latencies[i] > 10 && !(i > 0 && spacing + latencies[i] - latencies[i - 1] == 3)) begin
+                    held++;
+                    held_text = {held_text, $sformatf(" hit %0d after %0d", i, latencies[i])};
+                    if (i > 0)
+                        held_text = {held_text, $sformatf(" (%0d cycles behind hit %0d)",
+                                                          spacing + latencies[i] - latencies[i - 1], i - 1)};
+                end
+                if (latencies[i] > 13) begin
+                    $display("LATE stream spacing %0d hit %0d after %0d cycles", spacing, i, latencies[i]);
+                    failures++;
+                end else if (i < 4 && latencies[i] > 10) begin
+                    $display("LATE stream spacing %0d hit %0d after %0d cycles, among the four the own slot gives way to",
+                             spacing, i, latencies[i]);
+                    failures++;
+                end
+            end
+            bound = unhindered + 4 * spacing + 2;
+            $display("MEASURE latency_stream spacing %0d latency%s held %0d record %0d bound %0d", spacing, text, held,
+                     record, bound);
+
+            // A record later than without a hit shows that the first hit met the scan
+            if (record <= unhindered)
+                fail_now($sformatf("stream: spacing %0d, first hit did not meet the waiting scan (record %0d, %0d without a hit)",
+                                   spacing, record, unhindered));
+            if (held > 1) begin
+                $display("LATE stream spacing %0d: %0d hits after more than 10 cycles, not at most 1:%s", spacing, held,
+                         held_text);
+                failures++;
+            end
+            if (record > bound) begin
+                $display("LATE stream spacing %0d: first record of the waiting set %0d cycles after the release, bound %0d",
+                         spacing, record, bound);
+                failures++;
+            end
+            stream_worst = worst > stream_worst ? worst : stream_worst;
+            stream_held += held;
+        end
+        $display("MEASURE latency_stream worst %0d held %0d", stream_worst, stream_held);
+        if (failures != 0)
+            fail_now($sformatf("stream: %0d failures of the own slot's give-way limit", failures));
+    endtask
+
+    // All hits on one port, so they are answered in order
+    task automatic latency_stream_case(int spacing, output longint latencies [$], output int record);
+        int     bank = 0;
+        int     port;
+        int     waiting_set;
+        key_t   hit_of [int];
+        longint resume;
+
+        own_slot_hold(bank, hit_of, waiting_set, resume);
+
+        model.hit_latencies.delete();
+        port = test_range(0, 1);
+        for (int i = 0; i < STREAM_HITS; i++)
+            send(port, hit_of[waiting_set], 2'(test_range(0, 3)), random_wstate(), resume + CANCEL_PLACE + spacing * i);
+        while (cycle + 1 < resume)
+            @(negedge clk);
+        evict_ready_percent = 100;
+
+        first_record(waiting_set, resume, record);
+        wait_idle();
+        check(model.hit_latencies.size() == STREAM_HITS, $sformatf("stream: spacing %0d, %0d of %0d hits answered as hits",
+                                                                   spacing, model.hit_latencies.size(), STREAM_HITS));
+        latencies = model.hit_latencies;
         default_table();
     endtask
 

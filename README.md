@@ -56,7 +56,7 @@ the slice's up to its detailed route are `full_run3`'s.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sustained requests per 1,000 cycles | at least 1,990 | 1,997 | sign-off bench `workload`, `full_run4`, 1816b43 |
-| Hit latency, pin to pin | at most 10 cycles | 10, with aging on (9 with it off): 768 isolated hits with the scanner running, none over 9, and hits at each cycle of a free-slot scan of their set and around a waiting own-slot scan, worst 10 | bench `latency` (`scan_latency`), 74657e4 |
+| Hit latency, pin to pin | at most 10 cycles | 10, with aging on (9 with it off): 768 isolated hits with the scanner running, none over 9, hits at each cycle of a free-slot scan of their set, around a waiting own-slot scan, after a hit that cancels it and around an aging pause, worst 10. A stream of one set's hits every 3 cycles stalls the own slot (LR-13, listed miss) | bench `latency` (`scan_latency`), f706920 with the bench of this commit (fast build) |
 | Header latency, pin to pin | exactly 2 cycles | 2 | sign-off bench `workload`, `full_run4`, 1816b43 |
 | Bank setup slack at SS, placed | within 5% (-42 ps) | -2.9 ps | `full_run3`, b14cf82 |
 | Slice setup slack at SS, placed | within 5% (-42 ps) | -55.7 ps on `full_run3`'s bank views, the fill copy's input across the east half (`full_run3`: -204.8 ps, the fill broadcast through three banks' tapped feedthroughs) | `slice_copies`, 396094e |
@@ -264,6 +264,22 @@ a build folder of its own.
 
 ## Open
 
+- Own slot and streams (LR-13). With one hit of a waiting own slot's set
+  every 3 cycles the set is never free for the scan, so the scan waits for
+  the whole stream, which can stall the pass (interface specification,
+  section 4.5). `make bench-latency-stream` is the listed miss, outside the
+  bench list: on f706920 its first record came 39 cycles after the release
+  against a bound of 28, and at 4 cycles the held fifth hit took 13. No mend
+  has been run through the bench yet.
+- Layout of f706920. `full_run8` is `make signoff` from a clean clone at
+  f706920. At the end of the working time the bank had routed to no
+  violation and its views were written, and its sign-off had not run. The
+  slice's stages up to the detailed route ran in `full_run7`'s clone on the
+  bank abstract of 74657e4 (same slice netlist), where that route ended
+  with 1 violation. `full_run7`'s sign-off of the bank of 74657e4 read
+  -11.1 ps register setup and -59.5 ps output setup at SS, with the slew
+  row's items all passing. No figure of the table comes from a layout of
+  f706920.
 - Full run. `full_run7` is `make signoff` from a clean clone with the bank
   RTL of 74657e4 and the bank ECO of 0a11a5b. The bank routed to no
   violation and read -22.6 ps at global route, -61.0 ps on the route's
