@@ -154,6 +154,36 @@ dict for {pin arrival} $port_clocks {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Bank scan outputs
+# ----------------------------------------------------------------------------
+
+# In func mode each chain port has an output budget of 30% of the period,
+# and the path from a bank's clock pin through its last scan flop to the
+# port met it within a few picoseconds: a bank's scan_out is a weak output
+# (636 ps from the clock pin at 23 fF in the bank's SS view, 580 ps at 1.4
+# fF), and it drove the whole wire to the first repeater, from the bank's
+# edge at the central channel. Each bank's scan_out gets a BUFx16f in the
+# central channel at its pin, which then drives that wire.
+set central_y [expr {([[[$block findInst u_bank4] getBBox] yMax] + [[[$block findInst u_bank0] getBBox] yMin]) / 2}]
+set scan_buffers 0
+for {set bank 0} {$bank < 8} {incr bank} {
+    set pin [get_pins u_bank$bank/scan_out]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+        error "eco.tcl: u_bank$bank/scan_out drives no cell input"
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set units [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $loads \
+        -location [list [expr {$x / double($units)}] [expr {$central_y / double($units)}]] \
+        -buffer_name scanport_$bank -net_name scanport_${bank}_net
+    incr scan_buffers
+}
+puts "eco.tcl: $scan_buffers bank scan outputs buffered at their pins"
+report_checks -path_delay max -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+    scan_out[5] scan_out[6] scan_out[7]}] -group_path_count 8 -format end
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_transition 320 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
@@ -176,26 +206,34 @@ set_dont_use $delay_cells
 # Hold at the request input registers. The input delays count from the
 # register nearest the mean clock arrival, with no common clock path, so
 # the derates leave a window only tens of picoseconds wide between setup
-# at SS and hold at FF on those paths. The stock hold repair puts its
-# delay on a net whose other loads have no setup slack, or not at all. On
-# each path that misses hold, this step delays one cell input: the one
-# with the most setup slack through it, so that the delay reaches only the
-# paths through that input, and only where that slack leaves room for the
-# buffer at SS. Buffers take about twice as long at SS as at FF, where the
-# hold cells take about four times as long, so buffers are used: one
-# BUFx2 on the worst input path gained 11.8 ps of hold at FF for 27.3 ps of
-# setup at SS (slice_input_hold).
+# at SS and hold at FF on those paths. Most request inputs drive one
+# register and the key hash from the same input buffer, and the hash bounds
+# that buffer's setup slack, so the stock hold repair puts its delay on a
+# net whose other loads have no setup slack, or not at all. On each path
+# that misses hold, this step delays one cell input: the one with the most
+# setup slack through it, the register's own data pin included, so that
+# the delay reaches only the paths through that input, and only where that
+# slack leaves room for the cell at SS. A request input register's data pin
+# has over 300 ps of setup slack at SS. Where the slack leaves room for it
+# (setup_room plus hold_room), the delay is a hold cell (HB4xp67, 75 ps at
+# SS and 38 ps at FF in the library at a light load), else a BUFx2 (32 and
+# 17 ps), since near the input buffers the setup slack is only tens of
+# picoseconds (slice_input_hold). A bank's input pin is no candidate: its
+# feedthrough paths reach the header stations, and a buffer there drove
+# the wire back to the register across the channel.
 proc delay_input_pin {pin cell name} {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    lassign [$inst getLocation] x y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     insert_buffer -buffer_cell $cell -load_pins [list $pin] \
         -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
         -buffer_name $name -net_name ${name}_net
 }
 
-proc repair_hold_by_pins {margin setup_room cell max_per_end label} {
+proc repair_hold_by_pins {margin setup_room hold_room max_per_end label} {
+    set hold_cell HB4xp67_ASAP7_75t_R
+    set buffer_cell BUFx2_ASAP7_75t_R
     set inserted 0
+    set hold_cells 0
     set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
         -slack_max $margin]
     set end_pins {}
@@ -203,8 +241,8 @@ proc repair_hold_by_pins {margin setup_room cell max_per_end label} {
         lappend end_pins [$end pin]
     }
     set left 0
+    set worst_left ""
     foreach end_pin $end_pins {
-        set name [get_full_name $end_pin]
         for {set step 0} {$step < $max_per_end} {incr step} {
             set end [lindex [find_timing_paths -path_delay min -to $end_pin \
                 -group_path_count 1 -endpoint_path_count 1] 0]
@@ -213,7 +251,7 @@ proc repair_hold_by_pins {margin setup_room cell max_per_end label} {
             set best_slack $setup_room
             foreach pin [[$end path] pins] {
                 if {[get_property $pin direction] ne "input" || [$pin is_top_level_port]} continue
-                if {[get_full_name $pin] eq $name} continue
+                if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
                 set slack [get_property $pin slack_max]
                 if {$slack ne "" && $slack > $best_slack} {
                     set best $pin
@@ -221,22 +259,31 @@ proc repair_hold_by_pins {margin setup_room cell max_per_end label} {
                 }
             }
             if {$best eq ""} break
-            delay_input_pin $best $cell ${label}_$inserted
+            if {$best_slack > $setup_room + $hold_room} {
+                delay_input_pin $best $hold_cell ${label}_$inserted
+                incr hold_cells
+            } else {
+                delay_input_pin $best $buffer_cell ${label}_$inserted
+            }
             incr inserted
         }
         set end [lindex [find_timing_paths -path_delay min -to $end_pin \
             -group_path_count 1 -endpoint_path_count 1] 0]
         if {$end ne "" && [sta::time_sta_ui [$end slack]] < $margin} {
             incr left
+            set slack [sta::time_sta_ui [$end slack]]
+            if {$worst_left eq "" || $slack < $worst_left} {
+                set worst_left $slack
+            }
         }
     }
-    puts "eco.tcl: $label: [llength $end_pins] ends under $margin ps, $inserted buffers, $left left"
+    puts "eco.tcl: $label: [llength $end_pins] ends under $margin ps, $inserted cells ($hold_cells hold cells), $left left[expr {$left ? [format {, worst %.1f ps} $worst_left] : {}}]"
     return $inserted
 }
 
-repair_hold_by_pins 8 35 BUFx2_ASAP7_75t_R 4 pin_hold
+repair_hold_by_pins 10 35 130 6 pin_hold
 set_case_analysis 1 [get_ports scan_en]
-repair_hold_by_pins 8 35 BUFx2_ASAP7_75t_R 4 pin_hold_shift
+repair_hold_by_pins 10 35 130 6 pin_hold_shift
 set_case_analysis 0 [get_ports scan_en]
 
 puts "eco.tcl: repaired, edited nets estimated"
