@@ -145,6 +145,14 @@ Run                       Level  Stage         WNS (ps)            TNS (ps)     
 ``full_run7``             bank   global route  -22.6               -933          -18.5      0          n/a        8,052
 ``full_run7``             bank   route         -61.0               -9,228        -17.2      n/a        0          n/a
 ``full_run7``             bank   ECO route     -59.2               -8,006        +3.7       n/a        0          n/a
+``full_run9``             bank   placement     -36.1               -9,827        +12.4      n/a        n/a        n/a
+``full_run9``             bank   global route  -40.7               -899          -19.0      0          n/a        n/a
+``full_run9``             bank   route         -49.6               -9,823        -14.9      n/a        0          n/a
+``full_run9``             bank   final         -50.1               -8,023        +6.7       n/a        0          n/a
+``full_run9``             slice  placement     -75.3               -4,755        +11.9      n/a        n/a        n/a
+``full_run9``             slice  clock tree    -66.6               -2,880        -102.9     n/a        n/a        n/a
+``full_run9``             slice  global route  -46.2               -659          -87.0      n/a        n/a        n/a
+``full_run9``             slice  route         -184.8              -35,016       -86.6      n/a        2          n/a
 ========================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -279,6 +287,13 @@ is the global route alone after the channel cells were aligned with their
 pins, a change that was dropped. The others run the slice from its
 floorplan with the copy pins at the foot of the bank's logic band, on the
 ``bank_budgets`` trial's views with the abstract's pins moved.
+
+The ``full_run9`` rows are the flow's own reports of ``make signoff`` at
+0d376ec, the bank's route row on the route's extraction before its first
+ECO round. Its slice rows are the slice trial of that record, on the
+bank's trial views up to the global route and its clock-tree views from
+the clock tree on, and the slice's route row is read on the route's
+extraction at the start of the ECO, after the route repair.
 
 The ``full_run7`` rows are the flow's own reports at 74657e4, the route
 rows on the route's extraction before each ECO round, with hold as the

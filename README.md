@@ -12,34 +12,44 @@ cycles.
 
 This is release 1.0 (712510c, tag `v1.0`) with the later changes listed
 below. It is **not signed off**. The latest run of `make signoff` from a
-clean checkout built both levels at b14cf82 (run record `full_run3`). The
-latest run of `make signoff`, `full_run4`, resumed in that run's clone at
-1816b43 and rebuilt the slice from its route repair on, with the slice's
-ECO in the chain; every miss stands on `signoff/pending` with its figure
-and cause.
+clean checkout, `full_run9` (0d376ec, with the slice ECO of 8db36b8),
+built and signed off the bank; its slice had not reached sign-off. The
+slice's latest sign-off is that of a `make signoff` of 0d376ec from a
+clean checkout (`full_run9`, section 4). Every miss stands on
+`signoff/pending` with its figure and cause.
 
-- `fsc_bank` ends SIGNOFF OPEN with 25 checks passed, on `full_run3`'s
-  databases. Routing, DRC, LVS, IR drop, hold and every function check
-  pass. Setup (-65.4 ps at SS), output setup (-95.6 ps) and slew (184
-  pins) are open.
-- `fsc_slice` ends SIGNOFF OPEN with 23 checks passed. Hold now passes in
-  both modes at every corner (+1.1 ps at FF), and DRC, LVS and port skew
-  pass. Setup (-247.6 ps at SS, the fill broadcast into bank 0), slew (140
-  pins) and the unbuffered `scan_out[8]`, routing (1 M4 spacing violation
-  at a pin of bank 7) and IR drop (4.26% against 2.25%) are open.
-- The project's own checks pass, except flat timing: the four-state run,
-  the scan shift simulation of all ten chains and the floorplan and
-  cell-mix checks pass on the run's databases. Flat timing fails in func
-  at SS (8 setup groups, into bank 0 -279.9 ps) and FF (2), and passes in
-  shift at SS and FF. Its clock table is within 26.5 ps in both modes.
-- Since that run the payload, configuration and fill registers have
+- `fsc_bank` of 0d376ec ends SIGNOFF FAIL with 25 checks passed, only
+  because the slew pending row had nothing failing; that row is removed.
+  Routing, DRC, LVS, IR drop, hold, slew and every function check pass.
+  Setup (-15.8 ps at SS on 30 registers) and output setup (-50.1 ps at
+  SS) are open (`full_run9`).
+- `fsc_slice` of 0d376ec fails sign-off on slew in shift mode (199 pins
+  at SS, worst 467.1 ps), hold (-103.1 ps at SS and -84.3 ps at TT on the
+  request input registers), output setup at `scan_out[4]` (-2.8 ps in
+  func mode), 13 shorts and router rule violations at the west mouth of
+  the central channel beside bank 0, and 4 slack and 18 routing items
+  that its report did not name, besides the open rows of setup, slew in
+  func mode, the unbuffered `scan_out[8]` and IR drop. The slice ECO now
+  delays the request input registers at their own data pins and buffers
+  each bank's scan output (8db36b8); slew, the shorts and the rule
+  violations are pending rows. No sign-off of the slice with that ECO has
+  run.
+- In `full_run4` (1816b43) the project's own checks passed, except flat
+  timing: the four-state run, the scan shift simulation of all ten chains
+  and the floorplan and cell-mix checks passed on that run's databases.
+  Flat timing failed in func at SS (8 setup groups, into bank 0 -279.9
+  ps) and FF (2), and passed in shift at SS and FF, with its clock table
+  within 26.5 ps in both modes. In `full_run9` the bank's four-state run
+  and scan shift simulation pass.
+- Since `full_run4` the payload, configuration and fill registers have
   copies in channel 2, the slice's global routes assign layers by
   resistance, the bank's ready and tapped budgets changed and the bank's
   copy pins moved to the foot of its logic band. The bank's scanner no
   longer delays isolated hits (LC-10, LR-7 to LR-9, `scan_latency`), the bank's shift
   constraints clock every register, the flat timing check counts every
   path of the flattened slice and each pending row names only its items.
-  No `make signoff` has built them all yet (`full_run7`, under Open).
+  `full_run9` built the bank with all of them; its slice had not reached
+  sign-off (under Open).
 
 RTL is frozen at ce2d12f, with the later changes listed under Open. The
 figures of the slice rest on the typical-only SRAM views, derated by 10%, so
@@ -48,10 +58,10 @@ they are estimates.
 ## Targets and results
 
 Each measured figure names the run record in `runs/` and the commit that
-gave it. The sign-off figures in `runs/signoff.csv` come from the latest
-`make signoff` (`full_run4`, 1816b43), which resumed `full_run3`'s clean
-build (b14cf82) from the slice's route repair on; the bank's figures and
-the slice's up to its detailed route are `full_run3`'s.
+gave it. The bank's sign-off figures in `runs/signoff.csv` come from
+`full_run9` (0d376ec). The slice's come from `full_run4` (1816b43), which
+resumed `full_run3`'s clean build (b14cf82) from the slice's route repair
+on.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -60,8 +70,8 @@ the slice's up to its detailed route are `full_run3`'s.
 | Header latency, pin to pin | exactly 2 cycles | 2 | sign-off bench `workload`, `full_run4`, 1816b43 |
 | Bank setup slack at SS, placed | within 5% (-42 ps) | -2.9 ps | `full_run3`, b14cf82 |
 | Slice setup slack at SS, placed | within 5% (-42 ps) | -55.7 ps on `full_run3`'s bank views, the fill copy's input across the east half (`full_run3`: -204.8 ps, the fill broadcast through three banks' tapped feedthroughs) | `slice_copies`, 396094e |
-| Bank setup and hold, routed and extracted, SS and FF | 0 ps | -65.4 ps setup at SS (outputs -95.6 ps), +6.2 ps hold, 184 slew misses | `full_run4` on `full_run3`'s bank, b14cf82 |
-| Slice setup and hold, routed and extracted, SS and FF | 0 ps | -247.6 ps setup at SS (FF -19.9 ps), +1.1 ps hold at FF, 140 slew misses | `full_run4`, 1816b43 |
+| Bank setup and hold, routed and extracted, SS and FF | 0 ps | -15.8 ps setup at SS (outputs -50.1 ps), +6.8 ps hold, no slew miss | `full_run9`, 0d376ec |
+| Slice setup and hold, routed and extracted, SS and FF | 0 ps | -247.6 ps setup at SS (FF -19.9 ps), +1.1 ps hold at FF, 140 slew misses (`full_run4`, 1816b43); at 0d376ec hold -103.1 ps at SS and 199 slew misses in shift mode at SS (setup not given) | `full_run4`, 1816b43; `full_run9` section 4, 0d376ec |
 | Bank cells (planned 22,000) | synthesized logic at most 66,000 | 46,173 synthesized, 54,790 final | `full_run3`, b14cf82 |
 | Top cells (planned 16,000) | synthesized logic at most 48,000 | 39,076 synthesized, 49,113 final with port buffers, scan, tree and repair (48,300 in `full_run3`) | `full_run4`, 1816b43 |
 | SLVT share per level | at most 25% | bank 17.5%, top 6.4% | `full_run4`, `make cell-mix` |
@@ -73,7 +83,7 @@ the slice's up to its detailed route are `full_run3`'s.
 | Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.78% | `full_run3`, b14cf82 |
 | Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30, 18 of 20; slice 27 of 30, 19 of 20 (survivor 12 equivalent at the ports by reasoning) | CI run of ff26175 (sign-off mutants check) |
 | Flat timing, both modes, SS and FF | met | func SS 8 setup misses (into bank 0 -279.9 ps, banks 3 and 7 -269.1 ps), func FF 2 (-54.9 ps), hold met between the levels; shift passes at SS and FF; the clock table is within 26.5 ps in both modes | `full_run4`, 1816b43 |
-| DRC and LVS | clean | bank 0 DRC markers, 0 router violations, LVS pass; slice 0 DRC markers, LVS pass, 1 router violation (M4 spacing at a pin of bank 7) | `full_run4`, 1816b43 |
+| DRC and LVS | clean | bank DRC, routing and LVS pass (`full_run9`, 0d376ec); slice at 0d376ec: 13 shorts and router rule violations at the west mouth of the central channel (`full_run9` section 4); in `full_run4` (1816b43) 0 DRC markers, LVS pass and 1 router violation | `full_run9`, 0d376ec; `full_run4`, 1816b43 |
 
 Both levels are about twice their planned size. The bank keeps
 `REQ_QUEUE_DEPTH` at 8, the least depth that holds the full rate, so the
@@ -132,7 +142,7 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
 - `doc/design_review.rst`: the review findings and later changes, with their fixes and tests.
 - `doc/model.rst`: the protocol models and what they found.
 - `tb/mutants.rst`: the mutants that the testbench caught late or does not catch, with the reasons.
-- `runs/`: the run table, the records of the runs that decided something, the sign-off figures (`signoff.csv`, from `full_run4`) and the layout pictures.
+- `runs/`: the run table, the records of the runs that decided something, the sign-off figures (`signoff.csv`: the bank from `full_run9`, the slice from `full_run4`) and the layout pictures.
 
 ## Release 1.0
 
@@ -271,27 +281,23 @@ a build folder of its own.
   bench list: on f706920 its first record came 39 cycles after the release
   against a bound of 28, and at 4 cycles the held fifth hit took 13. No mend
   has been run through the bench yet.
-- Layout of f706920. `full_run8` is `make signoff` from a clean clone at
-  f706920. At the end of the working time the bank had routed to no
-  violation and its views were written, and its sign-off had not run. The
-  slice's stages up to the detailed route ran in `full_run7`'s clone on the
-  bank abstract of 74657e4 (same slice netlist), where that route ended
-  with 1 violation. `full_run7`'s sign-off of the bank of 74657e4 read
-  -11.1 ps register setup and -59.5 ps output setup at SS, with the slew
-  row's items all passing. No figure of the table comes from a layout of
-  f706920.
-- Full run. `full_run7` is `make signoff` from a clean clone with the bank
-  RTL of 74657e4 and the bank ECO of 0a11a5b. The bank routed to no
-  violation and read -22.6 ps at global route, -61.0 ps on the route's
-  extraction and -59.2 ps after the first ECO round's route, with hold
-  repaired. Its second ECO round's route stopped at a scan enable pin and
-  stalled at 1,110 violations, so that round now routes the scan enable
-  nets again (0a11a5b) and then routed to no violation. The bank's views
-  were written and its four-state run and scan shift simulation passed,
-  but at the end of the working time the slice was in its clock tree and
-  the bank's sign-off run had no verdict yet. No figure in the table above
-  comes from the current RTL's layout, and flat timing has not run on full
-  databases. The earlier tries of LC-10 are in `full_run6`.
+- Slice sign-off items of 0d376ec (`full_run9`, section 4). The ECO of
+  8db36b8 mends hold at the request input registers and the output
+  budget of the chain ports on its own estimate (slice trial of
+  `full_run9`: hold +10.0 ps with none left, the chain ports -0.6 to
+  +33.5 ps before the setup repair), but no sign-off has read it. Slew in
+  both modes, the 13 shorts and the router rule violations at the west
+  mouth of the central channel, beside bank 0's south-west corner, stay
+  open as pending rows: the slice trial's route and route repair left
+  their violations at the same corner. The 4 slack and 18 routing items
+  that the report of 0d376ec did not name are not known.
+- Full run. `full_run9` is `make signoff` from a clean clone at 0d376ec,
+  with the slice ECO of 8db36b8 put in before the slice reached it. The
+  bank was built and signed off and its four-state run and scan shift
+  simulation passed; the slice's flow was in its detailed route when the
+  record was written. The slice's sign-off, its scan shift simulation,
+  flat timing on full databases and the gate-level runs have not run on
+  the current RTL's layout.
 - Slice setup. The fill broadcast into bank 0 misses by 247.6 ps at SS in
   the sign-off of `full_run4`, with the configuration row into bank 7 and
   the lookup lanes into bank 3 close behind, and flat timing misses into
@@ -315,41 +321,25 @@ a build folder of its own.
 - Slice port skew passes by 0.7 ps at SS in `full_run4` (41.3 ps against
   42), at a header station 2 register whose clock came 10.6 ps earlier
   than in `full_run3`; why was not read.
-- Slice routing. The route repair of `full_run4` left 1 M4 spacing
-  violation between the top's wire of `oe_data[140]` and the obstruction
-  of bank 7 at its M6 pin on the bank's west edge, which every route of
-  the slice has left.
+- Slice routing. The slice of 0d376ec ended with 13 shorts and router
+  rule violations at the west mouth of the central channel, beside bank
+  0's south-west corner, on the request lanes' nets (`full_run9`, section
+  4), and the slice trial of `full_run9` left its route's last violations
+  at the same corner. `full_run4` had left 1 M4 spacing violation at an M6
+  pin of bank 7 instead. No change to the mouth has been run.
 - Slice IR drop, 4.26% against 2.25% in `full_run4` (3.88% in
   `full_run3`), at the mouth of channel 1. M5 pairs at 2.7 um estimated
   1.23% in channel 1 but did not route (seventh run), and wider pairs at
   5.4 um estimated 1.86% on the same estimate, which read 2.60% where
   sign-off read 4.23%. No grid that both routes and meets the limit has
   been found.
-- Bank. In `full_run4`'s sign-off of `full_run3`'s bank, register setup
-  misses by 65.4 ps at SS on the `oe_ready` input, the outputs by 95.6 ps
-  on the tapped fill broadcast and 184 pins miss the slew limit. With the
-  ready and tapped budgets of 3c8ac6b a bank built from synthesis signed
-  off with -59.3 ps on registers (the SRAM read and compare into
-  `u_lookup/selected_state`), -52.9 ps on outputs (a response link
-  feedthrough) and 110 slew misses (`bank_budgets`). IR drop, DRC, LVS,
-  the bench and the mutants passed, and the two failed checks came from
-  the trial's own setup (the record) and from the sign-off configuration's
-  old budgets, which a later run of that check alone passed. Its tapped crossings still take up to about 267 ps
-  against 225. No full run has used it yet. The wire estimate reads the
-  bank's global route 31 ps optimistic on average (`rc_correlation`,
-  target 20 ps). The register misses start at one compare fan-out whose
-  route extracts at 51 ohm/um where the estimate takes about 28, and the
-  output misses at feedthroughs with one buffer at each pin
-  (`bank_crossings`). A fitted estimate with slew margins, later
-  `selected_state` leaves and mid-bank repeaters read -20.8 ps and -0.23
-  ns at global route, but the repeaters stand on the band's most crowded
-  spot and the route did not converge. The estimate, the margins and the
-  late leaves without the repeaters, on the bank with the foot pins, read
-  -12.1 ps and -0.52 ns at global route and routed to no violation in 13
-  passes, so they are in the flow (0d74c48, dc454fd). On the route's
-  extraction that bank read -46.5 ps (foot pins alone -48.8 ps), so the
-  global route still reads the bank about 34 ps optimistic, and its first
-  ECO reached -43.0 ps on its own estimate. Its sign-off was not run.
+- Bank. In `full_run9`'s sign-off of the bank of 0d376ec, register setup
+  misses by 15.8 ps at SS on 30 endpoints (the `oe_ready` input to the
+  evict data enables) and the outputs by 50.1 ps at SS (TT -30.1 ps, FF
+  -17.1 ps) on the ring feedthrough `rl_e[127]` to `rl_w[227]`; slew, hold,
+  IR drop, DRC, LVS, the bench and the mutants pass. The
+  wire estimate reads the bank's global route 31 ps optimistic on average
+  (`rc_correlation`, target 20 ps).
 - Flat timing failed in func on the setup misses above (8 groups at SS, 2
   at FF in `full_run4`); into banks 2 and 6 it read about 100 ps worse
   than in `full_run3`, for a cause not read. Shift passed at SS and FF,
