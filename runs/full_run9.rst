@@ -148,11 +148,17 @@ The new steps of the ECO (8db36b8) read as follows.
 - Slew: the stock repair found 661 slew misses and inserted 696 buffers in
   659 nets.
 
+The ECO's route (from 18:08) passed 40,253, 3,222, 2,285, 1,076, 663, 572,
+483, 462, 378, 378 and 330 violations in its first 11 passes, the first
+pass taking 36 min and the later ones 2 to 7 min. It was still running
+when this record was written, so where its violations stand was not read.
+
 6 Not run
 =========
 
 The slice of ``full_run9`` had not reached its ECO when this record was
-written, and the slice trial had not finished its ECO route. Neither slice
+written, and the slice trial had not finished its ECO route; the trial's
+layout was not checked against the bank's final views. Neither slice
 was signed off, so no sign-off figure of the slice with the new ECO
 exists, and flat timing, the slice's scan shift simulation and the
 gate-level runs did not run on this layout.

@@ -325,7 +325,8 @@ a build folder of its own.
   rule violations at the west mouth of the central channel, beside bank
   0's south-west corner, on the request lanes' nets (`full_run9`, section
   4), and the slice trial of `full_run9` left its route's last violations
-  at the same corner. `full_run4` had left 1 M4 spacing violation at an M6
+  at the same corner. That trial's ECO route, with the ECO of 8db36b8,
+  stood at 330 violations after 11 of its 16 passes. `full_run4` had left 1 M4 spacing violation at an M6
   pin of bank 7 instead. No change to the mouth has been run.
 - Slice IR drop, 4.26% against 2.25% in `full_run4` (3.88% in
   `full_run3`), at the mouth of channel 1. M5 pairs at 2.7 um estimated
