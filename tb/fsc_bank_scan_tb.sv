@@ -20,6 +20,11 @@ module fsc_bank_scan_tb;
     logic       scan_cancel;
     logic       scan_cancel_forced;
     logic [7:0] scan_set;
+
+    // The stand-in issues no lookup while the scan waits, so no give-way
+    // comes from a lookup that keeps the scan out. The slice testbench covers
+    // those.
+    logic       scan_kept_out = 1'b0;
     logic       scan_yield;
     logic       scan_early;
     logic       scan_force;

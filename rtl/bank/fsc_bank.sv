@@ -211,6 +211,8 @@ module fsc_bank #(
     logic           scan_cancel;
     logic           scan_cancel_forced;
     logic           scan_yield;
+    logic           scan_kept_out;
+    logic           scan_lock;
 
     fsc_bank_scan u_scan (
         .clk                (clk),
@@ -225,6 +227,7 @@ module fsc_bank #(
         .scan_commit_forced (scan_commit_forced),
         .scan_cancel        (scan_cancel),
         .scan_cancel_forced (scan_cancel_forced),
+        .scan_kept_out      (scan_kept_out),
         .scan_set           (scan_set),
         .scan_yield         (scan_yield),
         .scan_early         (scan_early),
@@ -358,8 +361,8 @@ module fsc_bank #(
     assign lane_present = lane0_valid || lane1_valid;
     assign lane_take0   = own_lane && lane0_valid;
     assign lane_take1   = own_lane && !lane0_valid && lane1_valid;
-    assign lane0_clear  = !set_busy(lane0_set);
-    assign lane1_clear  = !set_busy(lane1_set);
+    assign lane0_clear  = !set_busy(lane0_set) && !(scan_lock && lane0_set == scan_set);
+    assign lane1_clear  = !set_busy(lane1_set) && !(scan_lock && lane1_set == scan_set);
     assign issue_lane0  = lane_take0 && own_lane_go[0] && lane0_clear;
     assign issue_lane1  = lane_take1 && own_lane_go[1] && lane1_clear;
 
@@ -396,9 +399,21 @@ module fsc_bank #(
 
     // The same for the lookup at the queue head, leaving out scans that give
     // way and evicts in staging, as for the lanes. A lane request that fails
-    // its check reads no set.
+    // its check reads no set. A scan in the resolve stage holds no lookup, as
+    // for the lanes, so a lookup waits for the scan's cycles 3 to 5 only.
     function automatic logic next_busy_lookup(input logic [7:0] set);
-        next_busy_lookup = (issue && !issue_scan_yield && read_address == set) || (read_valid && !read_scan_yield && read_set == set) || ((resolve_fill || (resolve_scan && !resolve_scan_yield)) && resolve_set == set);
+        next_busy_lookup = (issue && !issue_scan_yield && read_address == set) || (read_valid && !read_scan_yield && read_set == set) || (resolve_fill && resolve_set == set);
+    endfunction
+
+    // Own slot that has given way four times
+    // Lookups of its set are held while it waits, and a lane request of the
+    // set then fails its check, so its read does not keep the scan out. A
+    // scan waiting for evict room holds no lookup.
+    assign scan_lock     = scan_force && !scan_yield && evict_avail >= 4'd4;
+    assign scan_kept_out = scan_force && issue_lookup && read_address == scan_set;
+
+    function automatic logic next_busy_scan(input logic [7:0] set);
+        next_busy_scan = (sram_read && !(own_lane && lane_present && scan_lock) && read_address == set) || (read_valid && read_set == set) || (staging_busy && staging_set == set) || ((resolve_fill || resolve_scan) && resolve_set == set);
     endfunction
 
     logic           next_way_busy;
@@ -450,7 +465,7 @@ module fsc_bank #(
 
     assign replay_ok = replay_valid && !own_replay && credit_ok[replay_port] && state_ok && !next_busy(replay_set);
     assign fill_ok   = fill_valid && !next_way_busy && key_avail != '0 && state_ok && evict_avail != '0 && !next_busy(fill_set);
-    assign scan_ok   = ready && age_enable && !next_way_busy && key_avail == 3'd4 && evict_avail >= 4'd4 && !next_busy(scan_set);
+    assign scan_ok   = ready && age_enable && !next_way_busy && key_avail == 3'd4 && evict_avail >= 4'd4 && !next_busy_scan(scan_set);
     assign scan_free = scan_ok && scan_early && key_empty && write_key_mask == '0 && state_empty && state_mask == '0;
 
     // A forced scan short of key-buffer room stops other issues so that
@@ -474,11 +489,13 @@ module fsc_bank #(
         end
     end
 
-    assign head_ok = lookup_ok[head_tag[8]] && !next_busy_lookup(head_tag[7:0]);
+    assign head_ok = lookup_ok[head_tag[8]] && !next_busy_lookup(head_tag[7:0]) && !(scan_lock && head_tag[7:0] == scan_set);
     assign lane_ok = !head_exists && (lookup_ok[0] || lookup_ok[1]);
 
-    // Forced scan, replay, fill, lookup, then scan in a free slot
-    assign choose_scan      = scan_force_next && scan_ok;
+    // Forced scan, replay, fill, lookup, then scan in a free slot. An own-slot
+    // scan that would give way to a lookup of its set at the queue head lets
+    // that lookup go first, since the lookup would cancel it.
+    assign choose_scan      = scan_force_next && scan_ok && !(scan_yield && head_exists && head_tag[7:0] == scan_set);
     assign choose_rest      = !choose_scan && !scan_hold && !replay_ok && !fill_ok;
     assign choose_replay    = !choose_scan && !scan_hold && replay_ok;
     assign choose_fill      = !choose_scan && !scan_hold && !replay_ok && fill_ok;

@@ -20,6 +20,7 @@ module fsc_bank_scan (
     input  logic       scan_commit_forced,
     input  logic       scan_cancel,
     input  logic       scan_cancel_forced,
+    input  logic       scan_kept_out,
     output logic [7:0] scan_set,
     output logic       scan_yield,
     output logic       scan_early,
@@ -57,9 +58,11 @@ module fsc_bank_scan (
     assign scan_force_next = age_enable && !scan_issue && (scan_force || (ready && slot_count >= 7'd63));
     assign scan_early      = slot_count < 7'd60;
 
-    // An own slot gives way to four lookups of its set. Each cancel costs the
-    // slot a few cycles of the 47 it may keep, and the scan that follows the
-    // fourth holds lookups, so a stream of lookups to one set cannot stall
+    // An own slot gives way to four lookups of its set, whether a lookup
+    // cancels the scan or issues while the scan waits for the set. Each cancel
+    // costs the slot a few cycles of the 47 it may keep. After the fourth the
+    // bank holds lookups of the set until the scan issues, and the scan holds
+    // them like any other op, so a stream of lookups to one set cannot stall
     // the pass. The count starts again when a forced scan takes effect, and
     // while aging is off.
     logic [2:0] yield_count;
@@ -92,7 +95,7 @@ module fsc_bank_scan (
 
             if (!age_enable || scan_commit_forced) begin
                 yield_count <= '0;
-            end else if (scan_cancel_forced) begin
+            end else if ((scan_cancel_forced || scan_kept_out) && !yield_count[2]) begin
                 yield_count <= yield_count + 1'b1;
             end
         end
