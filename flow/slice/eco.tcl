@@ -16,6 +16,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 source $flow_dir/slice/fences.tcl
+source $flow_dir/slice/crossings.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -55,6 +56,7 @@ if {![grt::have_routes]} {
 est::set_parasitics_src placement
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.05
+mouth_corner_adjustment
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -186,7 +188,7 @@ report_checks -path_delay max -to [get_ports {scan_out[0] scan_out[1] scan_out[2
 
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_transition 320 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_buffer_removal
@@ -297,19 +299,40 @@ report_tns -digits 1
 
 # Cells the repair left as they were are locked, so only new and resized
 # cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_places $name]
-            && [dict get $old_places $name] eq [inst_place $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalize_new_cells {} {
+    global block old_places
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_places $name]
+                && [dict get $old_places $name] eq [inst_place $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    legalize_in_fences
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 }
-legalize_in_fences
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+
+legalize_new_cells
+
+# Slew on the legalized cells
+# The repair places a buffer where the net's tree wants it, and one that
+# lands over a bank or in a full row moves to the nearest free site, so its
+# nets grow longer than the repair counted. The slice's sign-off found 199
+# pins over the 320 ps limit after the ECO, up to 467 ps, on nets that the
+# repair had left under it (full_run9). Slew is read again on the moved
+# cells and repaired once more, with 20% margin for the route.
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "eco.tcl: [sta::max_slew_violation_count] pins over the slew limit after legalization"
+repair_design -slew_margin 20 -cap_margin 10
+legalize_new_cells
+puts "eco.tcl: [sta::max_slew_violation_count] pins over the slew limit after the second repair"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 global_connect
 
 # ----------------------------------------------------------------------------
