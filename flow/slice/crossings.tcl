@@ -66,26 +66,3 @@ proc repeaters_to_mouths {} {
     }
     puts "crossings.tcl: $crossing nets cross a bank in its row, $moved repeaters moved to the channel mouths"
 }
-
-# Corners of the west mouth
-# The request lanes from the north half of the west region turn into the
-# central channel round bank 0's south-west corner, and those from the south
-# half round bank 4's. The route left its last violations against bank 0's
-# obstruction there, and sign-off found 13 shorts and 6 rule violations
-# between lane nets within 0.6 um of that corner (full_run9). The global
-# route keeps half the tracks free over 3 um by 5 um at each corner, so the
-# lanes turn over the whole height of the mouth.
-proc mouth_corner_adjustment {} {
-    set block [ord::get_db_block]
-    set units [expr {double([$block getDbUnitsPerMicron])}]
-    set west  [expr {[[[$block findInst u_bank0] getBBox] xMin] / $units}]
-    set north [expr {[[[$block findInst u_bank0] getBBox] yMin] / $units}]
-    set south [expr {[[[$block findInst u_bank4] getBBox] yMax] / $units}]
-    foreach layer {M2 M3 M4 M5 M6 M7} {
-        set_global_routing_region_adjustment [list [expr {$west - 3}] [expr {$north - 2}] $west [expr {$north + 3}]] \
-            -layer $layer -adjustment 0.5
-        set_global_routing_region_adjustment [list [expr {$west - 3}] [expr {$south - 3}] $west [expr {$south + 2}]] \
-            -layer $layer -adjustment 0.5
-    }
-    puts [format "crossings.tcl: half the tracks kept free at the mouth corners, x %.1f to %.1f um" [expr {$west - 3}] $west]
-}

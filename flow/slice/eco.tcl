@@ -16,7 +16,6 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 source $flow_dir/slice/fences.tcl
-source $flow_dir/slice/crossings.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -56,7 +55,6 @@ if {![grt::have_routes]} {
 est::set_parasitics_src placement
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.05
-mouth_corner_adjustment
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------

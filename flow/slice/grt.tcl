@@ -56,7 +56,6 @@ foreach net [[ord::get_db_block] getNets] {
 repeaters_to_mouths
 legalize_in_fences
 set_global_routing_layer_adjustment M2-M7 0.05
-mouth_corner_adjustment
 # After the clock tree and hold repair, 30 extra iterations left overflow in
 # the west region and the router started 30 more with the clock rules
 # dropped, a minute each. With the clock rules off, an iteration takes about
