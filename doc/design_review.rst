@@ -262,10 +262,10 @@ LR-12  The give-way flag of the own slot was       serious   Fixed. The count of
        ``CTRL.age_en`` was cleared between a                 aging is off                                on the RTL before)
        cancel and its retry, the next own slot
        never gave way (11 to 13 cycles) (LR-9)
-LR-13  A stream of hits of one set, one every      serious   Open. The due own slot waits while its set  ``latency_stream`` (a
-       3 cycles, keeps the set busy in every                 is busy and never issues, so it cannot      listed miss, outside the
-       cycle, so the waiting own-slot scan never             give way or claim the set. At 4 cycles the  bench list)
-       issues and its pass waits for the whole               fifth hit is held, 13 cycles
-       stream (first record 39 cycles after the
-       release for 8 hits, bound 28)
+LR-13  A stream of hits of one set, one every      serious   Fixed. A lookup of the set that issues      ``aging`` (its stream
+       3 cycles, keeps the set busy in every                 while the own slot is due counts as a       check at spacings 1 to 8
+       cycle, so the waiting own-slot scan never             give-way, as a cancel does. After the       fails on the RTL before),
+       issues and its pass waits for the whole               fourth, lookups of the set are held until   ``latency_stream``
+       stream (first record 39 cycles after the              the scan issues, and the fifth waits only
+       release for 8 hits, bound 28)                         for the scan's cycles 3 to 5 (13 cycles)
 =====  ==========================================  ========  ==========================================  ==========================

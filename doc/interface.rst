@@ -263,7 +263,8 @@ cycle ``t + 9``. The bound is 10 cycles. The aging scanner is not contention
 (section 4.5), with one exception: the own slot of a set gives way to four
 lookups of that set, and a fifth lookup that meets the same own slot counts
 as contended. It waits for the scan's cycles 3 to 5 and is answered within
-13 cycles. A parked request takes effect after
+13 cycles. A set takes one read op every 3 cycles, so lookups of one set
+that come closer together than that contend with each other. A parked request takes effect after
 the fill of its key and every earlier parked request of that key, and the
 responses on one port leave in that order.
 
@@ -299,8 +300,10 @@ When ``CTRL.age_en`` is 1, every bank's scanner visits all 256 sets within
 16,384 cycles while the evict channel accepts, using free slots and a slot of
 its own 64 cycles after the last scan that took effect. A scan gives way to a
 request of its set, so the scanner never moves a hit past the bound of
-section 4.2. The own slot gives way to at most four lookups of its set, so
-that a stream of lookups to one set cannot stall the pass. The count starts
+section 4.2. The own slot gives way to at most four lookups of its set,
+whether a lookup cancels its scan or issues while the scan waits for the
+set. After the fourth, lookups of that set wait until the scan has issued,
+so that a stream of lookups to one set cannot stall the pass. The count starts
 again when an own-slot scan takes effect, and while ``CTRL.age_en`` is 0. A flow that is waiting for the
 replay of parked requests is never aged. ``TIMEOUT`` is limited to 28,671 ticks, so that a
 timeout and a full pass (at most 4,096 ticks) stay below half the wrap of the

@@ -328,10 +328,15 @@ because it gives way to lookups. It is cancelled by a lookup of its set that
 issues while the scan is in cycle 4, or by a request of its set that waits
 in the queue or a lane register in that cycle. A cancelled scan takes no
 effect, and the scanner reads the set again. The own slot gives way to
-four lookups of its set, and the scan that follows the fourth cancel holds
-lookups like any other op, so that a stream of lookups to one set cannot
-stop the pass. The count of cancels starts again when an own-slot scan takes
-effect, and while aging is off. A lane request of the set that
+four lookups of its set. Each lookup of the set that cancels the own-slot
+scan, or issues while the scan is due, counts. A due own-slot scan also lets
+a lookup of its set at the queue head go first, since that lookup would
+cancel it. After the fourth, lookups of the set are held at the queue head
+and fail their lane check until the scan issues, such a failed lane read
+does not keep the scan out, and the scan holds lookups like any other op
+until its cycle 5, so that a stream of lookups to one set cannot stop the
+pass. While the scan waits for evict room it holds no lookup. The count
+starts again when an own-slot scan takes effect, and while aging is off. A lane request of the set that
 arrives while the scan is in cycle 5 waits one cycle and issues from the
 queue head. A lane request that fails its check reads the SRAMs but is no
 op, so it holds no later lookup of its set. The evict compare in cycle 4 also sees the
@@ -425,7 +430,9 @@ which only a stalled evict path causes, the next own slot comes 16 cycles
 after the scan, when the scan no longer holds room in the pending-write
 buffer. An own-slot scan that a lookup cancels is retried as soon as the
 set is free, and the cancel does not put the next own slot off. Each of the
-four cancels of one own slot costs it a few cycles of the 47 it may keep. A pass therefore takes at most
+four cancels of one own slot costs it a few cycles of the 47 it may keep,
+and after four lookups of its set the scan issues as soon as the set is
+free. A pass therefore takes at most
 16,384 cycles while the evict path accepts.
 
 4.7 Pending writes

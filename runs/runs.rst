@@ -153,6 +153,10 @@ Run                       Level  Stage         WNS (ps)            TNS (ps)     
 ``full_run9``             slice  clock tree    -66.6               -2,880        -102.9     n/a        n/a        n/a
 ``full_run9``             slice  global route  -46.2               -659          -87.0      n/a        n/a        n/a
 ``full_run9``             slice  route         -184.8              -35,016       -86.6      n/a        2          n/a
+``full_run10``            bank   placement     -30.7               -9,739        +12.4      n/a        n/a        n/a
+``full_run10``            bank   global route  -20.2               -693          -15.3      0          n/a        n/a
+``full_run10``            bank   route         n/a                 n/a           n/a        n/a        35         n/a
+``full_run10``            slice  global route  n/a                 n/a           n/a        429        n/a        n/a
 ========================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -294,6 +298,12 @@ ECO round. Its slice rows are the slice trial of that record, on the
 bank's trial views up to the global route and its clock-tree views from
 the clock tree on, and the slice's route row is read on the route's
 extraction at the start of the ECO, after the route repair.
+
+The ``full_run10`` rows are the flow's own reports. The bank rows come from
+a clean clone at 83ff4d8, its route row after 13 of the router's passes
+with the route still running. The slice row is the trial's global route
+with tracks kept free beside the west mouth's corners, before its repair,
+on a bank of 91f7a89 run to its clock tree.
 
 The ``full_run7`` rows are the flow's own reports at 74657e4, the route
 rows on the route's extraction before each ECO round, with hold as the

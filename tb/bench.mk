@@ -15,7 +15,7 @@ BENCH_RUNS := workload latency registers order evict aging core_reset ahb_reset 
 
 bench_plusargs = $(if $(filter random_%,$(1)),+test=random +seed=$(patsubst random_%,%,$(1)),+test=$(1))
 
-.PHONY: bench bench-build bench-known-misses bench-latency-stream $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build bench-known-misses bench-latency-stream bench-aging-stream-full $(addprefix bench-,$(BENCH_RUNS))
 
 bench-build: $(BENCH_BINARY)
 
@@ -40,18 +40,29 @@ bench: $(BENCH_BINARY)
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Listed misses
+# Runs outside the bench list
 # ----------------------------------------------------------------------------
 
-# latency_stream sends one hit of a waiting own slot's set every 3 to 6
-# cycles. At 3 cycles the set is never free for the scan, so the scan waits
-# for the whole stream, which is longer than its bound (design review LR-13).
+# The aging run takes a part of the stream cases, and this target all 72
+bench-aging-stream-full: $(BENCH_BINARY)
+	@$(BENCH_BINARY) +test=aging_stream +stream_full=1 $(BENCH_PERIOD) > $(BENCH_DIR)/aging_stream_full.log 2>&1; \
+	    grep '^MEASURE aging_stream' $(BENCH_DIR)/aging_stream_full.log; \
+	    grep -v '^- ' $(BENCH_DIR)/aging_stream_full.log | tail -1 | grep -qx 'BENCH PASS' \
+	    && ! grep -qx 'BENCH FAIL' $(BENCH_DIR)/aging_stream_full.log \
+	    && echo "PASS aging_stream_full" || (grep -m3 -E 'ERROR|LATE' $(BENCH_DIR)/aging_stream_full.log; echo "FAIL aging_stream_full"; exit 1)
+
+# Eight hits of a waiting own slot's set, one every 3 to 6 cycles. The bench
+# allows twelve runs, so this one stays outside the list.
 bench-latency-stream: $(BENCH_BINARY)
 	@$(BENCH_BINARY) +test=latency_stream $(BENCH_PERIOD) > $(BENCH_DIR)/latency_stream.log 2>&1; \
 	    grep '^MEASURE latency_stream' $(BENCH_DIR)/latency_stream.log; \
 	    grep -v '^- ' $(BENCH_DIR)/latency_stream.log | tail -1 | grep -qx 'BENCH PASS' \
 	    && ! grep -qx 'BENCH FAIL' $(BENCH_DIR)/latency_stream.log \
 	    && echo "PASS latency_stream" || (grep -m3 -E 'ERROR|LATE' $(BENCH_DIR)/latency_stream.log; echo "FAIL latency_stream"; exit 1)
+
+# ----------------------------------------------------------------------------
+# Listed misses
+# ----------------------------------------------------------------------------
 
 # These runs fail on the current RTL. They are kept out of BENCH_RUNS and the
 # sign-off bench list, so neither `make bench` nor CI starts them.

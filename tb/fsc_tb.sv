@@ -1159,6 +1159,7 @@ module fsc_tb;
             "order":         run_order();
             "evict":         run_evict();
             "aging":         run_aging();
+            "aging_stream":  run_aging_stream();
             "core_reset":    run_core_reset();
             "ahb_reset":     run_ahb_reset();
             "sweep_core":    run_sweep(0);

@@ -190,8 +190,9 @@
 
     endtask
 
-    // Listed miss, kept out of the bench list. The waiting set's first record
-    // after the release without a hit comes from the own-slot case at d 12.
+    // Kept out of the bench list, which allows twelve runs. The waiting
+    // set's first record after the release without a hit comes from the
+    // own-slot case at d 12.
     task automatic run_latency_stream();
         int     port;
         int     record;
@@ -2346,6 +2347,7 @@
         for (int b = 0; b < BANKS; b++)
             if (b != 3)
                 aging_own_slot(b);
+        run_aging_stream();
     endtask
 
     // An idle bank scans in free slots, so its pass takes far less than the
@@ -2502,6 +2504,239 @@
             if (aged_at[i] >= 0)
                 $display("MEASURE bank %0d idle_flow_aged_after_cycles %0d", bank, aged_at[i] - stale_cycle);
         flush();
+    endtask
+
+    // ========================================================================
+    // Aging pass under a stream of lookups to one set
+    // ========================================================================
+
+    localparam int STREAM_SET          = 250;
+    localparam int STREAM_TIMEOUT      = 20;
+    localparam int STREAM_SPACING_LAST = 8;
+    localparam int STREAM_STARTS       = 9;
+    localparam int SCAN_TO_RECORD      = 11;
+
+    bit stream_enable_written;
+
+    // Every start at spacing 3 and start -1 at the other spacings keep the
+    // run short. +stream_full=1 runs all nine starts of every spacing. Set s
+    // stands near the end of the pass, since a stream of one set at 3 cycles
+    // or less leaves the sets after it to the own slots alone.
+    task automatic run_aging_stream();
+        bit     full;
+        int     failures;
+        int     spacing_worst [int];
+        int     spacing_pass [int];
+        string  text;
+        full     = 0;
+        failures = 0;
+        void'($value$plusargs("stream_full=%d", full));
+        for (int spacing = 1; spacing <= STREAM_SPACING_LAST; spacing++) begin
+            spacing_worst[spacing] = 0;
+            spacing_pass[spacing]  = 0;
+            for (int start = -2; start < STREAM_STARTS - 2; start++) begin
+                int worst;
+                int pass_cycles;
+                bit failed;
+                if (!full && spacing != 3 && start != -1)
+                    continue;
+                aging_stream_case(spacing, start, worst, pass_cycles, failed);
+                failures += failed;
+                spacing_worst[spacing] = worst > spacing_worst[spacing] ? worst : spacing_worst[spacing];
+                spacing_pass[spacing]  = pass_cycles > spacing_pass[spacing] ? pass_cycles : spacing_pass[spacing];
+            end
+        end
+        text = "";
+        foreach (spacing_worst[spacing])
+            text = {text, $sformatf(" %0d", spacing_worst[spacing])};
+        $display("MEASURE aging_stream worst_latency_by_spacing_from_1%s", text);
+        text = "";
+        foreach (spacing_pass[spacing])
+            text = {text, $sformatf(" %0d", spacing_pass[spacing])};
+        $display("MEASURE aging_stream worst_pass_cycles_by_spacing_from_1%s", text);
+        if (failures != 0)
+            fail_now($sformatf("aging stream: %0d cases failed the pass bound or the lookup latency bounds", failures));
+    endtask
+
+    // Every set of one bank holds an idle flow, and set s also holds H. After
+    // CTRL.age_en is written, one port sends a lookup of H every spacing
+    // cycles until every idle flow is evicted or 16,384 cycles have passed.
+    //
+    // The scanner starts each pass at set 0 after a reset and sends one record
+    // per set, the records of sets s - 6 to s - 3 leaving period cycles apart.
+    // A scan's record reaches the evict port 11 cycles after the scan issues
+    // in its cycle 3, so the scan of set s issues in cycle X + 3 * period - 11,
+    // X being the record of set s - 3. The first lookup is valid at its pins
+    // start cycles after that issue, start from -2 to 6. An idle bank here
+    // keeps a period of 5, so that is cycle X + 2 to X + 10, and the case
+    // fails if X moves. That scan is the first the stream meets. A
+    // stream that keeps it out meets the own slot 64 cycles after the scan of
+    // set s - 1, and nine consecutive starts put the stream at every phase of
+    // that slot for every spacing up to 8.
+    task automatic aging_stream_case(int spacing, int start, output int worst, output int pass_cycles,
+                                     output bit failed);
+        int          bank = 2;
+        int          port;
+        int          period;
+        int          held;
+        int          excess_worst;
+        int          tight;
+        int          record_of [int];
+        bit          idle_left [key_t];
+        key_t        idle [$];
+        key_t        renew [$];
+        key_t        hit;
+        longint      pins [$];
+        longint      enabled;
+        longint      marker;
+        longint      first_pin;
+        longint      next_pin;
+        longint      answer;
+        longint      expected;
+        longint      seen;
+        longint      last_aged;
+        logic [15:0] warm_time;
+
+        // Idle flows and H
+        core_reset(16);
+        settle_reset();
+        watchdog_cycles = cycle + AGING_PASS + 8000;
+        for (int set = 0; set < SETS; set++) begin
+            idle.push_back(key_in(bank, set));
+            idle_left[idle[set]] = 1;
+        end
+        hit = key_in(bank, STREAM_SET);
+        renew.push_back(hit);
+        fill_delay_min = 4;
+        fill_delay_max = 4;
+        warm(idle);
+        warm(renew);
+        warm_time = time_pins;
+
+        // Idle flows past TIMEOUT, then the time base stopped and H renewed
+        ahb_write(ADDR_TIMEOUT, 32'(STREAM_TIMEOUT));
+        time_step = 4;
+        while (16'(time_pins - warm_time) <= 16'(STREAM_TIMEOUT))
+            @(negedge clk);
+        time_step = 0;
+        wait_cycles(8);
+        warm(renew);
+
+        // Scanner on, stream placed from the records of sets s - 6 to s - 3
+        port = test_range(0, 1);
+        model.hit_latencies.delete();
+        evict_ready_percent = 100;
+        stream_enable_written = 0;
+        enabled = cycle;
+        fork
+            begin
+                ahb_write(ADDR_CTRL, 32'd1);
+                stream_enable_written = 1;
+            end
+        join_none
+        seen      = last_evict_cycle;
+        marker    = -1;
+        first_pin = -1;
+        next_pin  = -1;
+        last_aged = -1;
+        period    = 0;
+        failed    = 0;
+        while (idle_left.size() != 0 && cycle - enabled <= AGING_PASS) begin
+            @(negedge clk);
+
+            // Records
+            if (last_evict_cycle != seen) begin
+                int set;
+                seen = last_evict_cycle;
+                set  = set_of(last_evict_key);
+                if (bank_of(last_evict_key) != bank || !last_evict_aged)
+                    fail_now($sformatf("aging stream: evict record of bank %0d, aged %0d", bank_of(last_evict_key),
+                                       last_evict_aged));
+                if (idle_left.exists(last_evict_key)) begin
+                    idle_left.delete(last_evict_key);
+                    last_aged = last_evict_cycle;
+                end
+                if (set >= STREAM_SET - 6 && set <= STREAM_SET - 3 && !record_of.exists(set))
+                    record_of[set] = int'(last_evict_cycle - enabled);
+                if (set == STREAM_SET - 4 && first_pin < 0) begin
+                    if (!record_of.exists(STREAM_SET - 6) || !record_of.exists(STREAM_SET - 5))
+                        fail_now("aging stream: records of sets s - 6 and s - 5 missing ahead of set s - 4");
+                    period = record_of[STREAM_SET - 5] - record_of[STREAM_SET - 6];
+                    if (record_of[STREAM_SET - 4] - record_of[STREAM_SET - 5] != period || period < 3)
+                        fail_now($sformatf("aging stream: records of sets s - 6 to s - 4 at %0d, %0d and %0d after the write, no steady period of 3 or more",
+                                           record_of[STREAM_SET - 6], record_of[STREAM_SET - 5], record_of[STREAM_SET - 4]));
+                    marker    = last_evict_cycle + period;
+                    first_pin = marker + 3 * period - SCAN_TO_RECORD + start;
+                    next_pin  = first_pin;
+                    send(port, hit, 2'(test_range(0, 3)), random_wstate(), next_pin);
+                end
+                if (set == STREAM_SET - 3 && marker >= 0 && last_evict_cycle != marker)
+                    fail_now($sformatf("aging stream: record of set s - 3 in cycle %0d, expected %0d", last_evict_cycle, marker));
+            end
+
+            // Stream, one lookup queued at a time
+            if (next_pin >= 0 && stimulus[port].size() == 0) begin
+                pins.push_back(cycle);
+                if (pins.size() == 1 && cycle != first_pin)
+                    fail_now($sformatf("aging stream: first lookup valid in cycle %0d, not %0d", cycle, first_pin));
+                next_pin += spacing;
+                send(port, hit, 2'(test_range(0, 3)), random_wstate(), next_pin);
+            end
+        end
+        stimulus[port].delete();
+        wait (stream_enable_written);
+        if (first_pin < 0 || !record_of.exists(STREAM_SET - 3))
+            fail_now($sformatf("aging stream: spacing %0d start %0d, stream not placed from the records of sets s - 6 to s - 3",
+                               spacing, start));
+        pass_cycles = idle_left.size() == 0 ? int'(last_aged - enabled) : -1;
+        wait_idle();
+        check(model.hit_latencies.size() == pins.size(),
+              $sformatf("aging stream: %0d of %0d lookups of H answered as hits", model.hit_latencies.size(), pins.size()));
+
+        // Latency verdict. Lookups of one set closer than 3 cycles contend, so
+        // each lookup waits from the later of its own cycle 9 and 3 cycles
+        // behind the answer of the lookup ahead. Every wait is at most 4
+        // cycles, and only one lookup per case may wait more than 1, the fifth
+        // that meets the single own slot of set s in the pass.
+        // +stream_tighten (off by default) takes one cycle off both limits, to
+        // show that the verdict fails.
+        tight        = $test$plusargs("stream_tighten") ? 1 : 0;
+        worst        = 0;
+        held         = 0;
+        excess_worst = 0;
+        answer       = -1;
+        foreach (pins[i]) begin
+            int excess;
+            expected = pins[i] + 9;
+            if (i > 0 && answer + 3 > expected)
+                expected = answer + 3;
+            answer = pins[i] + model.hit_latencies[i];
+            excess = int'(answer - expected);
+            worst  = model.hit_latencies[i] > worst ? int'(model.hit_latencies[i]) : worst;
+            excess_worst = excess > excess_worst ? excess : excess_worst;
+            if (excess > 1 - tight)
+                held++;
+            if (excess > 4 - tight) begin
+                $display("LATE aging_stream spacing %0d start %0d lookup %0d valid in cycle %0d answered after %0d cycles, %0d past its contention",
+                         spacing, start, i, pins[i], model.hit_latencies[i], excess);
+                failed = 1;
+            end
+        end
+        if (held > 1) begin
+            $display("LATE aging_stream spacing %0d start %0d: %0d lookups waited more than %0d cycles past their contention, not at most 1",
+                     spacing, start, held, 1 - tight);
+            failed = 1;
+        end
+        if (pass_cycles < 0) begin
+            $display("LATE aging_stream spacing %0d start %0d: %0d idle flows of bank %0d left %0d cycles after the write of CTRL.age_en",
+                     spacing, start, idle_left.size(), bank, AGING_PASS);
+            failed = 1;
+        end
+        $display("MEASURE aging_stream spacing %0d start %0d period %0d first_pin_after_marker %0d pass_cycles %0d lookups %0d worst %0d excess_worst %0d held %0d",
+                 spacing, start, period, int'(first_pin - marker), pass_cycles, pins.size(), worst, excess_worst, held);
+
+        ahb_write(ADDR_CTRL, 32'd0);
+        default_table();
     endtask
 
     // ========================================================================

@@ -59,14 +59,16 @@ they are estimates.
 
 Each measured figure names the run record in `runs/` and the commit that
 gave it. The bank's sign-off figures in `runs/signoff.csv` come from
-`full_run9` (0d376ec). The slice's come from `full_run4` (1816b43), which
+`full_run9` (0d376ec), whose bank RTL is that before the own-slot mend of
+83ff4d8; the bank of 83ff4d8 has not been routed to its end
+(`full_run10`). The slice's come from `full_run4` (1816b43), which
 resumed `full_run3`'s clean build (b14cf82) from the slice's route repair
 on.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sustained requests per 1,000 cycles | at least 1,990 | 1,997 | sign-off bench `workload`, `full_run4`, 1816b43 |
-| Hit latency, pin to pin | at most 10 cycles | 10, with aging on (9 with it off): 768 isolated hits with the scanner running, none over 9, hits at each cycle of a free-slot scan of their set, around a waiting own-slot scan, after a hit that cancels it and around an aging pause, worst 10. A stream of one set's hits every 3 cycles stalls the own slot (LR-13, listed miss) | bench `latency` (`scan_latency`), f706920 with the bench of this commit (fast build) |
+| Hit latency, pin to pin | at most 10 cycles | 10, with aging on (9 with it off): 768 isolated hits with the scanner running, none over 9, hits at each cycle of a free-slot scan of their set, around a waiting own-slot scan, after a hit that cancels it and around an aging pause, worst 10 (bench `latency` on 83ff4d8). A stream of one set's lookups every 4 to 8 cycles keeps within 10, and a fifth lookup held by its own slot within 13; at 1 to 3 cycles the stream saturates its set and queues behind itself | bench `latency` (`scan_latency`), f706920 and 83ff4d8; `aging` stream check (`full_run10`) |
 | Header latency, pin to pin | exactly 2 cycles | 2 | sign-off bench `workload`, `full_run4`, 1816b43 |
 | Bank setup slack at SS, placed | within 5% (-42 ps) | -2.9 ps | `full_run3`, b14cf82 |
 | Slice setup slack at SS, placed | within 5% (-42 ps) | -55.7 ps on `full_run3`'s bank views, the fill copy's input across the east half (`full_run3`: -204.8 ps, the fill broadcast through three banks' tapped feedthroughs) | `slice_copies`, 396094e |
@@ -103,6 +105,7 @@ package `rumur`).
 | `make ci` | the CI checks: function sign-off and coverage of both levels, the bank flow through placement with its floorplan, scan and own checks, and the early sign-off of both levels |
 | `make bench` | every testbench run, in `build/bench` |
 | `make bench-known-misses` | the listed misses, runs that fail on the current RTL (outside CI) |
+| `make bench-aging-stream-full`, `make bench-latency-stream` | the aging run's stream check at all 72 spacings and starts, and eight hits of a waiting own slot's set, both outside the bench list |
 | `make model` | the protocol models (outside CI) |
 | `make place-bank`, `make groute-slice` | the flow stages through placement and global route, each saving its database in `build/` |
 | `make gds-bank`, `make views-bank-final` | the bank's back-end stages, GDS and timing views |
@@ -274,13 +277,6 @@ a build folder of its own.
 
 ## Open
 
-- Own slot and streams (LR-13). With one hit of a waiting own slot's set
-  every 3 cycles the set is never free for the scan, so the scan waits for
-  the whole stream, which can stall the pass (interface specification,
-  section 4.5). `make bench-latency-stream` is the listed miss, outside the
-  bench list: on f706920 its first record came 39 cycles after the release
-  against a bound of 28, and at 4 cycles the held fifth hit took 13. No mend
-  has been run through the bench yet.
 - Slice sign-off items of 0d376ec (`full_run9`, section 4). The ECO of
   8db36b8 mends hold at the request input registers and the output
   budget of the chain ports on its own estimate (slice trial of
@@ -291,13 +287,13 @@ a build folder of its own.
   open as pending rows: the slice trial's route and route repair left
   their violations at the same corner. The 4 slack and 18 routing items
   that the report of 0d376ec did not name are not known.
-- Full run. `full_run9` is `make signoff` from a clean clone at 0d376ec,
-  with the slice ECO of 8db36b8 put in before the slice reached it. The
-  bank was built and signed off and its four-state run and scan shift
-  simulation passed; the slice's flow was in its detailed route when the
-  record was written. The slice's sign-off, its scan shift simulation,
-  flat timing on full databases and the gate-level runs have not run on
-  the current RTL's layout.
+- Full run. No layout of the current RTL (83ff4d8, the own-slot mend) has
+  been finished. The bank of `full_run10` stood at 35 router violations
+  after 13 passes, around the evict unit, where the bank of 0d376ec routed
+  clean in `full_run9`. Neither level of the current RTL is signed off,
+  and the slice's sign-off, its scan shift simulation, flat timing on full
+  databases and the gate-level runs of the final netlists have not run on
+  any layout of it.
 - Slice setup. The fill broadcast into bank 0 misses by 247.6 ps at SS in
   the sign-off of `full_run4`, with the configuration row into bank 7 and
   the lookup lanes into bank 3 close behind, and flat timing misses into
@@ -312,10 +308,12 @@ a build folder of its own.
   taken these changes through the ECO and sign-off. The ECO's setup repair
   read TNS -12.9 ns on its estimate in `full_run4`, but sign-off read
   -61.4 ns after its route; that loss was not traced.
-- Slice slew and ports. 140 pins miss the slew limit at SS after the ECO
-  (361 before), worst 522.7 ps at `wire3837/A`. A second ECO round on the
-  ECO's own route made setup, TNS, slew and routing worse once routed
-  (`slice_eco_round2`), so it is not in the chain; the ECO's estimate of
+- Slice slew and ports. At 0d376ec 199 pins missed the slew limit at SS
+  in shift mode, worst 467.1 ps at `wire5317/A` (`full_run9`); in
+  `full_run4` 140 missed in func mode. The ECO now repairs slew again on
+  its legalized cells, with 20% margin (ebb5b1e), which no route has read
+  yet. A second ECO round on the ECO's own route made setup, TNS, slew and
+  routing worse once routed (`slice_eco_round2`), so it is not in the chain; the ECO's estimate of
   the nets it edits reads TNS about 50 ns better than their route.
   `scan_out[8]` still meets logic with no buffer.
 - Slice port skew passes by 0.7 ps at SS in `full_run4` (41.3 ps against
@@ -326,8 +324,11 @@ a build folder of its own.
   0's south-west corner, on the request lanes' nets (`full_run9`, section
   4), and the slice trial of `full_run9` left its route's last violations
   at the same corner. That trial's ECO route, with the ECO of 8db36b8,
-  stood at 330 violations after 11 of its 16 passes. `full_run4` had left 1 M4 spacing violation at an M6
-  pin of bank 7 instead. No change to the mouth has been run.
+  stood at 330 violations after 11 of its 16 passes. `full_run4` had left
+  1 M4 spacing violation at an M6 pin of bank 7 instead. The column just
+  west of the mouth carries the lanes at its horizontal capacity: keeping
+  tracks free beside the corners left 14 gcell edges there one track over
+  (`full_run10`), so the mouth needs more horizontal room or fewer nets.
 - Slice IR drop, 4.26% against 2.25% in `full_run4` (3.88% in
   `full_run3`), at the mouth of channel 1. M5 pairs at 2.7 um estimated
   1.23% in channel 1 but did not route (seventh run), and wider pairs at
