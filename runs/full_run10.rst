@@ -14,8 +14,8 @@ slot mend beside them.
 
 - ``full_run10`` bank: ``make signoff-bank-flow synth-slice`` from a clean
   clone at 83ff4d8 (the own-slot mend), at 8 threads a stage. Its detailed
-  route had not converged when this record was written, so no later stage,
-  no bank view and no sign-off comes from this run.
+  route was stopped in its eighteenth pass with 34 violations left, so no
+  later stage, no bank view and no sign-off comes from this run.
 - ``full_run10`` slice trial: the slice alone, in a clone at 91f7a89 with
   the slice files of the commit under trial, on the trial and clock-tree
   views of a bank of 91f7a89 run to its clock tree. The slice's top-level
@@ -37,11 +37,12 @@ Stage                           Slack   Note
 Placement                       -30.7   TNS -9,738.6 ps, hold +12.4 ps
 Clock tree                      -150.5  hold -34.9 ps
 Global route                    -20.2   TNS -693.4 ps, hold -15.3 ps
-Detailed route                  n/a     35 violations after 13 passes
+Detailed route                  n/a     34 violations after 17 passes
 ==============================  ======  ================================
 
-The detailed route passed 36,236, 12,440, 10,692 and then 316, 274, 250,
-248, 131, 103, 41, 35 and 35 violations. The report after the tenth pass
+The detailed route passed 36,236, 12,440, 10,692, 1,743, 643, 389, 316,
+274, 250, 248, 131, 103, 41, 35, 35, 34 and 34 violations in 17 passes
+(3 h 6 min), and was stopped. The report after the tenth pass
 puts 110 of its 131 markers between x 65 and 75 um and y 30 and 35 um, on
 the evict unit's nets (shorts between ``u_evict`` nets on M2 and M3). In
 ``full_run9`` the bank of 0d376ec routed with none left in 38 minutes.

@@ -155,7 +155,7 @@ Run                       Level  Stage         WNS (ps)            TNS (ps)     
 ``full_run9``             slice  route         -184.8              -35,016       -86.6      n/a        2          n/a
 ``full_run10``            bank   placement     -30.7               -9,739        +12.4      n/a        n/a        n/a
 ``full_run10``            bank   global route  -20.2               -693          -15.3      0          n/a        n/a
-``full_run10``            bank   route         n/a                 n/a           n/a        n/a        35         n/a
+``full_run10``            bank   route         n/a                 n/a           n/a        n/a        34         n/a
 ``full_run10``            slice  global route  n/a                 n/a           n/a        429        n/a        n/a
 ========================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
@@ -300,8 +300,8 @@ the clock tree on, and the slice's route row is read on the route's
 extraction at the start of the ECO, after the route repair.
 
 The ``full_run10`` rows are the flow's own reports. The bank rows come from
-a clean clone at 83ff4d8, its route row after 13 of the router's passes
-with the route still running. The slice row is the trial's global route
+a clean clone at 83ff4d8, its route row after 17 of the router's passes,
+where the route was stopped. The slice row is the trial's global route
 with tracks kept free beside the west mouth's corners, before its repair,
 on a bank of 91f7a89 run to its clock tree.
 

@@ -2518,10 +2518,11 @@
 
     bit stream_enable_written;
 
-    // Every start at spacing 3 and start -1 at the other spacings keep the
-    // run short. +stream_full=1 runs all nine starts of every spacing. Set s
-    // stands near the end of the pass, since a stream of one set at 3 cycles
-    // or less leaves the sets after it to the own slots alone.
+    // Every start at spacing 3 in bank 2, start -1 at the other spacings, and
+    // spacing 3 at start -1 in each other bank keep the run short.
+    // +stream_full=1 runs all nine starts of every spacing. Set s stands near
+    // the end of the pass, since a stream of one set at 3 cycles or less
+    // leaves the sets after it to the own slots alone.
     task automatic run_aging_stream();
         bit     full;
         int     failures;
@@ -2540,12 +2541,26 @@
                 bit failed;
                 if (!full && spacing != 3 && start != -1)
                     continue;
-                aging_stream_case(spacing, start, worst, pass_cycles, failed);
+                aging_stream_case(2, spacing, start, worst, pass_cycles, failed);
                 failures += failed;
                 spacing_worst[spacing] = worst > spacing_worst[spacing] ? worst : spacing_worst[spacing];
                 spacing_pass[spacing]  = pass_cycles > spacing_pass[spacing] ? pass_cycles : spacing_pass[spacing];
             end
         end
+
+        // Each bank's own scanner
+        for (int bank = 0; bank < BANKS; bank++) begin
+            int worst;
+            int pass_cycles;
+            bit failed;
+            if (bank == 2)
+                continue;
+            aging_stream_case(bank, 3, -1, worst, pass_cycles, failed);
+            failures += failed;
+            spacing_worst[3] = worst > spacing_worst[3] ? worst : spacing_worst[3];
+            spacing_pass[3]  = pass_cycles > spacing_pass[3] ? pass_cycles : spacing_pass[3];
+        end
+
         text = "";
         foreach (spacing_worst[spacing])
             text = {text, $sformatf(" %0d", spacing_worst[spacing])};
@@ -2573,9 +2588,8 @@
     // stream that keeps it out meets the own slot 64 cycles after the scan of
     // set s - 1, and nine consecutive starts put the stream at every phase of
     // that slot for every spacing up to 8.
-    task automatic aging_stream_case(int spacing, int start, output int worst, output int pass_cycles,
+    task automatic aging_stream_case(int bank, int spacing, int start, output int worst, output int pass_cycles,
                                      output bit failed);
-        int          bank = 2;
         int          port;
         int          period;
         int          held;
@@ -2732,8 +2746,8 @@
                      spacing, start, idle_left.size(), bank, AGING_PASS);
             failed = 1;
         end
-        $display("MEASURE aging_stream spacing %0d start %0d period %0d first_pin_after_marker %0d pass_cycles %0d lookups %0d worst %0d excess_worst %0d held %0d",
-                 spacing, start, period, int'(first_pin - marker), pass_cycles, pins.size(), worst, excess_worst, held);
+        $display("MEASURE aging_stream bank %0d spacing %0d start %0d period %0d first_pin_after_marker %0d pass_cycles %0d lookups %0d worst %0d excess_worst %0d held %0d",
+                 bank, spacing, start, period, int'(first_pin - marker), pass_cycles, pins.size(), worst, excess_worst, held);
 
         ahb_write(ADDR_CTRL, 32'd0);
         default_table();

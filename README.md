@@ -288,8 +288,8 @@ a build folder of its own.
   their violations at the same corner. The 4 slack and 18 routing items
   that the report of 0d376ec did not name are not known.
 - Full run. No layout of the current RTL (83ff4d8, the own-slot mend) has
-  been finished. The bank of `full_run10` stood at 35 router violations
-  after 13 passes, around the evict unit, where the bank of 0d376ec routed
+  been finished. The bank of `full_run10` stood at 34 router violations
+  after 17 passes, around the evict unit, and was stopped, where the bank of 0d376ec routed
   clean in `full_run9`. Neither level of the current RTL is signed off,
   and the slice's sign-off, its scan shift simulation, flat timing on full
   databases and the gate-level runs of the final netlists have not run on
