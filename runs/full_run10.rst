@@ -95,7 +95,31 @@ placement-stage global route, outside the chain, the step read 38 pins
 over the limit after legalization and 0 after the second repair. It has
 not run on a routed slice, so its effect on the routed slew is not known.
 
-5 Not run
+5 Bench
+=======
+
+The aging run's stream check and the bench were run on Verilator builds of
+the working tree beside this record, at set 250 in bank 2 (594ba5b), and
+in CI at 762630d. On the RTL of 91f7a89, with the same bench, the check
+failed at spacing 3, starts -2 to 1::
+
+  LATE aging_stream spacing 3 start -1: 6 idle flows of bank 2 left 16384 cycles after the write of CTRL.age_en
+
+On 83ff4d8 all 72 cases of ``make bench-aging-stream-full`` passed::
+
+  MEASURE aging_stream worst_latency_by_spacing_from_1 39 39 18 12 10 10 10 10
+  MEASURE aging_stream worst_pass_cycles_by_spacing_from_1 1651 1651 1651 1396 1365 1367 1313 1318
+
+At spacings 1 to 3 the stream queues behind itself, since a set takes a
+read op every 3 cycles, and each lookup waited at most 3 cycles past that
+contention. With both limits one cycle tighter (``+stream_tighten``) every
+case failed. The aging run took 11.2 s. The twelve runs passed with hit
+latency 10, 1,997 requests per 1,000 cycles and header latency 2, and the
+latency run's own-slot cases (LR-7 to LR-12) stayed within 10 cycles.
+CI's mutant draw of 762630d caught 30 of 30 and 19 of 20 in the bank and
+28 of 30 and 20 of 20 in the slice.
+
+6 Not run
 =========
 
 - No stage of the bank after its detailed route, so no bank views, bank

@@ -83,7 +83,7 @@ on.
 | Static IR drop, bank | at most 0.75% | 0.54% VDD, 0.64% VSS | `full_run3`, b14cf82 |
 | Static IR drop, slice | at most 2.25% | 4.26% VDD, 3.90% VSS | `full_run4`, 1816b43 |
 | Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.78% | `full_run3`, b14cf82 |
-| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30, 18 of 20; slice 27 of 30, 19 of 20 (survivor 12 equivalent at the ports by reasoning) | CI run of ff26175 (sign-off mutants check) |
+| Mutants caught | 85% of 30, 70% of 20 | bank 30 of 30, 19 of 20; slice 28 of 30, 20 of 20 (survivors bank 103, slice 4 and 12, `tb/mutants.rst`) | CI run of 762630d (sign-off mutants check) |
 | Flat timing, both modes, SS and FF | met | func SS 8 setup misses (into bank 0 -279.9 ps, banks 3 and 7 -269.1 ps), func FF 2 (-54.9 ps), hold met between the levels; shift passes at SS and FF; the clock table is within 26.5 ps in both modes | `full_run4`, 1816b43 |
 | DRC and LVS | clean | bank DRC, routing and LVS pass (`full_run9`, 0d376ec); slice at 0d376ec: 13 shorts and router rule violations at the west mouth of the central channel (`full_run9` section 4); in `full_run4` (1816b43) 0 DRC markers, LVS pass and 1 router violation | `full_run9`, 0d376ec; `full_run4`, 1816b43 |
 
@@ -372,8 +372,8 @@ a build folder of its own.
   3 cycles after the evict channel's release, was read from a trace of the
   RTL, since the pins do not show it. Only a wait for evict-pending entries
   is run, not one for room in the pending-write buffer.
-- Mutants. In the draw of 95252ea (bank 30 of 30 and 19 of 20, slice 28
-  of 30 and 20 of 20), bank mutant 103 survives (no specified behaviour
+- Mutants. In the draw of 762630d (bank 30 of 30 and 19 of 20, slice 28
+  of 30 and 20 of 20), as in that of 95252ea, bank mutant 103 survives (no specified behaviour
   tells it apart), and slice mutant 12 is equivalent at the ports by
   reasoning. Slice mutant 4 (a lane request that cancels a scan of its set
   one cycle later, which can delay a fill or replay by a cycle) survives
