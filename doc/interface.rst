@@ -263,10 +263,11 @@ cycle ``t + 9``. The bound is 10 cycles. The aging scanner is not contention
 (section 4.5), with one exception: the own slot of a set gives way to four
 lookups of that set, and a fifth lookup that meets the same own slot counts
 as contended. It waits for the scan's cycles 3 to 5 and is answered within
-13 cycles. A set takes one read op every 3 cycles, so lookups of one set
-that come closer together than that contend with each other. A parked request takes effect after
-the fill of its key and every earlier parked request of that key, and the
-responses on one port leave in that order.
+13 cycles. Lookups of its set that queue behind it count as contended too.
+A set takes one read op every 3 cycles, so lookups of one set that come
+closer together than that contend with each other. A parked request takes
+effect after the fill of its key and every earlier parked request of that
+key, and the responses on one port leave in that order.
 
 4.3 Throughput
 --------------

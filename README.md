@@ -68,7 +68,7 @@ on.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sustained requests per 1,000 cycles | at least 1,990 | 1,997 | sign-off bench `workload`, `full_run4`, 1816b43 |
-| Hit latency, pin to pin | at most 10 cycles | 10, with aging on (9 with it off): 768 isolated hits with the scanner running, none over 9, hits at each cycle of a free-slot scan of their set, around a waiting own-slot scan, after a hit that cancels it and around an aging pause, worst 10 (bench `latency` on 83ff4d8). A stream of one set's lookups every 4 to 8 cycles keeps within 10, and a fifth lookup held by its own slot within 13; at 1 to 3 cycles the stream saturates its set and queues behind itself | bench `latency` (`scan_latency`), f706920 and 83ff4d8; `aging` stream check (`full_run10`) |
+| Hit latency, pin to pin | at most 10 cycles | 10, with aging on (9 with it off): 768 isolated hits with the scanner running, none over 9, hits at each cycle of a free-slot scan of their set, around a waiting own-slot scan, after a hit that cancels it and around an aging pause, worst 10 (bench `latency` on 83ff4d8). A stream of one set's lookups every 4 to 8 cycles keeps within 10, but for a fifth lookup held by its own slot, answered within 13, and the lookups that wait behind it; at 1 to 3 cycles the stream saturates its set and queues behind itself | bench `latency` (`scan_latency`), f706920 and 83ff4d8; `aging` stream check (`full_run10`) |
 | Header latency, pin to pin | exactly 2 cycles | 2 | sign-off bench `workload`, `full_run4`, 1816b43 |
 | Bank setup slack at SS, placed | within 5% (-42 ps) | -2.9 ps | `full_run3`, b14cf82 |
 | Slice setup slack at SS, placed | within 5% (-42 ps) | -55.7 ps on `full_run3`'s bank views, the fill copy's input across the east half (`full_run3`: -204.8 ps, the fill broadcast through three banks' tapped feedthroughs) | `slice_copies`, 396094e |
