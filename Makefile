@@ -87,25 +87,31 @@ ci:
 	test $$failed -eq 0 && test $$passed -eq $(CI_STEPS)
 
 # Every level to GDS, then the whole sign-off run of each level and the
-# project's own checks. The slice is synthesized beside the bank. The
-# slice's make is started anew once the bank's views exist, since it picks
-# them when it reads its makefiles, and the bank's sign-off and own checks
-# run beside the slice's flow. A flow stage that fails stops the target;
-# each check records its result in $(SIGNOFF_STEPS_DIR), its output in a log
-# beside it, and the last lines list them all. The sign-off runs write their
-# figures into runs/signoff.csv.
+# project's own checks. The slice is synthesized beside the bank's front
+# end, and it is placed, clocked and routed on the bank's clock-tree views
+# while the bank routes, since both take hours. The slice's make is started
+# anew once the bank's final views exist, since it picks them when it reads
+# its makefiles: its ECO and everything after it read the final views, and
+# the ECO stage first checks that the final abstract equals the one the
+# slice was placed on. The bank's sign-off and own checks run beside the
+# slice's ECO. A flow stage that fails stops the target; each check records
+# its result in $(SIGNOFF_STEPS_DIR), its output in a log beside it, and the
+# last lines list them all. The sign-off runs write their figures into
+# runs/signoff.csv.
 SIGNOFF_STEPS_DIR := $(SIGNOFF_OUT)/steps
 SIGNOFF_STEPS     := signoff-run-bank four-state scan-sim-bank \
                      signoff-run-slice scan-sim-slice flat-timing cell-mix
 
-.PHONY: signoff-bank-flow signoff-slice-flow signoff-run-bank signoff-run-slice \
+.PHONY: signoff-bank-flow signoff-slice-flow signoff-slice-route signoff-run-bank signoff-run-slice \
         $(addprefix step-,$(SIGNOFF_STEPS))
 
 signoff:
 	@rm -rf $(SIGNOFF_STEPS_DIR) && mkdir -p $(SIGNOFF_STEPS_DIR)
-	@echo "signoff: $$(date +%T) bank flow and slice synthesis"
-	$(MAKE) -j2 -Otarget signoff-bank-flow $(SLICE_BUILD)/1_synth.v
-	@echo "signoff: $$(date +%T) slice flow, bank sign-off and checks"
+	@echo "signoff: $$(date +%T) bank to its clock-tree views, and slice synthesis"
+	$(MAKE) -j2 -Otarget views-bank-cts $(SLICE_BUILD)/1_synth.v
+	@echo "signoff: $$(date +%T) bank flow, and slice flow to its route on the clock-tree views"
+	$(MAKE) -j2 -Otarget signoff-bank-flow signoff-slice-route
+	@echo "signoff: $$(date +%T) slice ECO on the final views, bank sign-off and checks"
 	$(MAKE) -j4 -Otarget signoff-slice-flow step-signoff-run-bank step-four-state step-scan-sim-bank
 	@echo "signoff: $$(date +%T) slice sign-off and checks"
 	$(MAKE) -j3 -Otarget step-signoff-run-slice step-scan-sim-slice step-flat-timing
@@ -115,6 +121,7 @@ signoff:
 	test $$(cat $(SIGNOFF_STEPS_DIR)/*.txt | grep -c '^pass') -eq $(words $(SIGNOFF_STEPS))
 
 signoff-bank-flow: gds-bank views-bank-final
+signoff-slice-route: $(SLICE_BUILD)/5_3_route_repair_rc.spef
 signoff-slice-flow: gds-slice final-slice
 
 signoff-run-bank:

@@ -137,10 +137,11 @@ $(SLICE_BUILD)/1_synth.v: $(SLICE_RTL) $(FSC_ROOT)/flow/slice/config.mk $(FSC_RO
 		$(ORFS_WORK)/results/asap7/fsc_slice/base/1_2_yosys.v > $@
 	cp $(ORFS_WORK)/reports/asap7/fsc_slice/base/synth_stat.txt $(SLICE_BUILD)/1_synth_stat.txt
 
-# The slice is placed on the bank's final abstract once it is written, so
-# that its database and the sign-off read one LEF, and on the trial views
-# until then (the CI flow).
-SLICE_FRONT_VIEWS := $(firstword $(foreach dir,views trial_views, \
+# The slice is placed on the abstract of the bank's clock-tree views, and on
+# the final one where only that exists, so that its placement does not wait
+# for the bank's route; the slice's ECO checks that the final abstract is
+# the same. The trial views stand in until then (the CI flow).
+SLICE_FRONT_VIEWS := $(firstword $(foreach dir,cts_views views trial_views, \
                      $(if $(wildcard $(BANK_BUILD)/$(dir)/fsc_bank.lef),$(BANK_BUILD)/$(dir))) $(BANK_VIEWS))
 
 $(addprefix $(SLICE_BUILD)/,2_1_floorplan.odb 2_2_taps.odb 2_3_grid.odb 3_place.odb 4_groute.odb): \

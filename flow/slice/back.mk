@@ -63,6 +63,8 @@ $(SLICE_BUILD)/5_3_route_repair_rc.spef: $(SLICE_BUILD)/5_3_route_repair.odb $(F
 $(SLICE_BUILD)/5_4_eco.odb: export ECO_SPEF = $(SLICE_BUILD)/5_3_route_repair_rc.spef
 $(SLICE_BUILD)/5_4_eco.odb: $(SLICE_BUILD)/5_3_route_repair.odb $(SLICE_BUILD)/5_3_route_repair_rc.spef \
 		$(FSC_ROOT)/flow/slice/eco.tcl $(SLICE_TCL)
+	@cmp $(SLICE_FRONT_VIEWS)/fsc_bank.lef $(SLICE_VIEWS)/fsc_bank.lef \
+		|| { echo "flow: the slice was placed on another bank abstract than $(SLICE_VIEWS)/fsc_bank.lef"; exit 1; }
 	$(call slice_stage,flow/slice/eco.tcl,$@,5_3_route_repair)
 
 $(SLICE_BUILD)/5_5_eco_route.odb: export ROUTE_RETRIES = 2

@@ -115,6 +115,7 @@ report_top_units $unit_report "electrical repair"
 repair_timing -setup -repair_tns 100
 estimate_parasitics -placement
 
+repeaters_past_west_mouth
 join_fences
 set_placement_padding -global -left 0 -right 0
 move_into_fences
