@@ -100,7 +100,7 @@ ci:
 # runs/signoff.csv.
 SIGNOFF_STEPS_DIR := $(SIGNOFF_OUT)/steps
 SIGNOFF_STEPS     := signoff-run-bank four-state scan-sim-bank \
-                     signoff-run-slice scan-sim-slice flat-timing cell-mix
+                     signoff-run-slice check-slice scan-sim-slice flat-timing cell-mix
 
 .PHONY: signoff-bank-flow signoff-slice-flow signoff-slice-route signoff-run-bank signoff-run-slice \
         $(addprefix step-,$(SIGNOFF_STEPS))
@@ -115,7 +115,7 @@ signoff:
 	$(MAKE) -j4 -Otarget signoff-slice-flow step-signoff-run-bank step-four-state step-scan-sim-bank
 	@echo "signoff: $$(date +%T) slice sign-off and checks"
 	$(MAKE) -j3 -Otarget step-signoff-run-slice step-scan-sim-slice step-flat-timing
-	$(MAKE) step-cell-mix
+	$(MAKE) step-check-slice step-cell-mix
 	@echo "signoff: $$(date +%T) done"
 	@cat $(addprefix $(SIGNOFF_STEPS_DIR)/,$(addsuffix .txt,$(SIGNOFF_STEPS))); \
 	test $$(cat $(SIGNOFF_STEPS_DIR)/*.txt | grep -c '^pass') -eq $(words $(SIGNOFF_STEPS))

@@ -444,6 +444,53 @@ if {$level eq "slice"} {
     }
 }
 
+# The lookup lanes cross the west mouth of the central channel once a bit: a
+# buffer or inverter in the west region whose loads all stand east of the
+# mouth (cells, or bank pins beyond half a micron of it) sends a second net
+# of the bit through the mouth. The flow moves such repeaters into the
+# channel, and each one left is a miss. Clock tree buffers are not counted.
+if {$level eq "slice"} {
+    set mouth [[[$block findInst u_bank0] getBBox] xMin]
+    set margin [expr {round(0.5 * $units)}]
+    set west_repeaters 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+        if {[regexp {^clk} [$inst getName]] || [[$inst getBBox] xMax] > $mouth} continue
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+        }
+        if {$output eq "" || $output eq "NULL" || [$output getSigType] ne "SIGNAL"} continue
+        if {[llength [$output getBTerms]] > 0} continue
+        set loads 0
+        set west 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            incr loads
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock]} {
+                lassign [$iterm getAvgXY] found x y
+                if {!$found || $x < $mouth + $margin} { set west 1 }
+            } elseif {[[$load getBBox] xMin] < $mouth} {
+                set west 1
+            }
+        }
+        if {$loads > 0 && !$west} {
+            incr west_repeaters
+            if {$west_repeaters <= 5} {
+                miss "[$inst getName] in the west region drives [$output getName] only east of the west mouth"
+            }
+        }
+    }
+    puts "west-region repeaters driving only east of the west mouth: $west_repeaters"
+    if {$west_repeaters > 5} {
+        miss "... and [expr {$west_repeaters - 5}] more repeaters in the west region drive only east of the west mouth"
+    } elseif {$west_repeaters == 0} {
+        pass
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
