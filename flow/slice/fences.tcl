@@ -68,16 +68,38 @@ proc legalize_in_fences {} {
 # fan-out to the banks was split crossed the mouth on two or more nets: 520
 # nets over its 11.9 um at the placement-stage global route of the slice
 # trial, 396 of them driven from the west region by a repeater whose loads
-# all stand east of the mouth. A repeater in the west region that drives no
-# port and only cells and bank pins east of the mouth moves just inside the
-# channel, as level with its old place as the channel's rows allow, and
-# leaves the west fence, so that each bit crosses the mouth once.
+# all stand east of the mouth. A repeater bound for the west fence that
+# drives no port and only cells and bank pins east of the mouth moves just
+# inside the channel, as level with its old place as the channel's rows
+# allow, and leaves the fence, so that each bit crosses the mouth once.
+# Bound for the west fence are its members, and cells without a fence west
+# of the mouth, or over the west half of bank 0 or 4, which join_fences
+# would give to the west region (a repair buffer over bank 4 did).
+proc bound_west {inst mouth middle south north} {
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        return [expr {[[$group getRegion] getName] eq "west"}]
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $mouth} {
+        return 1
+    }
+    if {$y >= $south && $y < $north} {
+        return 0
+    }
+    return [expr {$x < $middle}]
+}
+
 proc repeaters_past_west_mouth {} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
-    set mouth [[[$block findInst u_bank0] getBBox] xMin]
+    set bank0 [[$block findInst u_bank0] getBBox]
+    set mouth [$bank0 xMin]
+    set middle [expr {([$bank0 xMin] + [$bank0 xMax]) / 2}]
     set south [[[$block findInst u_bank4] getBBox] yMax]
-    set north [[[$block findInst u_bank0] getBBox] yMin]
+    set north [$bank0 yMin]
     set low ""
     set high ""
     foreach row [$block getRows] {
@@ -93,16 +115,15 @@ proc repeaters_past_west_mouth {} {
     set margin [expr {round(0.5 * $units)}]
     set moved 0
     set round_moved 1
-    # A repeater that drives another one in the west region qualifies once
-    # that one has moved, so the search repeats until nothing moves.
+    # A repeater that drives another one bound west qualifies once that one
+    # has moved, so the search repeats until nothing moves.
     while {$round_moved > 0} {
         set round_moved 0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {[$master isBlock] || [$inst isFixed] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
-            set box [$inst getBBox]
-            if {[$box xMax] > $mouth} continue
             if {[regexp {^clk} [$inst getName]]} continue
+            if {![bound_west $inst $mouth $middle $south $north]} continue
             set output ""
             set clocked 0
             foreach iterm [$inst getITerms] {
@@ -122,13 +143,13 @@ proc repeaters_past_west_mouth {} {
                 if {[[$load getMaster] isBlock]} {
                     lassign [$iterm getAvgXY] found x y
                     if {!$found || $x < $mouth + $margin} { set west 1 }
-                } elseif {[[$load getBBox] xMin] < $mouth} {
+                } elseif {[bound_west $load $mouth $middle $south $north]} {
                     set west 1
                 }
             }
             if {$loads == 0 || $west} continue
             set height [$master getHeight]
-            set y [expr {min(max([$box yMin], $low), $high - $height)}]
+            set y [expr {min(max([[$inst getBBox] yMin], $low), $high - $height)}]
             $inst setLocation [expr {$mouth + 2 * $margin}] $y
             set group [$inst getGroup]
             if {$group ne "NULL"} {
