@@ -58,6 +58,7 @@ proc legalize_in_fences {} {
     join_fences
     set_placement_padding -global -left 0 -right 0
     move_into_fences
+    repeaters_past_west_mouth
     detailed_placement -max_displacement {1000 400}
     check_placement -verbose
 }
@@ -74,7 +75,9 @@ proc legalize_in_fences {} {
 # allow, and leaves the fence, so that each bit crosses the mouth once.
 # Bound for the west fence are its members, and cells without a fence west
 # of the mouth, or over the west half of bank 0 or 4, which join_fences
-# would give to the west region (a repair buffer over bank 4 did).
+# would give to the west region (a repair buffer over bank 4 did). That
+# guess missed 2 repeaters of 511 at placement, so the step runs again once
+# every cell has its fence, before legalization.
 proc bound_west {inst mouth middle south north} {
     set group [$inst getGroup]
     if {$group ne "NULL"} {

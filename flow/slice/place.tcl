@@ -119,6 +119,7 @@ repeaters_past_west_mouth
 join_fences
 set_placement_padding -global -left 0 -right 0
 move_into_fences
+repeaters_past_west_mouth
 detailed_placement -max_displacement {1000 400}
 
 # Kept for diagnosis when the placement check below fails.
