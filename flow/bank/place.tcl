@@ -106,6 +106,22 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 set_placement_padding -global -left 0 -right 0
+
+# The evict unit's wide multiplexers, legalized side by side, left pins that
+# the router could not reach: the route of the bank of 83ff4d8 stood at 34
+# violations from its fifteenth pass on, at 14 minutes a pass, all between
+# x 65 and 75 um and y 30 and 35 um among its AO22, AO221, OAI22 and OR4
+# cells (shorts and end-of-line spacing on M2 to M4). Each such cell of the
+# evict unit keeps a site free on either side.
+set padded 0
+foreach inst [$block getInsts] {
+    if {![string match u_evict/* [$inst getName]]} continue
+    if {[regexp {^(AO22|AO221|AO222|OAI22|OR4|OR5)x} [[$inst getMaster] getName]]} {
+        dpl::set_padding_inst $inst 1 1
+        incr padded
+    }
+}
+puts "place.tcl: $padded multiplexer cells of the evict unit keep a site free on either side"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
