@@ -70,8 +70,9 @@ proc legalize_in_fences {} {
 # nets over its 11.9 um at the placement-stage global route of the slice
 # trial, 396 of them driven from the west region by a repeater whose loads
 # all stand east of the mouth. A repeater bound for the west fence that
-# drives no port and only cells and bank pins east of the mouth moves just
-# inside the channel, as level with its old place as the channel's rows
+# drives no port and only cells and bank pins east of the mouth moves into
+# the channel, at the mean x of its loads as far as the channel under bank
+# 0 and 4 reaches and as level with its old place as the channel's rows
 # allow, and leaves the fence, so that each bit crosses the mouth once.
 # Bound for the west fence are its members, and cells without a fence west
 # of the mouth, or over the west half of bank 0 or 4, which join_fences
@@ -139,6 +140,7 @@ proc repeaters_past_west_mouth {} {
             if {[llength [$output getBTerms]] > 0} continue
             set loads 0
             set west 0
+            set load_x 0.0
             foreach iterm [$output getITerms] {
                 if {[$iterm isOutputSignal]} continue
                 incr loads
@@ -146,14 +148,23 @@ proc repeaters_past_west_mouth {} {
                 if {[[$load getMaster] isBlock]} {
                     lassign [$iterm getAvgXY] found x y
                     if {!$found || $x < $mouth + $margin} { set west 1 }
-                } elseif {[bound_west $load $mouth $middle $south $north]} {
-                    set west 1
+                } else {
+                    if {[bound_west $load $mouth $middle $south $north]} { set west 1 }
+                    set load_box [$load getBBox]
+                    set x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
                 }
+                set load_x [expr {$load_x + $x}]
             }
             if {$loads == 0 || $west} continue
+            # At the mean x of its loads, within the channel under bank 0
+            # and 4: moved all to the mouth, the 511 repeaters overflowed
+            # 33 gcell edges of the channel just east of it (439 in all)
+            # at the global route of the clocked slice.
             set height [$master getHeight]
+            set x [expr {round(min(max($load_x / $loads, $mouth + 2 * $margin), \
+                [$bank0 xMax] - 2 * $margin - [$master getWidth]))}]
             set y [expr {min(max([[$inst getBBox] yMin], $low), $high - $height)}]
-            $inst setLocation [expr {$mouth + 2 * $margin}] $y
+            $inst setLocation $x $y
             set group [$inst getGroup]
             if {$group ne "NULL"} {
                 $group removeInst $inst
