@@ -66,7 +66,7 @@ proc legalize_in_fences {} {
 # The lookup lanes leave the west region through the mouth of the central
 # channel, beside the south-west corner of bank 0. Their repair buffers and
 # inverters stood by their drivers in the west region, so a lane bit whose
-# fan-out to the banks was split crossed the mouth on two or more nets: 520
+# fan-out to the banks was split crossed the mouth on two or more nets: 518
 # nets over its 11.9 um at the placement-stage global route of the slice
 # trial, 396 of them driven from the west region by a repeater whose loads
 # all stand east of the mouth. A repeater bound for the west fence that

@@ -61,7 +61,7 @@ Each measured figure names the run record in `runs/` and the commit that
 gave it. The bank's sign-off figures in `runs/signoff.csv` come from
 `full_run9` (0d376ec), whose bank RTL is that before the own-slot mend of
 83ff4d8; the bank of 83ff4d8 has not been routed to its end
-(`full_run10`). The slice's come from `full_run4` (1816b43), which
+(`full_run10`, `full_run11`). The slice's come from `full_run4` (1816b43), which
 resumed `full_run3`'s clean build (b14cf82) from the slice's route repair
 on.
 
@@ -117,7 +117,7 @@ package `rumur`).
 | `make cuts-slice` | track use of the routed slice across the bus plan's cuts |
 | `make four-state`, `make scan-sim-bank`, `make scan-sim-slice`, `make flat-timing` | the project's own sign-off scripts |
 | `make cell-mix` | SLVT share and utilization of each level's final (else placed) database |
-| `make signoff` | both levels to GDS from a clean checkout, the full `signoff run` of each level and every own check, with the results in `build/signoff_runs/steps` (6 hours 10 minutes at 8 threads in `full_run2`; in `full_run3` the slice reached its route after 3 h 58 min and its sign-off took 50 min) |
+| `make signoff` | both levels to GDS from a clean checkout, the full `signoff run` of each level and every own check, with the results in `build/signoff_runs/steps`. The slice is placed, clocked and routed on the bank's clock-tree views while the bank routes, and its ECO and later stages read the bank's final views, after a check that the final abstract equals the one the slice was placed on (since 727ddbd; this order has not run end to end). In the earlier order, with the slice started after the bank's final views, it took 6 hours 10 minutes at 8 threads (`full_run2`) |
 | `make picture` | the layout pictures in `runs/`, from each level's final GDS |
 
 The test command of CI is `make ci`.
@@ -133,7 +133,7 @@ does not measure, and each is seen to fail on the cases in `tests/cases/`.
 | `tb/fsc_bank_scan_tb.sv` (`make scan-slot`) | the scanner's own slot: never due while a free-slot scan is in flight, on a 64-cycle grid after waits of up to 47 cycles, at least 16 cycles after a forced scan, and a cancelled scan's set read again, an own-slot scan giving way once and its retry not | pass in CI; fails on the scan unit of 744ea80 (design review LR-5, LR-6) and of 6851266 (LR-8, LR-9) |
 | `scripts/scan_sim.py` | every chain traced in the netlist and shifted in Verilator with the kit's cell models | pass on the databases of `full_run4`: bank 7,625 flops; slice 10 chains |
 | `scripts/flat_timing.tcl` | both levels' netlists and parasitics, each bank copy, func and shift at SS and FF: every path of the flattened slice, setup and hold, by class (inputs, top registers, each bank's registers, outputs, including top to top through bank feedthroughs), the whole slice's worst slack and failing endpoints, and the clock at each bank's port registers against the top's (30 ps at most) | not yet run on full databases since it counts every path (ae52fab). Before, it counted only top to bank and back and failed on `full_run4` (func SS 8 setup misses, func FF 2, shift passing) |
-| `scripts/check_floorplan.tcl`, `scripts/flow_cell_mix.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share | bank pass in CI; cell mix pass on the databases of `full_run4` |
+| `scripts/check_floorplan.tcl`, `scripts/flow_cell_mix.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share; at the slice, no buffer or inverter in the west region whose loads all stand east of the central channel's west mouth (`make check-slice`, in `make signoff`) | bank pass in CI; slice pass on the placement of 17777d5 and fail on that of 0cc9004 (388 such repeaters), `full_run11`; cell mix pass on the databases of `full_run4` |
 
 ## Documents
 
@@ -288,9 +288,15 @@ a build folder of its own.
   their violations at the same corner. The 4 slack and 18 routing items
   that the report of 0d376ec did not name are not known.
 - Full run. No layout of the current RTL (83ff4d8, the own-slot mend) has
-  been finished. The bank of `full_run10` stood at 34 router violations
-  after 17 passes, around the evict unit, and was stopped, where the bank of 0d376ec routed
-  clean in `full_run9`. Neither level of the current RTL is signed off,
+  been finished, so the last finished layout is that of 0d376ec
+  (`full_run9`), whose bank sign-off failed only on a pending row with
+  nothing under it (since removed) and whose slice failed as listed above. The bank of 83ff4d8 stands at 34 router
+  violations from its sixteenth pass on, at 10 to 14 minutes a pass,
+  among the evict unit's abutting multiplexer cells (x 69 to 73 um, y 31
+  to 34 um; `full_run10`, `full_run11`). 2b75b8b gives those cells a site
+  of room on either side; its route read 84 and 62 violations after its
+  eleventh and twelfth passes against 131 and 103 without it, and had not
+  ended when `full_run11` was recorded. Neither level of the current RTL is signed off,
   and the slice's sign-off, its scan shift simulation, flat timing on full
   databases and the gate-level runs of the final netlists have not run on
   any layout of it.
@@ -328,7 +334,16 @@ a build folder of its own.
   1 M4 spacing violation at an M6 pin of bank 7 instead. The column just
   west of the mouth carries the lanes at its horizontal capacity: keeping
   tracks free beside the corners left 14 gcell edges there one track over
-  (`full_run10`), so the mouth needs more horizontal room or fewer nets.
+  (`full_run10`). The cause found in `full_run11`: the repair split each
+  lane bit's fan-out near its driver, so 396 of the 518 nets across the
+  mouth came from west-region repeaters whose loads all stand east of it.
+  The flow now moves such repeaters into the channel (727ddbd, a4d5b6a),
+  which took the column just west of the mouth from 481 nets to 402 with
+  no overflow at the placement-stage global route. Moved to the mouth
+  itself they overflowed 33 gcell edges just east of it at the clocked
+  global route (439 in all); at the mean x of their loads, the version in
+  the flow, no clocked global route, detailed route or sign-off has run,
+  so the shorts and rule items stay open under their pending rows.
 - Slice IR drop, 4.26% against 2.25% in `full_run4` (3.88% in
   `full_run3`), at the mouth of channel 1. M5 pairs at 2.7 um estimated
   1.23% in channel 1 but did not route (seventh run), and wider pairs at
