@@ -344,6 +344,12 @@ a build folder of its own.
   global route (439 in all); at the mean x of their loads, the version in
   the flow, no clocked global route, detailed route or sign-off has run,
   so the shorts and rule items stay open under their pending rows.
+- Aging pass margin. A trial bench run outside the tree (not kept),
+  with a stream of one set's lookups every 1 to 3 cycles to set 0, ended
+  the scanner's pass 16,282 to 16,311 cycles after `CTRL.age_en` was
+  written, within the 16,384 of interface section 4.5 by about 73 cycles;
+  the aging run's own stream check (set 250) ends each pass within 1,651
+  cycles. No bench run keeps the set-0 case.
 - Slice IR drop, 4.26% against 2.25% in `full_run4` (3.88% in
   `full_run3`), at the mouth of channel 1. M5 pairs at 2.7 um estimated
   1.23% in channel 1 but did not route (seventh run), and wider pairs at
