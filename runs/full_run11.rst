@@ -24,8 +24,12 @@ Runs at 8 threads a stage, two side by side on 15 cores.
   the global route of the clocked slice. It was stopped as its detailed
   route started, once that route had shown overflow at the mouth.
 - Bank D: ``make signoff-bank-flow`` in a clone at 2b75b8b (evict unit
-  padding), from bank A's scan database on. Its detailed route was still
-  running when this record was written.
+  padding), from bank A's scan database on, and ``make views-bank-cts``.
+  Its ECO route was running when this record was written.
+- Slice E: ``make signoff-slice-route`` in a clone at 8e6750a (the lane
+  repeater step of a4d5b6a) on bank D's clock-tree views, through the
+  global route of the clocked slice; its detailed route was running when
+  this record was written.
 
 No sign-off ran. The figures are the flow's own reports: worst register
 setup and hold at SS (hold the worse of SS and FF at the slice) on the
@@ -77,9 +81,19 @@ Pass   Bank A   Bank D
 10     248      175
 11     131      84
 12     103      62
+13     41       45
+14     35       34
+15     35       33
+16     34       28
+17     n/a      22
 =====  =======  =======
 
-Where bank D's route ends was not known when this record was written.
+Bank D's route went on through 22, 19, 19, 16, 16, 6, 6, 6, 6, 6, 4, 4,
+3, 3, 2, 2, 2, 2 and ended with 0 violations after its 36th pass (2 h 6.5
+min, on 7 cores beside other runs). Its ECO read TNS -8,072.4 ps after
+repair on its estimate, and its ECO route started at 37,423 violations
+after its first pass; where it ends was not known when this record was
+written.
 
 3 Slice west mouth
 ==================
@@ -114,16 +128,23 @@ on lane nets and the moved repeaters' nets: the 511 repeaters stood packed
 in the channel just east of the mouth. After its repair the stage read
 -52.5 ps (TNS -307.5 ps) and hold -82.4 ps. a4d5b6a therefore places each
 moved repeater at the mean x of its loads within the channel under banks 0
-and 4; no clocked global route or detailed route of that version has run.
+and 4.
+
+Slice E (8e6750a, repeaters at the mean x of their loads) on bank D's
+clock-tree views: placement -136.3 ps (TNS -9,904.9 ps) with 509 and 2
+repeaters moved, clock tree -252.8 ps (TNS -7,705.0 ps), and the global
+route of the clocked slice with no overflow, reading -35.0 ps (TNS -124.0
+ps) and hold -78.5 ps after its repair (the ECO repairs hold on the
+route). Its detailed route had not ended when this record was written.
 
 4 Not run
 =========
 
 - No bank view, bank sign-off, four-state run or bank scan shift
   simulation of 83ff4d8 or later: bank A was stopped in its route, and
-  bank D had not finished its route.
-- No slice of a4d5b6a past its placement-stage global route; no slice
-  detailed route, ECO, sign-off, scan shift simulation, flat timing on
-  full databases or gate-level run of the final netlists.
+  bank D had not finished its ECO route.
+- No finished slice detailed route with the lane repeater step, and no
+  slice ECO, sign-off, scan shift simulation, flat timing on full
+  databases or gate-level run of the final netlists.
 - ``make signoff`` in its new order (the slice placed and routed on the
   bank's clock-tree views while the bank routes) has not run end to end.

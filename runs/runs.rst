@@ -163,6 +163,11 @@ Run                       Level  Stage         WNS (ps)            TNS (ps)     
 ``full_run11``            slice  placement     -75.3               -5,377        n/a        n/a        n/a        n/a
 ``full_run11``            slice  clock tree    -128.6              -2,790        -101.4     n/a        n/a        n/a
 ``full_run11``            slice  global route  -52.5               -308          -82.4      439        n/a        n/a
+``full_run11`` bank D     bank   placement     -30.7               -9,739        n/a        n/a        n/a        n/a
+``full_run11`` bank D     bank   route         n/a                 n/a           n/a        n/a        0          n/a
+``full_run11`` slice E    slice  placement     -136.3              -9,905        n/a        n/a        n/a        n/a
+``full_run11`` slice E    slice  clock tree    -252.8              -7,705        n/a        n/a        n/a        n/a
+``full_run11`` slice E    slice  global route  -35.0               -124          -78.5      0          n/a        n/a
 ========================  =====  ============  ==================  ============  =========  =========  =========  ==============
 
 Cell area is in um2 and counts standard cells without the SRAMs or banks,
@@ -305,7 +310,7 @@ bank's trial views up to the global route and its clock-tree views from
 the clock tree on, and the slice's route row is read on the route's
 extraction at the start of the ECO, after the route repair.
 
-The ``full_run11`` rows are the flow's own reports: the bank rows are bank A of 0cc9004 (its route stopped in the seventeenth pass), the slice rows slice C of 17777d5 on that bank's clock-tree views. The ``full_run10`` rows are the flow's own reports. The bank rows come from
+The ``full_run11`` rows are the flow's own reports: the first bank rows are bank A of 0cc9004 (its route stopped in the seventeenth pass), the first slice rows slice C of 17777d5 on that bank's clock-tree views; bank D is 2b75b8b (evict padding) and slice E 8e6750a on bank D's clock-tree views. The ``full_run10`` rows are the flow's own reports. The bank rows come from
 a clean clone at 83ff4d8, its route row after 17 of the router's passes,
 where the route was stopped. The slice row is the trial's global route
 with tracks kept free beside the west mouth's corners, before its repair,

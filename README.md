@@ -294,8 +294,8 @@ a build folder of its own.
   violations from its sixteenth pass on, at 10 to 14 minutes a pass,
   among the evict unit's abutting multiplexer cells (x 69 to 73 um, y 31
   to 34 um; `full_run10`, `full_run11`). 2b75b8b gives those cells a site
-  of room on either side; its route read 84 and 62 violations after its
-  eleventh and twelfth passes against 131 and 103 without it, and had not
+  of room on either side, and with it the bank's route ended with 0
+  violations after 36 passes (`full_run11`, bank D); its ECO route had not
   ended when `full_run11` was recorded. Neither level of the current RTL is signed off,
   and the slice's sign-off, its scan shift simulation, flat timing on full
   databases and the gate-level runs of the final netlists have not run on
@@ -342,8 +342,10 @@ a build folder of its own.
   no overflow at the placement-stage global route. Moved to the mouth
   itself they overflowed 33 gcell edges just east of it at the clocked
   global route (439 in all); at the mean x of their loads, the version in
-  the flow, no clocked global route, detailed route or sign-off has run,
-  so the shorts and rule items stay open under their pending rows.
+  the flow, the clocked global route had no overflow and read -35.0 ps
+  after its repair (`full_run11`, slice E, on the padded bank's clock-tree
+  views), but no detailed route of it has finished and no sign-off has
+  run, so the shorts and rule items stay open under their pending rows.
 - Aging pass margin. A trial bench run outside the tree (not kept),
   with a stream of one set's lookups every 1 to 3 cycles to set 0, ended
   the scanner's pass 16,282 to 16,311 cycles after `CTRL.age_en` was
